@@ -1,0 +1,688 @@
+.. _plan:
+
+Bodhran-MOW plan
+================
+
+Bodhran-MOW is the meshlet output writer of a tile-based mobile GPU. The GPU has two of them, one per
+shader cluster. Workgroups finish out of order and send their meshlets to the block over a 256-bit
+valid/ready stream into 8 slots. The block compacts each meshlet, finds its screen box and the
+coarse bins that the box covers, and retires the slots in API order. For each slot it writes one
+record to the parameter buffer over a 256-bit AXI4 write master and appends the record's address to
+every covered bin's list. Configuration and status ride a daisy-chained register ring.
+
+The block is one flat level, ``bodhran_mow``, in ASAP7 at 1.06 GHz, with about 50,000 placed cells
+and 13 SRAM macros. A flat level fits one placement and one timing run, while a partition would add
+abstracts, budgets and a second sign-off per revision for no gain in run time. Two revisions are
+signed off from the same database, ``base`` under the base rules and ``eco`` with the hold and
+transition ECO.
+
+What is seen at the ports and registers is specified in the :ref:`interface specification
+<interface>` and the :ref:`ring map <ring-map>`. This plan gives the structure, the floorplan, the
+clocking and the budgets. It states no measured figure. Measured figures are in the README and the
+run records under ``runs/``.
+
+Design overview
+---------------
+
+A meshlet flows through the block in this order:
+
+#. Ingress checks the header and writes the triangles into a triangle bank, four a cycle, while it
+   builds the slot's referenced-vertex mask. It then writes the vertices into the slot's own
+   vertex SRAM. The bounds unit takes each vertex's X and Y on the way and keeps the slot's box.
+#. When the slot is complete, compaction prefix-sums the mask into a remap table and rewrites
+   ``TRI_PER_CYCLE`` triangles a cycle into one of two triangle buffers, dropping culled
+   triangles and packing the survivors at three bytes each.
+#. The commit unit retires slots in order. For each one it writes the record header, the triangle
+   buffer and the surviving vertices, which the gather unit streams from the vertex SRAM. It then
+   appends the record to each covered bin, with the bin tails in a 256 x 32 SRAM behind a
+   16-entry cache, and sends the slot's credit.
+#. After a slot that ends a frame, the commit unit writes the 256 tails out and zeroes them.
+
+The sizing parameter ``TRI_PER_CYCLE`` is 4 as planned, and 2 to 4 are legal (Bodhran-MOW
+implementation requirements, Function item 6). Only compaction's time depends on it.
+
+.. _plan-units:
+
+Units and pipeline
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 24 42
+
+   * - instance
+     - module
+     - file
+     - function
+   * - ``u_clkrst``
+     - ``mow_clkrst``
+     - ``rtl/mow_clkrst.sv``
+     - reset synchronizers, the core-in-reset signal for the clock gates
+   * - ``u_ring``
+     - ``mow_ring_node``
+     - ``rtl/mow_ring_node.sv``
+     - ring node in ``clk_ring``, ring side of the crossing
+   * - ``u_regs``
+     - ``mow_regs``
+     - ``rtl/mow_regs.sv``
+     - register file and counters in ``clk_core``, core side of the crossing
+   * - ``u_ingress``
+     - ``mow_ingress``, ``mow_skid``
+     - ``rtl/mow_ingress.sv``, ``rtl/mow_skid.sv``
+     - skid buffer, header check, slot table, mask build (12 index decodes a cycle), triangle
+       writes at four a cycle, vertex writes
+   * - ``u_wbus_west``, ``u_wbus_east``
+     - ``mow_write_stage``
+     - ``rtl/mow_write_stage.sv``
+     - one register stage of the vertex write bus on each side
+   * - ``u_vslot[0..7]``
+     - ``mow_vertex_slot``
+     - ``rtl/mow_vertex_slot.sv``
+     - one 64 x 256 SRAM with its request and read-data registers
+   * - ``u_tbank[0..1]``
+     - ``mow_triangle_bank``
+     - ``rtl/mow_triangle_bank.sv``
+     - two 128 x 64 SRAMs side by side as one 128-bit word of four 25-bit triangles, 32 words for
+       each of four slots
+   * - ``u_bounds``
+     - ``mow_bounds``
+     - ``rtl/mow_bounds.sv``
+     - FP32 box of each slot and its bin rectangle
+   * - ``u_compact``
+     - ``mow_compact``
+     - ``rtl/mow_compact*.sv``
+     - prefix sum, remap table, triangle rewrite, two triangle buffers
+   * - ``u_gather``
+     - ``mow_gather``, ``mow_read_stage``
+     - ``rtl/mow_gather*.sv``, ``rtl/mow_read_stage.sv``
+     - next set mask bit, one vertex read a cycle, read bus to the centre, output FIFO
+   * - ``u_commit``
+     - ``mow_commit``, ``mow_tail_cache``
+     - ``rtl/mow_commit*.sv``, ``rtl/mow_tail_cache.sv``
+     - ordered retire, AXI write master, record writer, appender, tail SRAM and cache, frame
+       write-out, credits
+
+The wrappers ``mow_clock_gate``, ``mow_sync``, ``mow_reset_sync``, ``sram_64x256``,
+``sram_128x64`` and ``sram_256x32`` hold every clock gate, synchronizer and SRAM macro, and the
+top ``bodhran_mow`` only connects the units. Every unit runs on ``clk_core`` except the ring node.
+
+The units meet at these interfaces, all in ``clk_core``:
+
+- **Slot table.** Ingress sets a slot's occupied bit when it accepts a header to a free slot, and
+  its complete bit 8 cycles after the packet's last beat, when every SRAM and bank write has landed
+  and the box is written. With the complete bit it holds the slot's malformed and end-of-frame
+  flags, meshlet number, T, S, mask and Vs. The commit unit clears both bits when it retires the
+  slot.
+- **Vertex write bus.** Ingress drives valid, slot, address and 256 bits of data. One register
+  stage on each side carries it to slots 0 to 3 (west) and 4 to 7 (east).
+- **Vertex slot.** A write or read request is registered at the macro pins, and the read data is
+  registered after the macro, so read data is valid 2 cycles after the read request and is held
+  until the next read. A slot is written while it fills and read while it is gathered, never both.
+- **Triangle bank.** Slot s uses bank s mod 2 at address {s[2:1], word}, and word w holds triangles
+  4w to 4w+3 of the slot as {drop, i2, i1, i0} in 25 bits each. A compaction read is granted in a
+  cycle without an ingress write, so writes win, and read data is valid 2 cycles after a grant. An
+  assertion checks that a write and a read never reach a macro in one cycle.
+- **Bounds.** Ingress feeds each vertex's X, Y and mask bit, and marks the start and end of a good
+  packet. Bounds writes the slot's box, rectangle and covers-a-bin flag within 6 cycles of the end.
+- **Compaction.** It takes slots in retire order, starting a slot when it is complete and a
+  triangle buffer is free. A malformed slot, or one with S = 0, gets an empty buffer at once. The
+  two buffers of 12 x 256 bits are used in alternation, so the commit unit knows which one holds
+  its slot, and it reads a beat the cycle after asking and releases the buffer when done.
+- **Gather.** The commit unit asks for one slot's vertices at a time, and requests are served in
+  order. Gather reads the set mask bits in ascending order, one a cycle, over a read bus with two
+  register stages on each side and a one-hot AND-OR select at the centre, into a FIFO at the
+  centre. It runs ahead only as far as the FIFO has room.
+- **Commit.** It owns everything the interface specification says about records, appends, frame
+  write-out, credits and AXI. It exports the record pointer and a busy flag (frame write-out or
+  write responses outstanding) and sends one-cycle event pulses to the register file.
+
+Of the known risks (Bodhran-MOW implementation requirements, Implementation item 11), the credit
+latency is a budget in the timing section, and the other three shape the pipeline:
+
+- Twelve 64-way index lookups hang off one prefix sum. The prefix sum has its own stage, the remap
+  table is a register, the indices are registered before the lookups, and the table is duplicated
+  if its fan-out to the 12 lookups sets the path.
+- The 256-bit buses span the length of the die. They get the register stages of the floorplan
+  section below.
+- Appends to one bin can issue every cycle. The tag compare, forward and increment of the tail
+  cache close in one cycle, with the cache and the tail SRAM next to the commit unit.
+
+The tail cache is filled ahead of the appends (Design review of the Bodhran-MOW plan, DR-2). When
+a slot's ingress ends its rectangle is known, and a look-ahead walks it in groups of at most 16
+bins. It writes back the dirty entries and reads the next tails into the cache over the one SRAM
+port, which fill, write-back, frame write-out and zeroing share by a fixed priority. An append
+compares its bin with the 16 tags and stalls only when its tail has not arrived, so a rectangle
+of up to 16 bins appends one bin a cycle, and a larger one takes longer but still gets every
+append.
+
+Memories
+--------
+
+All 13 macros are single-port ASAP7 fakeram7 macros behind the project's wrappers, with the
+project's own behavioural models because the kit ships none for these three. Read data is
+registered outside the macro. Chip enable is driven only on an access, so an idle macro draws no
+dynamic power.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 22 28 20
+
+   * - macro
+     - count
+     - use
+     - size (um)
+     - area (um\ :sup:`2`)
+   * - ``fakeram7_64x256``
+     - 8
+     - vertices, one per slot
+     - 33.25 x 46.8
+     - 12,448.8
+   * - ``fakeram7_128x64``
+     - 4
+     - triangles, two per bank
+     - 16.72 x 21.6
+     - 1,444.6
+   * - ``fakeram7_256x32``
+     - 1
+     - bin tails
+     - 8.36 x 42.0
+     - 351.1
+   * - total
+     - 13
+     -
+     -
+     - 14,244.5
+
+Every macro has its signal and clock pins on one long edge, on M4, and its supply pins as M4
+stripes across its width. The timing views are typical only, so we derate them by 10%.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 15 55
+
+   * - clock
+     - port
+     - period
+     - serves
+   * - ``clk_core``
+     - ``clk``
+     - 0.943 ns
+     - every unit but the ring node
+   * - ``clk_ring``
+     - ``ring_clk``
+     - 10 ns
+     - the ring node and the ring side of the crossing
+
+The two clocks are asynchronous. Their only crossings are the ring handshake (req into
+``clk_core``, ack into ``clk_ring``) and the core-in-reset status into ``clk_ring``, each through
+a two-flop synchronizer. The address, write flag, write data, read data and error bit cross as
+buses held stable while req or ack qualifies them. The constraints give each crossing a
+``set_max_delay -ignore_clock_latency`` of one ``clk_core`` period and a ``set_false_path -hold``
+on the qualified buses.
+
+Each domain has one reset synchronizer of two flip-flops with an asynchronous reset, which are not
+on a scan chain. All other flip-flops have a synchronous reset from the synchronizer output, or no
+reset where they hold only data, because ASAP7 has no scan flip-flop with an asynchronous reset.
+In ``scan_mode`` the synchronizer output follows the reset pin. The reset behaviour at the ports is
+specified in the interface specification.
+
+There are two modes:
+
+- ``func`` runs both clocks at speed with ``scan_en`` and ``scan_mode`` at 0.
+- ``shift`` sets ``scan_en`` and ``scan_mode`` to 1 and runs both clocks at 10 ns.
+
+.. _plan-scan:
+
+Scan
+----
+
+Every flip-flop except those of the two reset synchronizers is a scan flip-flop. There are 16
+chains. Chain 15 holds the ``clk_ring`` flip-flops and chains 0 to 14 the ``clk_core``
+flip-flops, so no chain mixes clocks. ``scan_in`` is unread and ``scan_out`` tied low in the RTL.
+The scan step stitches the chains and puts an AND with ``scan_en`` on each ``scan_out``, so the
+outputs are constant in ``func``.
+
+We estimate about 20,000 flip-flops (see the floorplan section), of which about 250 are in the ring
+node. The 15 core chains are then about 1,300 flip-flops long, and a load at 100 MHz takes about
+13 us.
+
+The chains are stitched by placement and reordered after the clock tree so that neighbours on a
+chain share a clock leaf. Shift hold then needs no delay cells (DR-10). No chain ends on a
+synchronizer's first stage.
+
+.. _plan-clock-gating:
+
+Clock gating
+------------
+
+The RTL places clock-gate wrappers (the ASAP7 ICG, with ``scan_en`` on its test enable) on each
+vertex slot, each slot's state, the remap table, the triangle buffers, the bounds registers, the
+tail cache and the register file. Each gate is also open while its domain's reset is asserted, so
+a synchronous reset reaches the registers behind it (DR-5). Synthesis may add fine-grain gates on
+other enables.
+
+.. _plan-floorplan:
+
+Floorplan
+---------
+
+The die is a 5:1 rectangle with its long axis east-west, between the shader cluster to the north
+and the tiler to the south (Bodhran-MOW implementation requirements, Implementation item 8).
+
+Starting utilization is the standard-cell area after scan insertion over the core area outside the
+macros, and it is 52%. We size the core from that:
+
+- The macros take 8 x 33.25 x 46.8 + 4 x 16.72 x 21.6 + 8.36 x 42.0 = 14,244.5 um\ :sup:`2`.
+- We estimate about 20,000 flip-flops, 7,300 um\ :sup:`2` as ``SDFHx1`` scan flip-flops, and
+  about 30,000 other cells at about 0.08 um\ :sup:`2` each, 2,400 um\ :sup:`2`. That is about
+  9,700 um\ :sup:`2` of cells.
+- At 52% the cells need 18,650 um\ :sup:`2` outside the macros, so the core is about
+  32,900 um\ :sup:`2`, or 405 x 81 um at 5:1.
+
+We plan with a core of 400 x 80 um, which holds 9,230 um\ :sup:`2` of cells at 52%. The outline
+is fixed from the first synthesis with scan, and goes into the sign-off limits at RTL freeze.
+Sign-off's utilization counts the macros too, and reads about 73% for the same core.
+
+The vertex SRAMs stand in one row along the north edge as four face-to-face pairs, two pairs on
+each side of the centre. In each pair one macro is R0 and the other mirrored, so their pin edges
+face each other across one shared channel of 18 um. The channel holds the request and read-data
+registers of both slots (DR-8). A pair is 33.25 + 18 + 33.25 = 84.5 um wide, and the row is
+338 um long and 46.8 um deep. With a centre column of about 50 um, that leaves about 6 um at each
+end of the die for the halo and the edge routing. A halo keeps cells off the macros' other edges.
+
+The shared logic is T-shaped:
+
+- A centre column of about 50 um between the inner pairs holds the ingress skid buffer, header
+  check and mask logic under the ``ing_`` pins, the root of the write bus, and the read select
+  and gather FIFO.
+- The strip south of the vertex row is 80 - 46.8 = 33.2 um deep. Spread east and west of the
+  centre, it holds the triangle banks with compaction, the remap table and the triangle buffers,
+  the bus register stages, and the record packer, commit unit and AXI registers over the ``axi_``
+  pins. The four triangle macros (21.6 um tall) stand in the strip, one bank on each side of the
+  centre.
+- The tail SRAM is 42.0 um tall and does not fit the strip, so it stands at the south end of the
+  centre column, next to the commit unit.
+- The ring node and its synchronizers sit at the west end of the strip by the ``ring_`` pins.
+
+The floorplan script sets a density target for each region and reports the density reached
+(DR-8). These are the first targets. They are checked at the first placement and moved only with
+a reason from its density report.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 40 20
+
+   * - region
+     - area (um\ :sup:`2`)
+     - contents
+     - density target
+   * - macro channels
+     - 4 x 842
+     - pin registers of 8 slots, about 4,200 flip-flops
+     - at most 60%
+   * - centre column
+     - 3,650
+     - ingress, write-bus root, read select, gather FIFO
+     - at most 55%
+   * - south strip
+     - 10,180
+     - compaction and triangle buffers, bus stages, bounds, commit, AXI, ring, registers
+     - at most 60%
+
+The channel target keeps room near the SRAM pins for the hold and transition cells of the ECO
+(DR-10). The port registers get the same room along the pin edges.
+
+The 256-bit write bus runs from the ingress register at the centre east and west with one register
+stage on each side. The read bus runs back to the centre with two register stages on each side.
+Both may route over the macros on M5 to M7. The column is centred at x = 200 um, and the channel
+centres are near x = 48, 133, 267 and 352 um. We place the stages in the strip, so each hop
+includes a vertical run of about 25 um:
+
+- The write stage of each side sits under the inner channel, about 90 um from the root and at most
+  about 115 um from the outer channel.
+- The read stages sit near x = 98 and 148 um (and mirrored), giving hops of about 75, 50 and 70 um
+  from the outer channel to the centre.
+
+So no register-to-register path crosses more than about 120 um.
+
+The pins sit by edge (Bodhran-MOW implementation requirements, Implementation item 8):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - edge
+     - pins
+     - ports
+   * - north, centre
+     - 266
+     - ``ing_valid``, ``ing_ready``, ``ing_data``, ``ing_slot``, ``ing_last``, ``crd_valid``,
+       ``crd_slot``
+   * - south, centre
+     - 365
+     - the AW, W and B channels
+   * - west
+     - 144
+     - ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``, ``ring_id``, the ring input and output,
+       ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
+
+The north pins stay within the centre column's width, on the vertical layers. At one pin every
+third M5 track (0.144 um) the 266 north pins need 38 um and the 365 south pins 53 um. The west pins
+use the horizontal layers, and at the same pitch they need 21 um, so they sit by the strip next to
+the ring node.
+
+.. _plan-power-grid:
+
+Power grid
+----------
+
+The grid has these layers:
+
+- M1 and M2 rails along the standard-cell rows,
+- M5 and M6 straps over the cells and the macros, which connect the macros' M4 supply stripes,
+- M7 and M8 straps, with the M8 straps as the block's supply pins.
+
+M9 is left to the chip, and signal routing ends at M7 (Bodhran-MOW implementation requirements,
+Implementation item 9).
+
+Static IR drop is analysed at SS, 0.63 V and 100 C, with each SRAM at 3 mW while accessed and all
+of them at once, and the cell power from the workload run's activity (DR-12). The limit is 3% per
+rail measured from the block's supply pins, which is 18.9 mV. The macros alone draw 39 mW, or about
+62 mA, and the eight vertex macros put 38 mA of it along the north edge, so the straps over the
+vertex row are where the drop is decided. The block is one flat level, so it keeps the whole 3%.
+The chip's own drop to the block pins is the chip's share.
+
+.. _plan-clock-tree:
+
+Clock tree
+----------
+
+The ``clk`` pin is at the west edge. A trunk runs to the centre of the die, and the tree is
+balanced from there to both ends, so the two halves see the same insertion delay.
+
+Each SRAM's clock pin is taken 50 to 60 ps ahead of its pin registers (DR-9). The macros' input
+hold is 50 ps, so with the clock that far ahead the hold at the macro inputs is met by the
+register's clock-to-output time, without delay cells, at both 5 and 10 ps of hold uncertainty.
+The read path gains the same time. Port registers stay at the mean clock arrival.
+
+Clock nets are held to 110 ps transition in both revisions and built to about 90 ps at SS (DR-13).
+Sign-off holds ASAP7 clock pins to 60 ps at TT, and 110 ps at SS is about 72 ps at TT, while 90 ps
+at SS is about 59 ps.
+
+The ``ring_clk`` tree serves only the west end, that is the ring node and the ring side of the
+crossing.
+
+.. _plan-timing:
+
+Timing budgets
+--------------
+
+Timing is closed at SS, 0.63 V and 100 C with OCV, and hold is also checked at FF. OCV is 5% early
+and late on cells and wires and 10% on the macros' typical-only views. The uncertainty is 28 ps
+for setup, and 5 ps for hold in ``base`` and 10 ps in ``eco``. Maximum transition is 150 ps in
+``base`` and 110 ps in ``eco``. Input and output delays are taken from the mean clock arrival
+(Bodhran-MOW implementation requirements, Implementation item 10). In ``shift`` every port has
+5 ns. The ports are driven by ``BUFx4_ASAP7_75t_R`` and loaded with 5 fF.
+
+For planning we take a flip-flop clock-to-output time of about 50 ps and a setup time of about
+30 ps at SS, and the derated macro clock-to-output time of 240 ps and setup of 50 ps. A
+register-to-register cycle then has 943 - 28 - 50 - 30 = 835 ps for logic and wire, about 14
+levels of simple logic with their wires.
+
+The setup uncertainty is the same in every stage of the flow. Before the clock tree the clocks are
+ideal, and afterwards the skew of the built tree is timed from propagated clocks on top of it. The
+``eco`` hold uncertainty is 5 ps above the ``base`` one, so every endpoint with less than 5 ps of
+hold slack in ``base`` fails in ``eco``. That is how the ECO size is predicted (see `ECO
+readiness`_).
+
+The port budgets follow from the period, the external delay and the uncertainty. A port path has
+no logic besides the reset AND of the ready and valid outputs, so what remains is for the wire to
+the pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 14 16 32
+
+   * - path
+     - period
+     - external
+     - flip-flop
+     - left for the wire (ps)
+   * - ``ing_``, ``crd_`` inputs
+     - 943
+     - 380
+     - setup 30
+     - 943 - 380 - 28 - 30 = 505
+   * - ``ing_``, ``crd_`` outputs
+     - 943
+     - 380
+     - clock-to-output 50
+     - 943 - 380 - 28 - 50 = 485
+   * - ``axi_`` inputs
+     - 943
+     - 470
+     - setup 30
+     - 943 - 470 - 28 - 30 = 415
+   * - ``axi_`` outputs
+     - 943
+     - 470
+     - clock-to-output 50
+     - 943 - 470 - 28 - 50 = 395
+   * - ``ring_`` inputs and outputs
+     - 10,000
+     - 5,000
+     - 30 or 50
+     - about 4,900
+
+OCV takes 5% of the clock insertion delay from each of these, some 10 to 15 ps for a tree of a
+few hundred ps, so every port keeps several hundred ps. The check that binds at the ports is input
+hold. The minimum input delay is 0 from the mean arrival and the port register is clocked at the
+mean arrival, so each input path needs the register's hold time plus the uncertainty and OCV. About
+320 inputs get that from a delay cell or from their wire, which is a small part of the
+hold-buffer allowance.
+
+The SRAM paths use the clock advance a of 50 to 60 ps from the clock tree section:
+
+- Into a macro, the register launches at the mean arrival and the macro captures a earlier, which
+  leaves 943 - a - 28 - 50 - 50 = 815 - a ps (755 to 765 ps) for the channel wire.
+- Out of a macro, the macro launches a earlier and the read-data register captures at the mean
+  arrival, which leaves 943 + a - 240 - 28 - 30 = 645 + a ps (695 to 705 ps).
+
+The credit latency of the interface specification is a budget of the commit unit's credit
+pipeline (DR-11). The bench asserts it at the dispatcher's capture edge for every slot, not at the
+pin.
+
+Flip-flop counts, the SLVT share (at most 28% of cells), the hold-buffer area (at most 10% of cell
+area), utilization, skew and insertion delay are measured by the project's own scripts, and
+sign-off judges the rest.
+
+.. _plan-throughput:
+
+Throughput budget
+-----------------
+
+The target is one full meshlet (64 vertices, 128 triangles, all surviving, 16 bins) retired every
+100 cycles, with AW and W always ready and write responses 64 cycles after the last beat
+(Bodhran-MOW implementation requirements, Function item 6). Two units set the rate:
+
+- Ingress takes 1 header cycle, 16 triangle beats at two cycles each and 64 vertex cycles, 97
+  cycles a packet, with no idle cycle between packets.
+- The W channel needs 1 header beat, 12 triangle beats, 64 vertex beats and 16 append beats, 93
+  beats a meshlet. So W must run record, appends and next record with no idle cycle between them.
+
+A full meshlet issues 17 or 18 bursts, far below the 64 that may be outstanding at this response
+latency (DR-1). Compaction needs 128 / ``TRI_PER_CYCLE`` cycles, 32 to 64. We allow 8 cycles of
+pipeline around it for the prefix sum, the remap table and the packing. Gather needs about 8 cycles
+from a read request to the FIFO at the centre.
+
+For a stream of full meshlets in order, cycle 0 is the cycle in which a meshlet's header is
+accepted. The record starts when the slot's triangle buffer is ready.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - event
+     - ``TRI_PER_CYCLE`` = 4
+     - ``TRI_PER_CYCLE`` = 2
+   * - triangle beats accepted (odd cycles)
+     - 1 to 31
+     - 1 to 31
+   * - vertex beats accepted
+     - 33 to 96
+     - 33 to 96
+   * - next header accepted
+     - 97
+     - 97
+   * - box and rectangle written
+     - by 103
+     - by 103
+   * - slot complete, compaction starts
+     - 104
+     - 104
+   * - triangle buffer ready, record header on W
+     - 144
+     - 176
+   * - gather starts the slot's reads
+     - about 149
+     - about 181
+   * - vertex beats on W
+     - 157 to 220
+     - 189 to 252
+   * - append beats on W
+     - 221 to 236
+     - 253 to 268
+   * - credit leaves its flip-flop, at the latest
+     - 239
+     - 271
+   * - next record header on W
+     - 241
+     - 273
+
+W idles 4 cycles a meshlet, so the block retires one full meshlet every 97 cycles, limited by
+ingress. A slot is held from its header to its credit for about 240 to 270 cycles, so about three
+slots are in use and the dispatcher never waits for a credit. The next slot's ingress writes the
+other triangle bank, so compaction meets no bank conflict in this stream.
+
+The tail cache is filled for a meshlet once the previous meshlet's appends have freed it, which is
+5 cycles before its own record starts. A group of 16 bins needs at most 32 port cycles (16
+write-backs and 16 fills), so the cache is full 50 cycles before the first append, and every
+append hits.
+
+When every slot is full and W sets the pace (the ``slots_full`` run), records follow each other
+every 93 cycles:
+
+- The buffer of slot n is released after its 12 triangle beats, 13 cycles into its record.
+  Compaction of slot n+2 starts then and has until the first triangle beat of slot n+2, 174 cycles
+  later, for at most 8 + 64 cycles and up to 32 cycles lost to ingress writes on the same bank.
+  This is why compaction runs up to two slots ahead.
+- Gather starts slot n+1's reads after slot n's last read, while slot n's appends go, and has 37
+  cycles before slot n+1's first vertex beat is due.
+- The tail fill for slot n+1 starts after slot n's last append and has 77 cycles before slot
+  n+1's first append.
+
+A small meshlet behind a full one shows why there are two triangle buffers (DR-3). Take full
+meshlet F1, small meshlet M (4 vertices, 2 triangles, 1 bin, a record of 6 beats and 1 append) and
+full meshlet F2, all complete and waiting, with cycle 0 at F1's record header. F1's buffer is
+released at cycle 13 and M's record is on W at cycles 93 to 99, so F2's first triangle beat is due
+at cycle 101.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - event
+     - two buffers, 4
+     - two buffers, 2
+     - one buffer, 4
+     - one buffer, 2
+   * - compaction of F2 starts
+     - 13
+     - 13
+     - 95
+     - 95
+   * - F2's triangle buffer ready
+     - 53
+     - 85
+     - 135
+     - 167
+   * - idle W cycles before F2's triangles
+     - 0
+     - 0
+     - 34
+     - 66
+
+With one buffer, compaction of F2 waits for M's triangle beat and W stands idle for 34 to 66
+cycles behind every small meshlet. With two buffers F2 is compacted while F1's record streams. At
+``TRI_PER_CYCLE`` = 2 a same-bank ingress write stream during that window can still take up to 32
+of compaction's cycles and leave W idle for about 16 cycles once. The ``mixed`` run reports the
+rate for this pattern, which has no target of its own.
+
+The frame write-out is outside this budget. It reads the 256 tails and zeroes them over the one
+tail SRAM port, with one tail an access, and then waits for the last write response. So a frame
+end holds the next slot back for about 600 cycles at most, once a frame. The throughput figure is
+taken over full meshlets within one frame.
+
+.. _plan-verification:
+
+Verification
+------------
+
+A Python reference model writes the test cases with their expected AXI writes, credits and
+register values into ``tests/cases/``. A self-checking SystemVerilog bench, written from the
+interface specification by someone other than the RTL's author, drives them with random stalls on
+every port and checks every write, credit and register read. Its runs are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - run
+     - content
+   * - ``workload``
+     - full meshlets back to back with 64-cycle write responses, prints ``FIGURE
+       cycles_per_meshlet N`` and gives the activity for power
+   * - ``mixed``
+     - full and small meshlets mixed, prints its rate
+   * - ``slots_full``
+     - every slot full before commit starts, prints its rate
+   * - ``random``
+     - random packets, slots, stalls and register accesses
+   * - ``limits``
+     - 1, 16, 17 and 256 bins, a 4-vertex meshlet over 16 bins, same-bin appends in consecutive
+       cycles, full bin lists and parameter buffer, malformed packets, frame ends in every position
+   * - ``core_reset``
+     - core reset alone in mid-traffic, with a packet and a ring access in the first cycle after
+       it ends
+   * - ``ring_reset``
+     - ring reset alone in mid-access, with a ring access in the first cycle after it ends
+   * - ``ring_access``
+     - every register, access type and error case, busy answers and forwarding
+   * - ``axi_error``
+     - error responses mixed into traffic
+
+The assertions check the credit latency at the dispatcher's capture edge, AXI ordering and the
+4 KB rule, no handshake while a domain is in reset, bank and SRAM port exclusion, and tail-cache
+forwarding. The ``TRI_PER_CYCLE`` value that the bench does not build is run by the project's own
+parameter test. A scan shift simulation through every chain of the gate-level netlist, and a short
+four-state simulation in which no control output is unknown after reset, are the project's own
+scripts.
+
+.. _plan-eco:
+
+ECO readiness
+-------------
+
+The ECO is one Tcl script on the routed ``base`` database. It keeps the clock tree, and at most 3%
+of the instances may be added, resized or moved (Bodhran-MOW implementation requirements,
+Implementation item 12). The ``base`` design is built for it:
+
+- SRAM input hold comes from the clock advance, not from delay cells (DR-9).
+- Shift hold comes from the chain order after the clock tree (DR-10).
+- The density near the SRAM pins and the port registers is capped (see the floorplan section).
+- At ``base`` routing the flow counts the endpoints with less than 5 ps of hold slack and the nets
+  over 110 ps of transition, in every mode and corner. That predicted ECO size must stay under 3%
+  of the instances, or the ``base`` structure is changed.

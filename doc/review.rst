@@ -1,0 +1,161 @@
+.. _review:
+
+Bodhran-MOW design review
+=========================
+
+Before any RTL, the plan was reviewed against the Bodhran-MOW implementation requirements by
+reviewers who had no part in it. They worked concrete cases through the plan and recomputed its
+budgets by reasoning and arithmetic on the kit's LEF and Liberty files, without running a flow or a
+simulation. The findings and their fixes are kept in the Design review of the Bodhran-MOW plan,
+under the numbers DR-1 to DR-15 used below. Every fix is folded into the :ref:`plan <plan>` and the
+:ref:`interface specification <interface>`, and no requirement was eased.
+
+The table gives, for each finding, the failing case, its severity, the fix and the run, assertion,
+flow report or plan section that shows the fix. The review rates DR-1 to DR-11 as serious and
+DR-12 to DR-15 as smaller, marked minor here. A finding is open until its test shows the fix. It is specified when the
+fix lies in the specification alone, and the state names that section.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 27 23 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - shown by
+     - state
+   * - DR-1
+     - With at most 16 outstanding bursts and write responses 40 cycles late, the 16th append of a
+       full meshlet waits for the record's response, so a meshlet takes about 118 cycles.
+     - serious
+     - Up to 64 outstanding writes on one AXI ID, with the response latency stated in the
+       throughput budget (Interface, :ref:`interface-axi`. Plan, :ref:`plan-throughput`).
+     - ``workload`` run with 64-cycle write responses, ``cycles_per_meshlet`` at most 100
+     - open
+   * - DR-2
+     - A box of 5 x 4 bins needs 20 appends, but a 16-entry tail cache with only a hit path loses
+       appends 17 to 20 or writes them at a wrong tail.
+     - serious
+     - Look-ahead from the end of the slot's ingress in groups of at most 16 bins, write-back and
+       fill over the one SRAM port, a stall on a miss, and forwarding across refills (Plan,
+       :ref:`plan-units`).
+     - ``limits`` run with 1, 16, 17 and 256 bins, a 4-vertex meshlet over 16 bins and same-bin
+       appends in consecutive cycles, and the tail-cache forwarding assertion
+     - open
+   * - DR-3
+     - With one triangle buffer, a full meshlet behind a small one has 5 beats of cover instead
+       of 80 and takes 120 to 155 cycles.
+     - serious
+     - Two 12-beat triangle buffers, and compaction starting as soon as a slot is complete and a
+       buffer is free, up to two slots ahead (Plan, :ref:`plan-throughput`).
+     - ``mixed`` and ``slots_full`` runs, each printing its rate, and the project's parameter test
+       for the ``TRI_PER_CYCLE`` value that the bench does not build
+     - open
+   * - DR-4
+     - A header with 130 triangles to slot 3 is discarded, slot 3 never completes, and ordered
+       commit waits for it until a reset.
+     - serious
+     - A malformed packet to a free slot completes it as an empty, flagged meshlet that retires
+       with its credit, and a packet to an occupied slot is dropped without touching it
+       (Interface, :ref:`interface-malformed`).
+     - ``limits`` run with each malformed header and beat count followed by good traffic, under
+       the credit latency assertion
+     - open
+   * - DR-5
+     - A slot-state flip-flop that powers up at 1 behind a clock gate held closed in reset never
+       resets, so the slot looks complete and a garbage record and a second credit follow.
+     - serious
+     - Each clock gate is open while its domain's reset is asserted (Plan,
+       :ref:`plan-clock-gating`).
+     - ``core_reset`` run from an unknown start, and sign-off's gate-level runs from random and
+       all-ones starts
+     - open
+   * - DR-6
+     - The block leaves reset two edges before the dispatcher and sends the credits of slots 0
+       and 1, which the dispatcher drops, so workgroup 0 is never sent.
+     - serious
+     - A core reset is a shared starting state in which every slot is free and the dispatcher
+       holds all eight credits, and no credit is sent for it.
+     - ``core_reset`` run with a packet in the first cycle after the reset and the credit count
+       after it
+     - specified (Interface, :ref:`interface-credits`)
+   * - DR-7
+     - The frame's last workgroup finishes last, so a flush that arrives first on the ring writes
+       the tails without it, and a clear races the next frame's appends.
+     - serious
+     - An end-of-frame bit in the header, with the tails written out and zeroed right after that
+       meshlet retires and before the next append, and a ring that only reads the status
+       (Interface, :ref:`interface-frame`).
+     - ``limits`` and ``random`` runs in which the end-of-frame workgroup arrives last, after
+       workgroups of the next frame
+     - open
+   * - DR-8
+     - The 60 um centre column had about 3,000 um\ :sup:`2` free but about 6,000 flip-flops, and
+       each 9.25 um pin channel needed 66% density before hold cells.
+     - serious
+     - Face-to-face vertex macro pairs sharing 18 um channels, a T-shaped shared region that uses
+       the south strip, and a density target per region set and reported by the floorplan script
+       (Plan, :ref:`plan-floorplan`).
+     - region density and congestion map at the first placement
+     - open
+   * - DR-9
+     - Clocked with their pin registers, 2,446 SRAM inputs need about 55 ps of hold delay each,
+       about 890 um\ :sup:`2` or 10% of cell area before shift hold.
+     - serious
+     - Each SRAM's clock pin taken 50 to 60 ps ahead of its pin registers (Plan,
+       :ref:`plan-clock-tree`).
+     - clock-tree plan for the next stage (Plan, :ref:`plan-clock-tree`), then the hold-buffer
+       share after the clock tree and after routing
+     - open
+   * - DR-10
+     - Hold repaired to just above zero at 5 ps leaves about 1,000 SRAM inputs and 1,400 shift
+       paths failing at 10 ps, against an ECO limit of about 1,600 instances.
+     - serious
+     - SRAM hold from clock timing, chains reordered after the clock tree to share clock leaves,
+       density capped near SRAM pins and port registers, and the predicted ECO size counted at
+       ``base`` routing and kept under 3% (Plan, :ref:`plan-scan` and :ref:`plan-eco`).
+     - clock-tree and scan plan for the next stage (Plan, :ref:`plan-scan`), then the predicted
+       ECO size at ``base`` routing and the ECO's own counts
+     - open
+   * - DR-11
+     - With the last W handshake at edge k, ``crd_valid`` out of its flip-flop at k+4 is captured
+       by the dispatcher at k+5, and an assertion written at the pin passed it.
+     - serious
+     - ``crd_valid`` leaves its flip-flop at most 3 cycles after the last handshake, and the bench
+       asserts at the dispatcher's capture edge (Interface, :ref:`interface-credits`).
+     - credit latency assertion in every bench run
+     - open
+   * - DR-12
+     - IR was planned at TT, while Bodhran-MOW implementation requirements, Implementation item 10
+       sets it at SS, with more current per SRAM, about seven times the leakage and an 18.9 mV
+       limit.
+     - minor
+     - Power and IR analysed at SS with each SRAM at 3 mW (Plan, :ref:`plan-power-grid`).
+     - IR at SS in the sign-off configuration
+     - specified (Plan, :ref:`plan-power-grid`)
+   * - DR-13
+     - Sign-off holds ASAP7 clock pins to 60 ps at TT, and a clock net at 110 ps at SS is about
+       72 ps at TT.
+     - minor
+     - The clock tree built to about 90 ps at SS (Plan, :ref:`plan-clock-tree`).
+     - clock-tree plan for the next stage (Plan, :ref:`plan-clock-tree`), then sign-off's clock
+       check
+     - open
+   * - DR-14
+     - ``ing_ready`` falls only at the first edge after reset asserts, so that edge completes a
+       transfer into a skid buffer that is being reset.
+     - minor
+     - The ready and valid outputs ANDed with their domain's synchronized reset, which asserts at
+       once (Interface, :ref:`interface-ports`).
+     - ``core_reset`` and ``ring_reset`` runs, with the assertion that no handshake completes
+       while a domain is in reset
+     - open
+   * - DR-15
+     - A core reset shorter than about two ring cycles is missed by the ring-side synchronizer,
+       so a ring access in flight completes without an error reply.
+     - minor
+     - Each reset asserted for at least 4 ``ring_clk`` cycles with both clocks running
+       (Interface, :ref:`interface-resets`).
+     - ``core_reset`` and ``ring_reset`` runs at the minimum width
+     - specified (Interface, :ref:`interface-resets`)
