@@ -1,0 +1,7 @@
+[[mode]]
+name = "func"
+sdc = ["constraints/bodhran_mow.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/bodhran_mow_shift.sdc"]

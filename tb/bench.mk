@@ -1,0 +1,61 @@
+PYTHON ?= python3
+VERILATOR ?= verilator
+BENCH_JOBS ?= 4
+BENCH_TOP := bodhran_mow_tb
+BENCH_SOURCES = $(sort $(wildcard rtl/*.sv)) $(sort $(wildcard models/*.sv)) $(sort $(wildcard tb/*.sv))
+BENCH_CASES = $(wildcard tests/cases/*/*.hex)
+
+# test:seed
+BENCH_RUNS ?= workload:1 mixed:1 slots_full:1 random:1 random:2 limits:1 core_reset:1 ring_reset:1 \
+	ring_access:1 axi_error:1
+BENCH_TPC_RUNS ?= workload:1 mixed:1
+
+VERILATOR_BENCH_FLAGS = --binary --timing -Wno-fatal -j $(BENCH_JOBS) --top-module $(BENCH_TOP) \
+	-CFLAGS -O1 -o V$(BENCH_TOP)
+
+.PHONY: cases model-test bench bench-tpc
+
+cases:
+	$(PYTHON) model/generate_cases.py --out tests/cases
+
+model-test:
+	cd model && $(PYTHON) -m unittest -v
+
+build/bench/main/V$(BENCH_TOP): $(BENCH_SOURCES)
+	mkdir -p build/bench/main
+	$(VERILATOR) $(VERILATOR_BENCH_FLAGS) -Mdir build/bench/main $(BENCH_SOURCES) > build/bench/main/build.log 2>&1 \
+		|| (tail -40 build/bench/main/build.log; exit 1)
+
+# The other TRI_PER_CYCLE value: the bench stays the top and overrides nothing, so the top's default is
+# changed in a copy of its source.
+build/bench/tpc/bodhran_mow.sv: rtl/bodhran_mow.sv
+	mkdir -p build/bench/tpc
+	sed -e 's/\(parameter[^;,)]*TRI_PER_CYCLE[[:space:]]*=[[:space:]]*\)4/\12/' $< > $@
+	@if cmp -s $< $@; then echo "bench-tpc: no TRI_PER_CYCLE = 4 default found in $<"; rm -f $@; exit 1; fi
+
+build/bench/tpc/V$(BENCH_TOP): build/bench/tpc/bodhran_mow.sv $(BENCH_SOURCES)
+	$(VERILATOR) $(VERILATOR_BENCH_FLAGS) -Mdir build/bench/tpc build/bench/tpc/bodhran_mow.sv \
+		$(filter-out rtl/bodhran_mow.sv,$(BENCH_SOURCES)) > build/bench/tpc/build.log 2>&1 \
+		|| (tail -40 build/bench/tpc/build.log; exit 1)
+
+# run every listed run; a run passes when the bench's last line is BENCH PASS
+define bench_run_all
+	@failures=0; \
+	for run in $(2); do \
+		test=$${run%%:*}; seed=$${run##*:}; \
+		log=$(1)/$$test-$$seed.log; \
+		./$(1)/V$(BENCH_TOP) +test=$$test +seed=$$seed +period_ns=0.943 > $$log 2>&1; \
+		if grep -q -e 'BENCH FAIL' -e '%Error' $$log || [ "$$(grep -v '^- ' $$log | tail -1)" != "BENCH PASS" ]; then \
+			echo "FAIL $$test seed $$seed: $$(grep -m1 -e 'BENCH FAIL' -e '%Error' $$log)"; failures=$$((failures + 1)); \
+		else \
+			echo "pass $$test seed $$seed $$(grep '^FIGURE' $$log | tr '\n' ' ')"; \
+		fi; \
+	done; \
+	if [ $$failures -ne 0 ]; then echo "$$failures runs failed"; exit 1; fi
+endef
+
+bench: build/bench/main/V$(BENCH_TOP) $(BENCH_CASES)
+	$(call bench_run_all,build/bench/main,$(BENCH_RUNS))
+
+bench-tpc: build/bench/tpc/V$(BENCH_TOP) $(BENCH_CASES)
+	$(call bench_run_all,build/bench/tpc,$(BENCH_TPC_RUNS))
