@@ -225,7 +225,11 @@ module mow_commit_writer (
       staged[207:192] <= slot_rect[16*list_slot +: 16];
       staged[255:208] <= '0;
     end else if (frame_lane_valid) begin
-      staged[32*frame_lane +: 32] <= frame_lane_data;
+      for (int lane = 0; lane < 8; lane++) begin
+        if (frame_lane == 3'(lane)) begin
+          staged[32*lane +: 32] <= frame_lane_data;
+        end
+      end
     end
   end
 
