@@ -25,7 +25,7 @@ module mow_gather (
   logic        reserve_ready;
   logic        issue;
   logic        accept;
-  logic [63:0] below;
+  logic [63:0] cleared;
 
   assign has_work = remaining_count != 7'd0;
   assign last = remaining_count == 7'd1;
@@ -48,24 +48,39 @@ module mow_gather (
       remaining <= slot_mask[64*gr_slot +: 64];
       current_slot <= gr_slot;
     end else if (issue) begin
-      remaining <= remaining & below;
+      remaining <= cleared;
     end
   end
 
   // NEXT SET BIT
-  logic [63:0] scan [0:6];
+  // The search runs in groups of eight bits, so its depth stays near that of
+  // an eight-bit priority encoder instead of a 64-bit chain.
+  logic [7:0]  group_any;
+  logic [7:0]  group_first;
   logic [63:0] lowest;
   logic [5:0]  next_addr;
 
   always_comb begin
-    scan[0] = {remaining[62:0], 1'b0};
-    for (int level = 0; level < 6; level++) begin
-      scan[level+1] = scan[level] | (scan[level] << (1 << level));
+    for (int g = 0; g < 8; g++) begin
+      group_any[g] = |remaining[8*g +: 8];
     end
   end
 
-  assign below = scan[6];
-  assign lowest = remaining & ~below;
+  always_comb begin
+    for (int g = 0; g < 8; g++) begin
+      group_first[g] = group_any[g] & ((group_any & ((8'd1 << g) - 8'd1)) == 8'd0);
+    end
+  end
+
+  always_comb begin
+    for (int g = 0; g < 8; g++) begin
+      for (int j = 0; j < 8; j++) begin
+        lowest[8*g+j] = group_first[g] & remaining[8*g+j] & ((remaining[8*g +: 8] & ((8'd1 << j) - 8'd1)) == 8'd0);
+      end
+    end
+  end
+
+  assign cleared = remaining & ~lowest;
 
   always_comb begin
     next_addr = '0;
