@@ -8,6 +8,7 @@
     "rtl/mow_clock_gate.sv",
     "rtl/mow_commit.sv",
     "rtl/mow_commit_append.sv",
+    "rtl/mow_commit_carry.sv",
     "rtl/mow_commit_decide.sv",
     "rtl/mow_commit_retire.sv",
     "rtl/mow_commit_slice.sv",

@@ -1,6 +1,6 @@
 // Meshlet output writer: compacts finished meshlets and writes records and bin lists over AXI.
 module bodhran_mow #(
-  parameter int TRI_PER_CYCLE = 4
+  parameter int TRI_PER_CYCLE = 2
 ) (
   // CLOCKS AND RESETS
   input  logic         clk,

@@ -199,6 +199,26 @@ module mow_commit (
     .append_dropped (append_dropped)
   );
 
+  // GATHER STREAM SKID BUFFER
+  logic         vertex_valid;
+  logic         vertex_ready;
+  logic [255:0] vertex_data;
+  logic         vertex_last;
+
+  mow_skid #(
+    .WIDTH (257)
+  ) u_vertex_skid (
+    .clk        (clk),
+    .rst_core_n (rst_core_n),
+    .in_valid   (gv_valid),
+    .in_ready   (gv_ready),
+    .in_data    ({gv_last, gv_data}),
+    .in_hold    (1'b0),
+    .out_valid  (vertex_valid),
+    .out_ready  (vertex_ready),
+    .out_data   ({vertex_last, vertex_data})
+  );
+
   // RECORD WRITER
   logic         aw_in_valid;
   logic         aw_in_ready;
@@ -240,10 +260,10 @@ module mow_commit (
     .tb_rd_data            (tb_rd_data),
     .tb_release            (tb_release),
     .triangles_done        (triangles_done),
-    .gv_valid              (gv_valid),
-    .gv_data               (gv_data),
-    .gv_last               (gv_last),
-    .gv_ready              (gv_ready),
+    .gv_valid              (vertex_valid),
+    .gv_data               (vertex_data),
+    .gv_last               (vertex_last),
+    .gv_ready              (vertex_ready),
     .queue_valid           (queue_valid),
     .queue_address         (queue_address),
     .queue_last            (queue_last),
@@ -283,6 +303,11 @@ module mow_commit (
     .in_valid    (aw_in_valid),
     .in_ready    (aw_in_ready),
     .in_data     (aw_in_data),
+    // held entries are read only on the W side
+    /* verilator lint_off PINCONNECTEMPTY */
+    .held_valid  (),
+    .held_data   (),
+    /* verilator lint_on PINCONNECTEMPTY */
     .out_valid   (aw_out_valid),
     .out_ready   (axi_awready),
     .out_data    (aw_out_data)
@@ -301,6 +326,8 @@ module mow_commit (
   // The top three bits carry the slot of the beat, for the retire of that slot.
   logic         w_out_valid;
   logic [291:0] w_out_data;
+  logic [1:0]   w_held_valid;
+  logic [291:0] w_held_data [0:1];
 
   mow_commit_slice #(
     .WIDTH (292)
@@ -310,6 +337,8 @@ module mow_commit (
     .in_valid    (w_in_valid),
     .in_ready    (w_in_ready),
     .in_data     (w_in_data),
+    .held_valid  (w_held_valid),
+    .held_data   (w_held_data),
     .out_valid   (w_out_valid),
     .out_ready   (axi_wready),
     .out_data    (w_out_data)
@@ -355,6 +384,8 @@ module mow_commit (
     .sequence_slot  (sequence_slot),
     .w_out_valid    (w_out_valid),
     .w_out_slot     (w_out_data[291:289]),
+    .w_held_valid   (w_held_valid),
+    .w_held_slot    ({w_held_data[1][291:289], w_held_data[0][291:289]}),
     .retire_valid   (retire_valid),
     .retire_slot    (retire_slot),
     .clear_valid    (clear_valid),
@@ -367,7 +398,7 @@ module mow_commit (
   assign meshlet_retired = retire_valid;
 
   // STATUS
-  assign commit_busy = frame_active | outstanding_any | w_out_valid;
+  assign commit_busy = frame_active | outstanding_any | w_out_valid | (|w_held_valid);
 
   // ASSERTIONS
   logic [12:0] burst_end;

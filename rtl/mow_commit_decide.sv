@@ -87,19 +87,57 @@ module mow_commit_decide (
   end
 
   // FIT RULE
-  // Room below the limit in 32-byte beats. Bit 35 is set when P is already above the limit.
-  logic [39:5] record_pointer;
-  logic [35:0] room;
-  logic        fits;
-  logic        candidate;
-  logic        record_writes;
-  logic        frame_end;
+  // Room below the limit in 32-byte beats, LIMIT - P, in two stages: four parts of the
+  // difference with their borrows and flags, then the flags of the whole difference. P settles
+  // two cycles after a decision, and the flags two cycles after that, in time for the next one.
+  logic [39:5]  record_pointer;
+  logic [11:5]  room_low;
+  logic         low_borrow;
+  logic [18:12] room_page;
+  logic         page_borrow;
+  logic [29:19] room_middle;
+  logic         middle_borrow;
+  logic [39:30] room_top;
+  logic         top_borrow;
+  logic         page_zero;
+  logic         page_one;
+  logic         middle_zero;
+  logic         middle_one;
+  logic         top_zero;
+  logic         top_one;
+  logic         page_borrow_out;    // with the borrow from below
+  logic         middle_borrow_out;
+  logic         room_negative;
+  logic         room_large;         // at least 128 beats
+  logic [6:0]   room_beats;
+  logic         fits;
+  logic         candidate;
+  logic         record_writes;
+  logic         frame_end;
 
   always_ff @(posedge clk) begin
-    room <= {1'b0, pb_limit} - {1'b0, record_pointer};
+    {low_borrow, room_low} <= {1'b0, pb_limit[11:5]} - {1'b0, record_pointer[11:5]};
+    {page_borrow, room_page} <= {1'b0, pb_limit[18:12]} - {1'b0, record_pointer[18:12]};
+    {middle_borrow, room_middle} <= {1'b0, pb_limit[29:19]} - {1'b0, record_pointer[29:19]};
+    {top_borrow, room_top} <= {1'b0, pb_limit[39:30]} - {1'b0, record_pointer[39:30]};
   end
 
-  assign fits = ~room[35] & ((|room[34:7]) | (room[6:0] >= record_beats));
+  assign page_zero = room_page == 7'd0;
+  assign page_one = room_page == 7'd1;
+  assign middle_zero = room_middle == 11'd0;
+  assign middle_one = room_middle == 11'd1;
+  assign top_zero = room_top == 10'd0;
+  assign top_one = room_top == 10'd1;
+  assign page_borrow_out = page_borrow | (page_zero & low_borrow);
+  assign middle_borrow_out = middle_borrow | (middle_zero & page_borrow_out);
+
+  always_ff @(posedge clk) begin
+    room_negative <= top_borrow | (top_zero & middle_borrow_out);
+    room_large <= ~(low_borrow ? page_one : page_zero) | ~(page_borrow_out ? middle_one : middle_zero) | ~(middle_borrow_out ? top_one : top_zero);
+    room_beats <= room_low;
+  end
+
+  assign fits = ~room_negative & (room_large | (room_beats >= record_beats));
   assign candidate = ~field_malformed & (field_survivors != 8'd0) & field_covers;
   assign record_writes = candidate & fits;
   assign frame_end = field_eof & ~field_malformed;
@@ -170,13 +208,42 @@ module mow_commit_decide (
   end
 
   // RUNNING POINTER
+  // The sum is taken in two steps, the low seven bits and their carry first.
+  logic        pointer_pending;
+  logic [6:0]  pointer_low;
+  logic        pointer_carry;
+  logic [39:12] pointer_high_sum;
+
+  mow_commit_carry #(
+    .WIDTH (28)
+  ) u_pointer_carry (
+    .clk   (clk),
+    .value (record_pointer[39:12]),
+    .carry (pointer_carry),
+    .sum   (pointer_high_sum)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_core_n) begin
+      pointer_pending <= 1'b0;
+    end else begin
+      pointer_pending <= (state == DECIDE_CHECK) & record_writes;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == DECIDE_CHECK) begin
+      {pointer_carry, pointer_low} <= {1'b0, record_pointer[11:5]} + {1'b0, record_beats};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_core_n) begin
       record_pointer <= pb_base;
     end else if (pb_base_written || frame_done) begin
       record_pointer <= pb_base;
-    end else if (state == DECIDE_CHECK && record_writes) begin
-      record_pointer <= record_pointer + 35'(record_beats);
+    end else if (pointer_pending) begin
+      record_pointer <= {pointer_high_sum, pointer_low};
     end
   end
 

@@ -11,9 +11,11 @@ module mow_commit_retire (
   input  logic       sequence_done,
   input  logic [2:0] sequence_slot,
 
-  // oldest beat in the W slice
+  // beats in the W slice
   input  logic       w_out_valid,
   input  logic [2:0] w_out_slot,
+  input  logic [1:0] w_held_valid,
+  input  logic [5:0] w_held_slot,
 
   output logic       retire_valid,
   output logic [2:0] retire_slot,
@@ -31,8 +33,8 @@ module mow_commit_retire (
   logic       retire_now;
   logic       credit_flop;
 
-  // Earlier slots have left the W slice, so a beat of this slot in the slice is in its output register.
-  assign beats_held = w_out_valid & (w_out_slot == retire_pointer);
+  // a beat of this slot still in the W slice
+  assign beats_held = (w_out_valid & (w_out_slot == retire_pointer)) | (w_held_valid[0] & (w_held_slot[2:0] == retire_pointer)) | (w_held_valid[1] & (w_held_slot[5:3] == retire_pointer));
   assign retire_now = decided[retire_pointer] & triangles_done[retire_pointer] & (~writes[retire_pointer] | (written[retire_pointer] & ~beats_held));
 
   // RETIRE

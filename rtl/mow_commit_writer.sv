@@ -84,13 +84,20 @@ module mow_commit_writer (
   assign outstanding_full = outstanding[6];
   assign outstanding_any = outstanding != 7'd0;
 
+  // both neighbours of the count are ready before the issue is known
+  logic [6:0] outstanding_up;
+  logic [6:0] outstanding_down;
+
+  assign outstanding_up = outstanding + 7'd1;
+  assign outstanding_down = outstanding - 7'd1;
+
   always_ff @(posedge clk) begin
     if (!rst_core_n) begin
       outstanding <= '0;
     end else if (burst_issue && !response_valid) begin
-      outstanding <= outstanding + 7'd1;
+      outstanding <= outstanding_up;
     end else if (!burst_issue && response_valid) begin
-      outstanding <= outstanding - 7'd1;
+      outstanding <= outstanding_down;
     end
   end
 
@@ -99,6 +106,7 @@ module mow_commit_writer (
   // written. The frame write-out uses the same burst split.
   typedef enum logic [2:0] {
     PLAN_IDLE,
+    PLAN_FIELDS,
     PLAN_LENGTH,
     PLAN_SUM,
     PLAN_BURSTS,
@@ -116,14 +124,13 @@ module mow_commit_writer (
   logic [6:0]   plan_vertices;
   logic [3:0]   plan_triangle_beats;
   logic [6:0]   plan_beats;
+  logic [39:5]  plan_base;          // start of the record or frame write-out
   logic [39:5]  plan_start;
   logic [6:0]   plan_first_length;
   logic [6:0]   plan_second_length;
   logic [39:12] plan_split_address;
   logic [31:0]  plan_entry;
-  logic [39:5]  record_start;       // where the next record goes
   logic [3:0]   triangle_beats_next;  // ceil(3S / 32)
-  logic [39:5]  burst_start;
   logic [6:0]   burst_beats;
   logic [7:0]   boundary_sum;
   logic         split;
@@ -140,13 +147,16 @@ module mow_commit_writer (
       case (plan_state)
         PLAN_IDLE: begin
           if (frame_start) begin
-            plan_state <= PLAN_BURSTS;
+            plan_state <= PLAN_SUM;
             plan_frame <= 1'b1;
           end else if (plan_record_start) begin
-            plan_state <= PLAN_LENGTH;
+            plan_state <= PLAN_FIELDS;
             plan_frame <= 1'b0;
             plan_pointer <= plan_pointer + 4'd1;
           end
+        end
+        PLAN_FIELDS: begin
+          plan_state <= PLAN_LENGTH;
         end
         PLAN_LENGTH: begin
           plan_state <= PLAN_SUM;
@@ -169,8 +179,10 @@ module mow_commit_writer (
   always_ff @(posedge clk) begin
     if (plan_record_start) begin
       plan_slot <= list_slot;
-      plan_survivors <= slot_survivors[8*list_slot +: 8];
-      plan_vertices <= slot_vertex_survivors[7*list_slot +: 7];
+    end
+    if (plan_state == PLAN_FIELDS) begin
+      plan_survivors <= slot_survivors[8*plan_slot +: 8];
+      plan_vertices <= slot_vertex_survivors[7*plan_slot +: 7];
     end
     if (plan_state == PLAN_LENGTH) begin
       plan_triangle_beats <= triangle_beats_next;
@@ -182,29 +194,89 @@ module mow_commit_writer (
 
   assign triangle_beats_next = 4'(({1'b0, plan_survivors} + {plan_survivors, 1'b0} + 9'd31) >> 5);
 
-  // A burst ends at the 4 KB boundary (128 beats) when start plus length passes it.
-  assign burst_start = plan_frame ? frame_addr : record_start;
-  assign burst_beats = plan_frame ? 7'd32 : plan_beats;
-  assign boundary_sum = {1'b0, burst_beats} + {1'b0, burst_start[11:5]};
-  assign split = boundary_sum > 8'd128;
+  // RECORD START
+  // The running start and its offset from PB_BASE advance in two steps, the low seven bits with
+  // the plan and the rest a cycle later, well before the next plan reads them.
+  logic [39:5]  record_start;       // where the next record goes
+  logic [31:0]  record_offset;      // record_start - PB_BASE in beats
+  logic         start_carry;
+  logic         offset_carry;
+  logic [39:12] start_high_sum;
+  logic [31:7]  offset_high_sum;
 
+  mow_commit_carry #(
+    .WIDTH (28)
+  ) u_start_carry (
+    .clk   (clk),
+    .value (record_start[39:12]),
+    .carry (start_carry),
+    .sum   (start_high_sum)
+  );
+
+  mow_commit_carry #(
+    .WIDTH (25)
+  ) u_offset_carry (
+    .clk   (clk),
+    .value (record_offset[31:7]),
+    .carry (offset_carry),
+    .sum   (offset_high_sum)
+  );
+
+  // loaded two cycles before the burst split, as the page increment needs a stable value
   always_ff @(posedge clk) begin
-    if (plan_state == PLAN_BURSTS) begin
-      plan_start <= burst_start;
-      plan_first_length <= split ? ~burst_start[11:5] : burst_beats - 7'd1;
-      plan_second_length <= boundary_sum[6:0] - 7'd1;
-      plan_split_address <= burst_start[39:12] + 28'd1;
-      plan_entry <= record_start[36:5] - pb_base[36:5];
+    if (frame_start) begin
+      plan_base <= frame_addr;
+    end else if (plan_state == PLAN_LENGTH) begin
+      plan_base <= record_start;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_core_n) begin
       record_start <= pb_base;
+      record_offset <= '0;
+      start_carry <= 1'b0;
+      offset_carry <= 1'b0;
     end else if (pb_base_written || frame_done) begin
       record_start <= pb_base;
+      record_offset <= '0;
+      start_carry <= 1'b0;
+      offset_carry <= 1'b0;
     end else if (plan_state == PLAN_BURSTS && !plan_frame) begin
-      record_start <= record_start + 35'(plan_beats);
+      {start_carry, record_start[11:5]} <= {1'b0, record_start[11:5]} + {1'b0, plan_beats};
+      {offset_carry, record_offset[6:0]} <= {1'b0, record_offset[6:0]} + {1'b0, plan_beats};
+    end else begin
+      record_start[39:12] <= start_high_sum;
+      record_offset[31:7] <= offset_high_sum;
+      start_carry <= 1'b0;
+      offset_carry <= 1'b0;
+    end
+  end
+
+  // BURST SPLIT
+  // A burst ends at the 4 KB boundary (128 beats) when start plus length passes it.
+  logic [39:12] next_page;
+
+  mow_commit_carry #(
+    .WIDTH (28)
+  ) u_page_carry (
+    .clk   (clk),
+    .value (plan_base[39:12]),
+    .carry (1'b1),
+    .sum   (next_page)
+  );
+
+  assign burst_beats = plan_frame ? 7'd32 : plan_beats;
+  assign boundary_sum = {1'b0, burst_beats} + {1'b0, plan_base[11:5]};
+  assign split = boundary_sum > 8'd128;
+
+  always_ff @(posedge clk) begin
+    if (plan_state == PLAN_BURSTS) begin
+      plan_start <= plan_base;
+      plan_first_length <= split ? ~plan_base[11:5] : burst_beats - 7'd1;
+      plan_second_length <= boundary_sum[6:0] - 7'd1;
+      plan_split_address <= next_page;
+      plan_entry <= record_offset;
     end
   end
 
@@ -214,15 +286,15 @@ module mow_commit_writer (
   logic         staged_frame_full;
 
   always_ff @(posedge clk) begin
-    if (plan_record_start) begin
-      staged[31:0] <= slot_meshlet_id[32*list_slot +: 32];
-      staged[38:32] <= slot_vertex_survivors[7*list_slot +: 7];
+    if (plan_state == PLAN_FIELDS) begin
+      staged[31:0] <= slot_meshlet_id[32*plan_slot +: 32];
+      staged[38:32] <= slot_vertex_survivors[7*plan_slot +: 7];
       staged[39] <= 1'b0;
-      staged[47:40] <= slot_survivors[8*list_slot +: 8];
-      staged[48] <= slot_eof[list_slot];
+      staged[47:40] <= slot_survivors[8*plan_slot +: 8];
+      staged[48] <= slot_eof[plan_slot];
       staged[63:49] <= '0;
-      staged[191:64] <= slot_box[128*list_slot +: 128];
-      staged[207:192] <= slot_rect[16*list_slot +: 16];
+      staged[191:64] <= slot_box[128*plan_slot +: 128];
+      staged[207:192] <= slot_rect[16*plan_slot +: 16];
       staged[255:208] <= '0;
     end else if (frame_lane_valid) begin
       for (int lane = 0; lane < 8; lane++) begin
@@ -248,10 +320,13 @@ module mow_commit_writer (
   logic [2:0]   current_slot;
   logic [31:0]  current_entry;
   logic [3:0]   triangle_left;
-  logic [3:0]   triangle_beat;
+  logic         triangle_final;     // one triangle beat left
   logic [6:0]   vertex_left;
+  logic         vertex_final;       // one vertex beat left
   logic [6:0]   burst_left;         // beats left in the current burst
+  logic         burst_zero;
   logic [6:0]   second_length;
+  logic         second_zero;
   logic [39:12] split_address;
   logic [4:0]   frame_beat;
   logic         triangle_available;
@@ -271,23 +346,22 @@ module mow_commit_writer (
   logic [6:0]   beat_length;
   logic [255:0] beat_data;
   logic [31:0]  beat_strobe;
-  logic         middle_new_burst;
   logic         middle_last;
   logic         issue_ready;
   logic         issue;
   logic [255:0] append_data;
   logic [31:0]  append_strobe;
+  logic [255:0] triangle_data;
 
   // A beat goes out only once it is known whether it is the slot's last, so the credit can follow
   // its handshake within the bound even when the appends after it are all dropped.
   logic vertex_allowed;
   logic append_allowed;
 
-  assign vertex_allowed = (vertex_left != 7'd1) | queue_valid;
+  assign vertex_allowed = ~vertex_final | queue_valid;
   assign append_allowed = queue_last | queue_next_known;
 
-  assign middle_new_burst = burst_left == 7'd0;
-  assign middle_last = middle_new_burst ? (second_length == 7'd0) : (burst_left == 7'd1);
+  assign middle_last = burst_zero ? second_zero : (burst_left == 7'd1);
 
   for (genvar j = 0; j < 8; j++) begin : g_lane
     logic lane_here;
@@ -301,7 +375,7 @@ module mow_commit_writer (
     beat_valid = 1'b0;
     beat_first = 1'b0;
     beat_small = 1'b0;
-    beat_new_burst = middle_new_burst;
+    beat_new_burst = burst_zero;
     beat_last = middle_last;
     beat_address = {split_address, 12'd0};
     beat_length = second_length;
@@ -314,7 +388,7 @@ module mow_commit_writer (
       end
       SEQUENCE_TRIANGLE: begin
         beat_valid = triangle_available;
-        beat_data = tb_rd_data;
+        beat_data = triangle_data;
       end
       SEQUENCE_VERTEX: begin
         beat_valid = gv_valid & vertex_allowed;
@@ -345,6 +419,7 @@ module mow_commit_writer (
     end
   end
 
+  // The slices' ready and the outstanding limit come from flip-flops.
   assign issue_ready = w_in_ready & (~beat_new_burst | (aw_in_ready & ~outstanding_full));
   assign issue = beat_valid & issue_ready;
   assign burst_issue = issue & beat_new_burst;
@@ -364,8 +439,8 @@ module mow_commit_writer (
   logic vertex_end;
   logic frame_end;
 
-  assign triangle_end = (sequence_state == SEQUENCE_TRIANGLE) & issue & (triangle_left == 4'd1);
-  assign vertex_end = (sequence_state == SEQUENCE_VERTEX) & issue & (vertex_left == 7'd1);
+  assign triangle_end = (sequence_state == SEQUENCE_TRIANGLE) & issue & triangle_final;
+  assign vertex_end = (sequence_state == SEQUENCE_VERTEX) & issue & vertex_final;
   assign record_end = queue_pop & queue_last;
   assign frame_end = (sequence_state == SEQUENCE_FRAME) & issue & (frame_beat == 5'd31);
 
@@ -423,36 +498,35 @@ module mow_commit_writer (
       current_slot <= plan_frame ? 3'd0 : plan_slot;
       current_entry <= plan_entry;
       triangle_left <= plan_triangle_beats;
+      triangle_final <= plan_triangle_beats == 4'd1;
       vertex_left <= plan_vertices;
+      vertex_final <= plan_vertices == 7'd1;
       burst_left <= plan_first_length;
+      burst_zero <= plan_first_length == 7'd0;
       second_length <= plan_second_length;
+      second_zero <= plan_second_length == 7'd0;
       split_address <= plan_split_address;
     end else if (issue) begin
       if (!beat_small) begin
-        burst_left <= middle_new_burst ? second_length : burst_left - 7'd1;
+        burst_left <= burst_zero ? second_length : burst_left - 7'd1;
+        burst_zero <= burst_zero ? second_zero : (burst_left == 7'd1);
       end
       if (sequence_state == SEQUENCE_TRIANGLE) begin
         triangle_left <= triangle_left - 4'd1;
+        triangle_final <= triangle_left == 4'd2;
       end
       if (sequence_state == SEQUENCE_VERTEX) begin
         vertex_left <= vertex_left - 7'd1;
+        vertex_final <= vertex_left == 7'd2;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_core_n) begin
-      triangle_beat <= '0;
       frame_beat <= '0;
-    end else begin
-      if (triangle_end) begin
-        triangle_beat <= '0;
-      end else if (sequence_state == SEQUENCE_TRIANGLE && issue) begin
-        triangle_beat <= triangle_beat + 4'd1;
-      end
-      if (sequence_state == SEQUENCE_FRAME && issue) begin
-        frame_beat <= frame_beat + 5'd1;
-      end
+    end else if (sequence_state == SEQUENCE_FRAME && issue) begin
+      frame_beat <= frame_beat + 5'd1;
     end
   end
 
@@ -499,18 +573,12 @@ module mow_commit_writer (
   logic [1:0] ready_seen;           // tb_ready of the cycle before
   logic [1:0] wait_low;
   logic [1:0] buffer_usable;
-  logic       address_settled;      // read address unchanged since the cycle before
   logic       empty_release;
   logic       release_buffer;
 
   assign buffer_usable = ready_seen & ~wait_low;
   assign empty_release = decided[buffer_slot] & ~writes[buffer_slot] & ~triangles_done[buffer_slot] & buffer_usable[buffer];
   assign release_buffer = empty_release | triangle_end;
-  assign triangle_available = (buffer_slot == current_slot) & buffer_usable[buffer] & address_settled;
-
-  // The next beat is addressed in the cycle its predecessor is issued, since read data comes a cycle later.
-  assign tb_rd_buf = buffer;
-  assign tb_rd_beat = (sequence_state == SEQUENCE_TRIANGLE && issue) ? triangle_beat + 4'd1 : triangle_beat;
 
   always_ff @(posedge clk) begin
     if (!rst_core_n) begin
@@ -518,11 +586,9 @@ module mow_commit_writer (
       buffer <= 1'b0;
       ready_seen <= '0;
       wait_low <= '0;
-      address_settled <= 1'b0;
       tb_release <= '0;
     end else begin
       ready_seen <= tb_ready;
-      address_settled <= ~release_buffer;
       tb_release <= '0;
       for (int b = 0; b < 2; b++) begin
         if (release_buffer && buffer == 1'(b)) begin
@@ -551,15 +617,55 @@ module mow_commit_writer (
     end
   end
 
+  // TRIANGLE READS
+  // The read address is a flip-flop, so the reads run ahead of the beats: the read data register
+  // in the compaction unit and a held beat here form a two-beat window. The address is always the
+  // beat after the window; it advances when that beat can be kept.
+  logic       read_ok;              // the read of this cycle returns a beat of this record
+  logic       read_valid;           // tb_rd_data holds the beat after the held one
+  logic       held_valid;
+  logic [255:0] held_data;
+  logic       window_any;
+  logic       consume;
+
+  assign read_ok = decided[buffer_slot] & writes[buffer_slot] & ~triangles_done[buffer_slot] & buffer_usable[buffer] & (tb_rd_beat < tb_beats[4*buffer +: 4]);
+  assign window_any = held_valid | read_valid;
+  assign consume = (sequence_state == SEQUENCE_TRIANGLE) & issue;
+  assign triangle_available = window_any & (buffer_slot == current_slot);
+  assign triangle_data = held_valid ? held_data : tb_rd_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_core_n || release_buffer) begin
+      tb_rd_beat <= '0;
+      read_valid <= 1'b0;
+      held_valid <= 1'b0;
+    end else begin
+      read_valid <= read_ok;
+      held_valid <= window_any & ~consume;
+      if (read_ok && (consume || !window_any)) begin
+        tb_rd_beat <= tb_rd_beat + 4'd1;
+      end
+    end
+  end
+
+  // a free held register follows the read data
+  always_ff @(posedge clk) begin
+    if (!held_valid) begin
+      held_data <= tb_rd_data;
+    end
+  end
+
+  assign tb_rd_buf = buffer;
+
   // ASSERTIONS
   always_ff @(posedge clk) begin
     if (rst_core_n) begin
       assert (outstanding <= 7'd64);
       assert (!frame_start || (plan_state == PLAN_IDLE && sequence_state == SEQUENCE_IDLE));
       assert (!release_buffer || tb_slot[3*buffer +: 3] == buffer_slot);
-      assert (!triangle_end || tb_beats[4*buffer +: 4] == triangle_beat + 4'd1);
+      assert (!triangle_end || tb_beats[4*buffer +: 4] == tb_rd_beat);
       assert (!vertex_end || gv_last);
-      assert (!((sequence_state == SEQUENCE_VERTEX) && issue && vertex_left != 7'd1) || !gv_last);
+      assert (!((sequence_state == SEQUENCE_VERTEX) && issue && !vertex_final) || !gv_last);
     end
   end
 

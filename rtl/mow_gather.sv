@@ -16,78 +16,181 @@ module mow_gather (
   input  logic          gv_ready
 );
 
-  // CURRENT REQUEST
-  logic [63:0] remaining;
-  logic [6:0]  remaining_count;
-  logic [2:0]  current_slot;
-  logic        has_work;
-  logic        last;
-  logic        reserve_ready;
-  logic        issue;
-  logic        accept;
-  logic [63:0] cleared;
+  // The mask alone marks the vertices and the last one of a slot.
+  logic [55:0] unused_vertex_survivors;
 
-  assign has_work = remaining_count != 7'd0;
-  assign last = remaining_count == 7'd1;
-  assign issue = has_work & reserve_ready;
-  assign gr_ready = ~has_work | (issue & last);
+  assign unused_vertex_survivors = slot_vertex_survivors;
+
+  // GROUP STAGE
+  // The mask is taken in groups of eight bits. This stage passes one non-empty group a cycle
+  // to the group queue; the mask itself is read from the slot table, which holds it until the
+  // slot retires, after its last vertex has left this unit.
+  logic [7:0]  groups_left;
+  logic [2:0]  group_slot;
+  logic [7:0]  group_slot_select;
+  logic        group_busy;
+  logic [7:0]  group_first;
+  logic        group_single;
+  logic        group_emit;
+  logic        queue_full;
+  logic        accept;
+  logic [7:0]  request_slot_select;
+  logic [7:0]  request_groups;
+
+  assign group_busy = |groups_left;
+
+  always_comb begin
+    for (int g = 0; g < 8; g++) begin
+      group_first[g] = groups_left[g] & ((groups_left & ((8'd1 << g) - 8'd1)) == 8'd0);
+    end
+  end
+
+  assign group_single = (groups_left & ~group_first) == 8'd0;
+  assign group_emit = group_busy & ~queue_full;
+  assign gr_ready = ~group_busy | (~queue_full & group_single);
   assign accept = gr_valid & gr_ready;
+
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      request_slot_select[s] = gr_slot == 3'(s);
+    end
+  end
+
+  always_comb begin
+    request_groups = '0;
+    for (int s = 0; s < 8; s++) begin
+      for (int g = 0; g < 8; g++) begin
+        request_groups[g] = request_groups[g] | (request_slot_select[s] & |slot_mask[64*s+8*g +: 8]);
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_core_n) begin
-      remaining_count <= '0;
+      groups_left <= '0;
     end else if (accept) begin
-      remaining_count <= slot_vertex_survivors[7*gr_slot +: 7];
-    end else if (issue) begin
-      remaining_count <= remaining_count - 7'd1;
+      groups_left <= request_groups;
+    end else if (group_emit) begin
+      groups_left <= groups_left & ~group_first;
     end
   end
 
   always_ff @(posedge clk) begin
     if (accept) begin
-      remaining <= slot_mask[64*gr_slot +: 64];
-      current_slot <= gr_slot;
+      group_slot <= gr_slot;
+      group_slot_select <= request_slot_select;
+    end
+  end
+
+  // group bits of the current slot, one-hot selects
+  logic [63:0] slot_bits;
+  logic [7:0]  emit_bits;
+  logic [2:0]  emit_group;
+
+  always_comb begin
+    slot_bits = '0;
+    for (int s = 0; s < 8; s++) begin
+      slot_bits = slot_bits | (slot_mask[64*s +: 64] & {64{group_slot_select[s]}});
+    end
+  end
+
+  always_comb begin
+    emit_bits = '0;
+    emit_group = '0;
+    for (int g = 0; g < 8; g++) begin
+      emit_bits = emit_bits | (slot_bits[8*g +: 8] & {8{group_first[g]}});
+      emit_group = emit_group | (3'(g) & {3{group_first[g]}});
+    end
+  end
+
+  // GROUP QUEUE
+  // Two entries with a registered full flag, so that the group stage does not wait on the bit stage
+  // in the same cycle; one entry is written and one read each cycle at full rate.
+  localparam int ENTRY_WIDTH = 15;
+
+  logic [ENTRY_WIDTH-1:0] queue_entry [0:1];
+  logic [ENTRY_WIDTH-1:0] queue_head;
+  logic [1:0]             queue_count;
+  logic                   queue_write_pointer;
+  logic                   queue_read_pointer;
+  logic                   queue_valid;
+  logic                   queue_pop;
+
+  assign queue_full = queue_count[1];
+  assign queue_valid = |queue_count;
+  assign queue_head = queue_entry[queue_read_pointer];
+
+  always_ff @(posedge clk) begin
+    if (!rst_core_n) begin
+      queue_count <= '0;
+      queue_write_pointer <= 1'b0;
+      queue_read_pointer <= 1'b0;
+    end else begin
+      queue_count <= queue_count + 2'(group_emit) - 2'(queue_pop);
+      if (group_emit) begin
+        queue_write_pointer <= ~queue_write_pointer;
+      end
+      if (queue_pop) begin
+        queue_read_pointer <= ~queue_read_pointer;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 2; i++) begin
+      if (group_emit && queue_write_pointer == 1'(i)) begin
+        queue_entry[i] <= {group_single, group_slot, emit_group, emit_bits};
+      end
+    end
+  end
+
+  // BIT STAGE
+  // One vertex a cycle from the current group; the next group is loaded with its last vertex.
+  logic       bit_valid;
+  logic [7:0] bit_mask;
+  logic [2:0] bit_group;
+  logic [2:0] bit_slot;
+  logic       bit_last_group;
+  logic [7:0] bit_first;
+  logic       bit_single;
+  logic [2:0] bit_index;
+  logic       reserve_ready;
+  logic       issue;
+  logic       last;
+
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      bit_first[j] = bit_mask[j] & ((bit_mask & ((8'd1 << j) - 8'd1)) == 8'd0);
+    end
+  end
+
+  always_comb begin
+    bit_index = '0;
+    for (int j = 0; j < 8; j++) begin
+      bit_index = bit_index | (3'(j) & {3{bit_first[j]}});
+    end
+  end
+
+  assign bit_single = (bit_mask & ~bit_first) == 8'd0;
+  assign issue = bit_valid & reserve_ready;
+  assign last = bit_last_group & bit_single;
+  assign queue_pop = queue_valid & (~bit_valid | (issue & bit_single));
+
+  always_ff @(posedge clk) begin
+    if (!rst_core_n) begin
+      bit_valid <= 1'b0;
+    end else if (queue_pop) begin
+      bit_valid <= 1'b1;
+    end else if (issue && bit_single) begin
+      bit_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (queue_pop) begin
+      {bit_last_group, bit_slot, bit_group, bit_mask} <= queue_head;
     end else if (issue) begin
-      remaining <= cleared;
-    end
-  end
-
-  // NEXT SET BIT
-  // The search runs in groups of eight bits, so its depth stays near that of
-  // an eight-bit priority encoder instead of a 64-bit chain.
-  logic [7:0]  group_any;
-  logic [7:0]  group_first;
-  logic [63:0] lowest;
-  logic [5:0]  next_addr;
-
-  always_comb begin
-    for (int g = 0; g < 8; g++) begin
-      group_any[g] = |remaining[8*g +: 8];
-    end
-  end
-
-  always_comb begin
-    for (int g = 0; g < 8; g++) begin
-      group_first[g] = group_any[g] & ((group_any & ((8'd1 << g) - 8'd1)) == 8'd0);
-    end
-  end
-
-  always_comb begin
-    for (int g = 0; g < 8; g++) begin
-      for (int j = 0; j < 8; j++) begin
-        lowest[8*g+j] = group_first[g] & remaining[8*g+j] & ((remaining[8*g +: 8] & ((8'd1 << j) - 8'd1)) == 8'd0);
-      end
-    end
-  end
-
-  assign cleared = remaining & ~lowest;
-
-  always_comb begin
-    next_addr = '0;
-    for (int i = 0; i < 64; i++) begin
-      if (lowest[i]) begin
-        next_addr = next_addr | 6'(i);
-      end
+      bit_mask <= bit_mask & ~bit_first;
     end
   end
 
@@ -106,8 +209,8 @@ module mow_gather (
 
   always_ff @(posedge clk) begin
     if (issue) begin
-      issue_slot <= current_slot;
-      issue_addr <= next_addr;
+      issue_slot <= bit_slot;
+      issue_addr <= {bit_group, bit_index};
     end
   end
 
@@ -159,15 +262,14 @@ module mow_gather (
   end
 
   // CENTRE SELECT
-  logic         fill_valid;
   logic [255:0] fill_data;
 
-  assign fill_valid = |side_valid;
   assign fill_data = (side_data[0] & {256{side_valid[0]}}) | (side_data[1] & {256{side_valid[1]}});
 
   // OUTPUT FIFO
   // Eight entries cover the seven cycles from issue to FIFO write, so reads
-  // go at full rate while gv_ready stays high.
+  // go at full rate while gv_ready stays high. The far stage's valid announces
+  // each fill a cycle ahead, so the FIFO registers its write enables.
   mow_gather_fifo #(
     .DEPTH_LOG2 (3)
   ) u_fifo (
@@ -176,7 +278,7 @@ module mow_gather (
     .reserve_ready (reserve_ready),
     .reserve_valid (issue),
     .reserve_last  (last),
-    .fill_valid    (fill_valid),
+    .fill_next     (|far_valid),
     .fill_data     (fill_data),
     .out_valid     (gv_valid),
     .out_data      (gv_data),

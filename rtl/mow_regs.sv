@@ -86,40 +86,23 @@ module mow_regs (
   logic        event_packet_dropped;
   logic        event_nan_vertex;
 
+  // These registers have no reset: they copy registered signals of other units, which hold their
+  // reset values while the core is in reset. With a reset they would equal flip-flops in those
+  // units, and synthesis would merge them there, away from the counters.
   always_ff @(posedge clk) begin
-    if (!rst_core_n) begin
-      status_occupied <= '0;
-      status_busy <= 1'b0;
-      event_meshlet_retired <= 1'b0;
-      event_record_written <= 1'b0;
-      event_append_written <= 1'b0;
-      event_record_dropped <= 1'b0;
-      event_append_dropped <= 1'b0;
-      event_frame_done <= 1'b0;
-      event_axi_error <= 1'b0;
-      event_triangle_drops <= '0;
-      event_malformed <= 1'b0;
-      event_packet_dropped <= 1'b0;
-      event_nan_vertex <= 1'b0;
-    end else begin
-      status_occupied <= slot_occupied;
-      status_busy <= commit_busy;
-      event_meshlet_retired <= meshlet_retired;
-      event_record_written <= record_written;
-      event_append_written <= append_written;
-      event_record_dropped <= record_dropped;
-      event_append_dropped <= append_dropped;
-      event_frame_done <= frame_done;
-      event_axi_error <= axi_error;
-      event_triangle_drops <= tri_dropped_count;
-      event_malformed <= malformed;
-      event_packet_dropped <= packet_dropped;
-      event_nan_vertex <= nan_vertex;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    status_pointer <= rec_ptr;
+    status_occupied <= slot_occupied;
+    status_busy <= commit_busy;
+    event_meshlet_retired <= meshlet_retired;
+    event_record_written <= record_written;
+    event_append_written <= append_written;
+    event_record_dropped <= record_dropped;
+    event_append_dropped <= append_dropped;
+    event_frame_done <= frame_done;
+    event_axi_error <= axi_error;
+    event_triangle_drops <= tri_dropped_count;
+    event_malformed <= malformed;
+    event_packet_dropped <= packet_dropped;
+    event_nan_vertex <= nan_vertex;
   end
 
   logic idle;
@@ -205,6 +188,41 @@ module mow_regs (
                       | (access_write & read_only_hit)
                       | (access_write & config_hit[BIN_STRIDE] & ~stride_legal);
 
+  // read sources, in address order: 0x00 to 0x0D, then the counters from 0x10
+  localparam int POINTER_LOW = 12;
+  localparam int POINTER_HIGH = 13;
+  localparam int FIRST_COUNTER = 14;
+  localparam int READ_SOURCES = FIRST_COUNTER + COUNTERS;
+
+  logic [READ_SOURCES-1:0] read_hit;
+
+  always_comb begin
+    for (int r = 0; r < FIRST_COUNTER; r++) begin
+      read_hit[r] = access_address == 8'(r);
+    end
+    for (int k = 0; k < COUNTERS; k++) begin
+      read_hit[FIRST_COUNTER+k] = access_address == 8'(k + 16);
+    end
+  end
+
+  // DECODE STAGE
+  // The decode is registered here; the read data is selected from it in the apply stage.
+  logic [CONFIG_WORDS-1:0] decode_config_write;
+  logic decode_config_access;
+  logic decode_status_clear;
+  logic decode_error;
+  logic [READ_SOURCES-1:0] read_select;
+
+  always_ff @(posedge clk) begin
+    if (decode_valid) begin
+      read_select <= read_hit & {READ_SOURCES{~access_write}};
+      decode_config_write <= config_write;
+      decode_config_access <= access_write & |config_hit;
+      decode_status_clear <= access_write & status_hit;
+      decode_error <= access_error;
+    end
+  end
+
   // READ DATA
   logic [31:5] pb_base_low;
   logic [7:0]  pb_base_high;
@@ -216,57 +234,45 @@ module mow_regs (
   logic [7:0]  frame_addr_high;
   logic [7:0]  flags;
   logic [31:0] counter [COUNTERS];
+  logic [31:0] read_source [READ_SOURCES];
   logic [31:0] read_value;
 
-  always_comb begin
-    case (access_address)
-      8'h00: read_value = 32'h4D4F_0001;
-      8'h01: read_value = {8'd0, flags, status_occupied, 7'd0, idle};
-      8'h02: read_value = {pb_base_low, 5'd0};
-      8'h03: read_value = {24'd0, pb_base_high};
-      8'h04: read_value = {pb_limit_low, 5'd0};
-      8'h05: read_value = {24'd0, pb_limit_high};
-      8'h06: read_value = {bin_base_low, 2'd0};
-      8'h07: read_value = {24'd0, bin_base_high};
-      8'h08: read_value = {27'd0, stride_log2};
-      8'h09: read_value = {24'd0, bin_hl, bin_wl};
-      8'h0A: read_value = {frame_addr_low, 5'd0};
-      8'h0B: read_value = {24'd0, frame_addr_high};
-      8'h0C: read_value = status_pointer[31:0];
-      8'h0D: read_value = {24'd0, status_pointer[39:32]};
-      8'h10: read_value = counter[FRAME_COUNT];
-      8'h11: read_value = counter[MESHLET_COUNT];
-      8'h12: read_value = counter[RECORD_COUNT];
-      8'h13: read_value = counter[APPEND_COUNT];
-      8'h14: read_value = counter[RECORD_DROP_COUNT];
-      8'h15: read_value = counter[APPEND_DROP_COUNT];
-      8'h16: read_value = counter[TRIANGLE_DROP_COUNT];
-      8'h17: read_value = counter[NAN_COUNT];
-      8'h18: read_value = counter[MALFORMED_COUNT];
-      8'h19: read_value = counter[PACKET_DROP_COUNT];
-      8'h1A: read_value = counter[AXI_ERROR_COUNT];
-      default: read_value = '0;
-    endcase
-  end
-
-  // DECODE STAGE
-  // Read data is held until the next request, which keeps it stable while ack is high.
-  logic [CONFIG_WORDS-1:0] decode_config_write;
-  logic decode_config_access;
-  logic decode_status_clear;
-  logic decode_error;
-
+  // pointer sampled for a read only
   always_ff @(posedge clk) begin
     if (decode_valid) begin
-      ack_read_data <= access_write ? 32'd0 : read_value;
-      decode_config_write <= config_write;
-      decode_config_access <= access_write & |config_hit;
-      decode_status_clear <= access_write & status_hit;
-      decode_error <= access_error;
+      status_pointer <= rec_ptr;
+    end
+  end
+
+  assign read_source[0] = 32'h4D4F_0001;
+  assign read_source[1] = {8'd0, flags, status_occupied, 7'd0, idle};
+  assign read_source[PB_BASE_LOW + 2] = {pb_base_low, 5'd0};
+  assign read_source[PB_BASE_HIGH + 2] = {24'd0, pb_base_high};
+  assign read_source[PB_LIMIT_LOW + 2] = {pb_limit_low, 5'd0};
+  assign read_source[PB_LIMIT_HIGH + 2] = {24'd0, pb_limit_high};
+  assign read_source[BIN_BASE_LOW + 2] = {bin_base_low, 2'd0};
+  assign read_source[BIN_BASE_HIGH + 2] = {24'd0, bin_base_high};
+  assign read_source[BIN_STRIDE + 2] = {27'd0, stride_log2};
+  assign read_source[BIN_SIZE + 2] = {24'd0, bin_hl, bin_wl};
+  assign read_source[FRAME_ADDR_LOW + 2] = {frame_addr_low, 5'd0};
+  assign read_source[FRAME_ADDR_HIGH + 2] = {24'd0, frame_addr_high};
+  assign read_source[POINTER_LOW] = status_pointer[31:0];
+  assign read_source[POINTER_HIGH] = {24'd0, status_pointer[39:32]};
+
+  for (genvar k = 0; k < COUNTERS; k++) begin : read_counters
+    assign read_source[FIRST_COUNTER + k] = counter[k];
+  end
+
+  // one-hot AND-OR select; no source selected for a write or an unmapped address
+  always_comb begin
+    read_value = '0;
+    for (int r = 0; r < READ_SOURCES; r++) begin
+      read_value = read_value | (read_source[r] & {32{read_select[r]}});
     end
   end
 
   // APPLY STAGE
+  // Read data is held until the next request, which keeps it stable while ack is high.
   logic [CONFIG_WORDS-1:0] config_apply;
   logic [7:0] flag_clear;
 
@@ -275,6 +281,7 @@ module mow_regs (
 
   always_ff @(posedge clk) begin
     if (apply_valid) begin
+      ack_read_data <= read_value;
       ack_error <= decode_error | (decode_config_access & ~idle);
     end
   end
@@ -410,6 +417,8 @@ module mow_regs (
   end
 
   // COUNTERS
+  // Each counter adds in its low byte; the carry into each upper byte is the low byte's carry
+  // and the registered all-ones flags of the bytes between, so no carry runs through 32 bits.
   logic [2:0] count_amount [COUNTERS];
 
   assign count_amount[FRAME_COUNT] = {2'b00, event_frame_done};
@@ -425,11 +434,31 @@ module mow_regs (
   assign count_amount[AXI_ERROR_COUNT] = {2'b00, event_axi_error};
 
   for (genvar k = 0; k < COUNTERS; k++) begin : counters
+    logic [8:0]  low_sum;
+    logic [3:1]  byte_carry;
+    logic [2:1]  byte_full;
+    logic [31:0] count_next;
+
+    assign low_sum = {1'b0, counter[k][7:0]} + 9'(count_amount[k]);
+    assign byte_carry[1] = low_sum[8];
+    assign byte_carry[2] = low_sum[8] & byte_full[1];
+    assign byte_carry[3] = low_sum[8] & byte_full[1] & byte_full[2];
+
+    always_comb begin
+      count_next[7:0] = low_sum[7:0];
+      for (int b = 1; b < 4; b++) begin
+        count_next[8*b +: 8] = counter[k][8*b +: 8] + 8'(byte_carry[b]);
+      end
+    end
+
     always_ff @(posedge clk) begin
       if (!rst_core_n) begin
         counter[k] <= '0;
+        byte_full <= '0;
       end else begin
-        counter[k] <= counter[k] + 32'(count_amount[k]);
+        counter[k] <= count_next;
+        byte_full[1] <= &count_next[15:8];
+        byte_full[2] <= &count_next[23:16];
       end
     end
   end

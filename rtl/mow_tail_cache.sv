@@ -255,6 +255,7 @@ module mow_tail_cache (
   logic [15:0] candidate;
   logic [15:0] candidate_upper;
   logic [15:0] replace_mask;         // entries at or after the round-robin pointer
+  logic [15:0] above_allocate;       // entries after the one allocated
   logic [15:0] first_upper;
   logic [15:0] first_any;
 
@@ -263,6 +264,14 @@ module mow_tail_cache (
   assign first_upper = candidate_upper & (~candidate_upper + 16'd1);
   assign first_any = candidate & (~candidate + 16'd1);
 
+  // The allocation is one-hot, so the entries after it are an AND-OR of constants.
+  always_comb begin
+    above_allocate = '0;
+    for (int e = 0; e < 16; e++) begin
+      above_allocate = above_allocate | ({16{look_allocate[e]}} & ~((16'd2 << e) - 16'd1));
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_core_n) begin
       victim_found <= 1'b0;
@@ -270,7 +279,7 @@ module mow_tail_cache (
     end else begin
       victim_found <= |candidate;
       if (|look_allocate) begin
-        replace_mask <= ~(look_allocate | (look_allocate - 16'd1));
+        replace_mask <= above_allocate;
       end
     end
   end
