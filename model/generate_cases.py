@@ -506,6 +506,17 @@ def run_limits():
     case.quiet()
     case.read_all()
 
+    # EACH SLOT WRITES RIGHT AFTER A FRAME END
+    # The slot after a frame end waits for the write-out and its responses with the W path empty; its
+    # credit still follows the W handshake of its last beat. Each slot also ends a frame, and passes
+    # that write nothing come between.
+    empty = make_meshlet([(1.0, 1.0)], [])
+    case.set_latency(150, 150)
+    for number in range(24):
+        send(empty if number % 3 == 2 else pair, end_of_frame=(number % 3 == 0))
+    case.quiet()
+    case.set_latency(2, 30)
+
     # SIXTY-FOUR WRITES OUTSTANDING
     case.set_latency(700, 700)
     send(make_meshlet([(-inf, -inf), (inf, inf), (3.0, 4.0)], [(0, 1, 2)]))
@@ -539,6 +550,42 @@ def run_limits():
     send(small)
     case.quiet()
     for address in (mow.STATUS, mow.REC_PTR_LO, mow.REC_PTR_HI, mow.RECORD_DROP_COUNT, mow.RECORD_COUNT):
+        case.read(address)
+    case.write(mow.STATUS, 1 << 17)
+
+    # PARAMETER BUFFER LIMIT AT THE TOP OF THE ADDRESS SPACE AND ACROSS ADDRESS BOUNDARIES
+    # Records of 3, 4, 5 and 47 beats: fits below the limit, fits exactly, passes 2^40, one beat over,
+    # P above the limit, room of 128 beats or more, with P and the limit on either side of bit 12, 19 or 30.
+    three_beats = make_meshlet([(1.0, 1.0)], [(0, 0, 0)])
+    four_beats = make_meshlet([(1.0, 1.0), (2.0, 2.0)], [(0, 1, 1)])
+
+    def window(pointer, limit):
+        return [(mow.PB_BASE_HI, pointer >> 32), (mow.PB_BASE_LO, pointer & mow.MASK32),
+                (mow.PB_LIMIT_HI, limit >> 32), (mow.PB_LIMIT_LO, limit & mow.MASK32)]
+
+    fit_steps = [
+        (window(0xFF_FFFF_FF00, 0xFF_FFFF_FFE0), [three_beats, four_beats, three_beats]),
+        ([(mow.PB_BASE_LO, 0xFFFF_FF80)], [four_beats, three_beats]),
+        ([(mow.PB_LIMIT_LO, 0xFFFF_FF00)], [three_beats]),
+        (window(0x40_0000_1000, 0x40_0000_0FE0), [three_beats, four_beats]),
+        ([(mow.PB_LIMIT_LO, 0x1060)], [four_beats, three_beats]),
+    ]
+    for boundary in (0x05_0000_1000, 0x05_0008_0000, 0x05_4000_0000):
+        fit_steps += [
+            (window(boundary - 0x40, boundary + 0x20), [three_beats, three_beats]),
+            (window(boundary, boundary - 0x20), [three_beats]),
+            (window(boundary - 0x40, boundary - 0x40 + 32 * 47), [big, three_beats]),
+            (window(boundary - 0x40, boundary - 0x40 + 32 * 46), [big, small]),
+            (window(boundary - 0x40, boundary - 0x40 + 32 * 130), [big, big, big, small]),
+        ]
+    for values, meshlets in fit_steps:
+        configure(case, values)
+        for meshlet in meshlets:
+            send(meshlet)
+        case.quiet()
+        for address in (mow.REC_PTR_LO, mow.REC_PTR_HI, mow.RECORD_DROP_COUNT):
+            case.read(address)
+    for address in (mow.STATUS, mow.RECORD_COUNT):
         case.read(address)
     case.write(mow.STATUS, 1 << 17)
 
@@ -582,7 +629,7 @@ def run_limits():
     case.read(mow.STATUS)
 
     # MALFORMED PACKETS TO FREE SLOTS
-    # contents stay clean, so no index error or NaN is seen before the packet proves malformed
+    # clean contents here; index errors and NaN vertices in malformed packets follow
     clean = make_meshlet([(1.0, 1.0), (2.0, 2.0), (3.0, 3.0), (4.0, 1.0)], [(0, 1, 0)] * 12)
     clean_long = make_meshlet([(float(number), 2.0) for number in range(70)], [(0, 1, 0)] * 12)
     malformed = [
@@ -604,6 +651,40 @@ def run_limits():
     for address in (mow.STATUS, mow.MALFORMED_COUNT, mow.MESHLET_COUNT, mow.FRAME_COUNT):
         case.read(address)
 
+    # MALFORMED BY BEAT COUNT AFTER INDEX ERRORS AND NAN VERTICES
+    # With a legal header, the beats up to the expected last one count as those of a good packet.
+    # Triangles 1 and 9 have an index error, triangle 3 is culled, vertices 1 and 4 are NaN and
+    # referenced, vertices 5 and 6 are NaN and unreferenced; lanes past T carry index 255.
+    case.write(mow.STATUS, 0xFFFFFFFF)
+    dirty_points = [(1.0, 1.0), (nan, 2.0), (3.0, 3.0), (4.0, 4.0), (5.0, nan), (nan, nan), (nan, 6.0)]
+    dirty_triangles = [(0, 1, 2), (0, 6, 2), (2, 3, 4), (7, 7, 7), (0, 1, 0), (3, 3, 3), (2, 2, 2), (1, 1, 1),
+                       (0, 0, 0), (200, 0, 0)]
+    dirty = make_meshlet(dirty_points, dirty_triangles, culled=(3,), filler=0x00FFFFFF)
+    dirty.vertex_count = 6
+    dirty_good = make_meshlet(dirty_points[:6], dirty_triangles, culled=(3,), filler=0x00FFFFFF)
+    dirty_malformed = [
+        dict(meshlet=dirty),
+        dict(meshlet=dirty, header_vertex_count=4),
+        dict(meshlet=dirty, vertex_beats=3),
+        dict(meshlet=dirty, vertex_beats=0),
+        dict(meshlet=dirty, triangle_beats=1, vertex_beats=0),
+        dict(meshlet=dirty, header_triangle_count=9, vertex_beats=5),
+        dict(meshlet=dirty, header_triangle_count=129),
+        dict(meshlet=dirty, header_vertex_count=65),
+    ]
+    send(dirty_good)
+    for options in [{}] + dirty_malformed:
+        if options:
+            assert case.packet(case.next_slot(), **options) == "malformed"
+        case.quiet()
+        for address in (mow.TRIANGLE_DROP_COUNT, mow.NAN_COUNT, mow.MALFORMED_COUNT):
+            case.read(address)
+    send(good)
+    case.quiet()
+    for address in (mow.STATUS, mow.MESHLET_COUNT, mow.RECORD_COUNT, mow.PACKET_DROP_COUNT):
+        case.read(address)
+    case.write(mow.STATUS, 0xFFFFFFFF)
+
     # PACKETS TO OCCUPIED SLOTS
     hole = case.next_slot()
     first, second = (hole + 1) % 8, (hole + 2) % 8
@@ -611,12 +692,12 @@ def run_limits():
     case.packet(second, good)
     case.quiet()
     case.read(mow.STATUS)
-    drops = [dict(meshlet=good)] + malformed
+    drops = [dict(meshlet=good)] + malformed + [dict(meshlet=dirty_good)] + dirty_malformed
     for number, options in enumerate(drops):
         case.packet(second if number % 2 else first, drop=True, **options)
     case.quiet()
-    case.read(mow.STATUS)
-    case.read(mow.PACKET_DROP_COUNT)
+    for address in (mow.STATUS, mow.PACKET_DROP_COUNT, mow.MALFORMED_COUNT, mow.TRIANGLE_DROP_COUNT, mow.NAN_COUNT):
+        case.read(address)
     case.packet(hole, good)
     for _ in range(6):
         send(good)

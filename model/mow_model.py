@@ -221,32 +221,44 @@ class Model:
             return "dropped"
         content = SlotContent()
         content.meshlet = meshlet
+        legal_header = vertex_count <= 64 and triangle_count <= 128
+        # beats past the expected last beat are ignored; an early ing_last delivers fewer
+        triangle_beats = beats[1:1 + triangle_beat_count]
+        vertices = beats[1 + triangle_beat_count:1 + triangle_beat_count + vertex_count]
         if malformed:
             content.malformed = True
+            if legal_header:
+                # the beats that arrived count as those of a good packet would
+                mask = self._triangles(triangle_beats, triangle_count, vertex_count)[1]
+                self._box(vertices, mask)
             self.slots[slot] = content
             self._retire_ready()
             return "malformed"
         content.end_of_frame = end_of_frame
-        vertices = beats[1 + triangle_beat_count:]
         content.vertices = vertices
+        content.survivors, content.mask = self._triangles(triangle_beats, triangle_count, vertex_count)
+        content.box = self._box(vertices, content.mask)
+        content.rect = self._rect(content.box)
+        self.slots[slot] = content
+        self._retire_ready()
+        return "accepted"
+
+    def _triangles(self, triangle_beats, triangle_count, vertex_count):
+        """Survivors and the referenced-vertex mask of the triangles in the given beats."""
+        survivors = []
         mask = 0
-        for number in range(triangle_count):
-            lane = (beats[1 + number // 8] >> (32 * (number % 8))) & MASK32
+        for number in range(min(triangle_count, 8 * len(triangle_beats))):
+            lane = (triangle_beats[number // 8] >> (32 * (number % 8))) & MASK32
             indices = [lane & 0xFF, (lane >> 8) & 0xFF, (lane >> 16) & 0xFF]
             if (lane >> 24) & 1:
                 continue
             if max(indices) >= vertex_count:
                 self._count("triangle_drop", "triangle_dropped")
                 continue
-            content.survivors.append(indices)
+            survivors.append(indices)
             for index in indices:
                 mask |= 1 << index
-        content.mask = mask
-        content.box = self._box(vertices, mask)
-        content.rect = self._rect(content.box)
-        self.slots[slot] = content
-        self._retire_ready()
-        return "accepted"
+        return survivors, mask
 
     def _box(self, vertices, mask):
         box = None

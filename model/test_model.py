@@ -180,6 +180,37 @@ class LimitTest(unittest.TestCase):
         self.assertEqual(model.credits[1], (1, None))
         self.assertEqual(model.read_register(mow.REC_PTR_LO), 0x120)
 
+    def test_record_limit_at_top(self):
+        model = mow.Model()
+        one = packet(1, [(1.0, 1.0)], [(0, 0, 0)])
+        pair = packet(2, [(1.0, 1.0), (2.0, 2.0)], [(0, 1, 1)])
+        model.ring_access(True, mow.PB_BASE_HI, 0xFF)
+        model.ring_access(True, mow.PB_BASE_LO, 0xFFFFFF00)
+        model.packet(0, one)
+        model.packet(1, pair)
+        model.packet(2, one)
+        self.assertEqual(model.counters["record_drop"], 1)
+        self.assertEqual(model.pointer, 0xFFFFFFFFE0)
+        # one beat too many, and P + 32R equal to 2^40
+        model.ring_access(True, mow.PB_BASE_LO, 0xFFFFFF80)
+        model.packet(3, pair)
+        model.packet(4, one)
+        self.assertEqual(model.counters["record_drop"], 2)
+        # P above the limit
+        model.ring_access(True, mow.PB_LIMIT_LO, 0xFFFFFF00)
+        model.packet(5, one)
+        for address, data in ((mow.PB_BASE_HI, 0x40), (mow.PB_BASE_LO, 0x1000), (mow.PB_LIMIT_HI, 0x40),
+                              (mow.PB_LIMIT_LO, 0x0FE0)):
+            self.assertEqual(model.ring_access(True, address, data), (0, 0))
+        model.packet(6, one)
+        model.ring_access(True, mow.PB_LIMIT_LO, 0x1060)
+        model.packet(7, one)
+        records = [write for write in model.writes if write.kind == "record"]
+        self.assertEqual([(write.address, write.length) for write in records],
+                         [(0xFFFFFFFF00, 2), (0xFFFFFFFF60, 3), (0xFFFFFFFF80, 2), (0x4000001000, 2)])
+        self.assertEqual(model.counters["record_drop"], 4)
+        self.assertEqual(model.pointer, 0x4000001060)
+
     def test_triangle_errors(self):
         model = mow.Model()
         points = [(1.0, 1.0), (2.0, 2.0), (3.0, 3.0)]
@@ -202,6 +233,101 @@ class LimitTest(unittest.TestCase):
         bad_header = mow.header_beat(65, 0, True, 5)
         self.assertEqual(model.packet(2, [bad_header] + good[1:] * 13), "malformed")
         self.assertEqual(model.counters["frame"], 0)
+
+
+class MalformedCountTest(unittest.TestCase):
+    """Malformed packets with legal counts to a free slot count what they deliver up to the expected last beat."""
+
+    NAN = float("nan")
+
+    def dirty_packet(self):
+        # V = 6, T = 10: triangles 1 and 9 have an index error, triangle 3 is culled, vertices 1 and 4
+        # are NaN and referenced, vertex 5 is NaN and unreferenced
+        points = [(1.0, 1.0), (self.NAN, 2.0), (3.0, 3.0), (4.0, 4.0), (5.0, self.NAN), (self.NAN, self.NAN)]
+        triangles = [(0, 1, 2), (0, 6, 2), (2, 3, 4), (7, 7, 7), (0, 1, 0),
+                     (3, 3, 3), (2, 2, 2), (1, 1, 1), (0, 0, 0), (200, 0, 0)]
+        return packet(1, points, triangles, culled=(3,))
+
+    def counts(self, model):
+        return (model.counters["triangle_drop"], model.counters["nan"], model.counters["malformed"],
+                model.counters["packet_drop"])
+
+    def test_good_packet_counts(self):
+        model = mow.Model()
+        self.assertEqual(model.packet(0, self.dirty_packet()), "accepted")
+        self.assertEqual(self.counts(model), (2, 2, 0, 0))
+
+    def test_late_last(self):
+        model = mow.Model()
+        beats = self.dirty_packet()
+        late = beats + [mow.vertex_beat(9, mow.float_bits(self.NAN), 0), beats[2]]
+        self.assertEqual(model.packet(0, late), "malformed")
+        self.assertEqual(self.counts(model), (2, 2, 1, 0))
+        self.assertEqual(model.writes, [])
+        self.assertEqual(model.credits, [(0, None)])
+        self.assertEqual(model.status() >> 19 & 7, 7)
+
+    def test_late_last_from_a_smaller_header(self):
+        # V = 4 in the header: triangle 2 now has an index error, and vertex 4 comes after the expected last
+        # beat, so it is ignored
+        model = mow.Model()
+        beats = self.dirty_packet()
+        beats[0] = mow.header_beat(4, 10, False, 1)
+        self.assertEqual(model.packet(0, beats), "malformed")
+        self.assertEqual(self.counts(model), (3, 1, 1, 0))
+
+    def test_early_last_in_vertex_beats(self):
+        model = mow.Model()
+        beats = self.dirty_packet()
+        self.assertEqual(model.packet(0, beats[:1 + 2 + 3]), "malformed")
+        self.assertEqual(self.counts(model), (2, 1, 1, 0))
+        model.packet(1, beats[:1 + 2 + 1])
+        self.assertEqual(self.counts(model), (4, 1, 2, 0))
+
+    def test_early_last_in_triangle_beats(self):
+        model = mow.Model()
+        beats = self.dirty_packet()
+        self.assertEqual(model.packet(0, beats[:2]), "malformed")
+        self.assertEqual(self.counts(model), (1, 0, 1, 0))
+        model.packet(1, beats[:1])
+        self.assertEqual(self.counts(model), (1, 0, 2, 0))
+
+    def test_lanes_past_count_ignored(self):
+        # T = 9 leaves lane 1 of the second triangle beat, the index error of triangle 9, out
+        model = mow.Model()
+        beats = self.dirty_packet()
+        beats[0] = mow.header_beat(6, 9, False, 1)
+        self.assertEqual(model.packet(0, beats), "accepted")
+        self.assertEqual(self.counts(model), (1, 2, 0, 0))
+        self.assertEqual(model.packet(1, beats[:-1]), "malformed")
+        self.assertEqual(self.counts(model), (2, 4, 1, 0))
+
+    def test_end_of_frame_ignored(self):
+        model = mow.Model()
+        beats = self.dirty_packet()
+        beats[0] |= 1 << 16
+        model.packet(0, beats[:-2])
+        self.assertEqual(model.counters["frame"], 0)
+        self.assertEqual(self.counts(model), (2, 1, 1, 0))
+
+    def test_illegal_header_counts_neither(self):
+        model = mow.Model()
+        beats = self.dirty_packet()
+        for slot, (vertex_count, triangle_count) in enumerate(((65, 10), (6, 129), (255, 255))):
+            beats[0] = mow.header_beat(vertex_count, triangle_count, False, 1)
+            self.assertEqual(model.packet(slot, beats), "malformed")
+        self.assertEqual(self.counts(model), (0, 0, 3, 0))
+
+    def test_occupied_slot(self):
+        model = mow.Model()
+        model.packet(1, small_packet())
+        beats = self.dirty_packet()
+        self.assertEqual(model.packet(1, beats[:-1]), "dropped")
+        self.assertEqual(model.packet(1, beats + beats[-1:]), "dropped")
+        self.assertEqual(model.packet(1, beats), "dropped")
+        self.assertEqual(self.counts(model), (0, 0, 2, 3))
+        self.assertEqual(model.status() >> 19 & 0xF, 0xC)
+        self.assertEqual(model.slots[1].meshlet, 0x1234)
 
 
 class FrameTest(unittest.TestCase):

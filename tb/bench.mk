@@ -26,12 +26,13 @@ build/bench/main/V$(BENCH_TOP): $(BENCH_SOURCES)
 	$(VERILATOR) $(VERILATOR_BENCH_FLAGS) -Mdir build/bench/main $(BENCH_SOURCES) > build/bench/main/build.log 2>&1 \
 		|| (tail -40 build/bench/main/build.log; exit 1)
 
-# The other TRI_PER_CYCLE value: the bench stays the top and overrides nothing, so the top's default is
-# changed in a copy of its source.
+# The other TRI_PER_CYCLE value, 4 for a default of 2 and 2 for a default of 4: the bench stays the top
+# and overrides nothing, so the top's default is changed in a copy of its source.
+TPC_DEFAULT := \(parameter[^;,)]*TRI_PER_CYCLE[[:space:]]*=[[:space:]]*\)
 build/bench/tpc/bodhran_mow.sv: rtl/bodhran_mow.sv
 	mkdir -p build/bench/tpc
-	sed -e 's/\(parameter[^;,)]*TRI_PER_CYCLE[[:space:]]*=[[:space:]]*\)4/\12/' $< > $@
-	@if cmp -s $< $@; then echo "bench-tpc: no TRI_PER_CYCLE = 4 default found in $<"; rm -f $@; exit 1; fi
+	sed -e 's/$(TPC_DEFAULT)4\b/\1X/' -e 's/$(TPC_DEFAULT)2\b/\14/' -e 's/$(TPC_DEFAULT)X/\12/' $< > $@
+	@if cmp -s $< $@; then echo "bench-tpc: no TRI_PER_CYCLE default of 2 or 4 found in $<"; rm -f $@; exit 1; fi
 
 build/bench/tpc/V$(BENCH_TOP): build/bench/tpc/bodhran_mow.sv $(BENCH_SOURCES)
 	$(VERILATOR) $(VERILATOR_BENCH_FLAGS) -Mdir build/bench/tpc build/bench/tpc/bodhran_mow.sv \

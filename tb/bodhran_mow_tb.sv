@@ -493,10 +493,13 @@ module bodhran_mow_tb;
         fail($sformatf("credit for slot %0d, whose credit the dispatcher holds", crd_slot));
       end
       last_beat = int'(expected[35:4]) - 1;
-      if (last_beat >= 0 && w_seen[last_beat]) begin
-        assert (cycle - w_cycle[last_beat] <= CREDIT_LIMIT)
-        else fail($sformatf("credit %0d (slot %0d) captured %0d cycles after its last W beat %0d", credit_position,
-                            crd_slot, cycle - w_cycle[last_beat], last_beat));
+      if (last_beat >= 0 && !w_seen[last_beat]) begin
+        fail($sformatf("credit %0d (slot %0d) captured before the W handshake of its last beat %0d", credit_position,
+                       crd_slot, last_beat));
+      end
+      if (last_beat >= 0 && w_seen[last_beat] && cycle - w_cycle[last_beat] > CREDIT_LIMIT) begin
+        fail($sformatf("credit %0d (slot %0d) captured %0d cycles after its last W beat %0d", credit_position, crd_slot,
+                       cycle - w_cycle[last_beat], last_beat));
       end
       credit_held[crd_slot] = 1'b1;
       credit_cycle[credit_position] = cycle;
