@@ -242,14 +242,19 @@ module mow_ingress (
 
   assign triangle_write = triangle_step & packet_write;
 
+  logic [3:0] dropped_lanes;
+
+  // the drop count is summed a cycle after the compares
   always_ff @(posedge clk) begin
     if (!rst_core_n) begin
       tw_valid <= '0;
+      dropped_lanes <= '0;
       tri_dropped_count <= '0;
     end else begin
       tw_valid[0] <= triangle_write & ~packet_slot[0];
       tw_valid[1] <= triangle_write & packet_slot[0];
-      tri_dropped_count <= 3'(dropped[0]) + 3'(dropped[1]) + 3'(dropped[2]) + 3'(dropped[3]);
+      dropped_lanes <= dropped;
+      tri_dropped_count <= 3'(dropped_lanes[0]) + 3'(dropped_lanes[1]) + 3'(dropped_lanes[2]) + 3'(dropped_lanes[3]);
     end
   end
 
