@@ -26,6 +26,7 @@
     "rtl/mow_ingress_slot_table.sv",
     "rtl/mow_read_stage.sv",
     "rtl/mow_regs.sv",
+    "rtl/mow_reset_copy.sv",
     "rtl/mow_reset_sync.sv",
     "rtl/mow_ring_node.sv",
     "rtl/mow_skid.sv",

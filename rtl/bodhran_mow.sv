@@ -69,6 +69,82 @@ module bodhran_mow #(
     .core_in_reset (core_in_reset)
   );
 
+  // LOCAL RESETS
+  // Each unit takes its synchronous reset from a registered copy placed with it, since one net
+  // from the synchronizer to every register of the block does not fit a cycle. The ready and
+  // valid outputs are gated below by the synchronizer's own output, which asserts at once.
+  logic reset_ingress_n;
+  logic reset_bounds_n;
+  logic in_reset_bounds;
+  logic reset_compact_n;
+  logic in_reset_compact;
+  logic reset_gather_n;
+  logic reset_commit_n;
+  logic in_reset_commit;
+  logic reset_regs_n;
+  logic in_reset_regs;
+  logic reset_west_n;
+  logic in_reset_west;
+  logic reset_east_n;
+  logic in_reset_east;
+
+  mow_reset_copy u_reset_ingress (
+    .clk           (clk),
+    .rst_core_n    (rst_core_n),
+    .unit_reset_n  (reset_ingress_n),
+    .unit_in_reset ()
+  );
+
+  mow_reset_copy u_reset_bounds (
+    .clk           (clk),
+    .rst_core_n    (rst_core_n),
+    .unit_reset_n  (reset_bounds_n),
+    .unit_in_reset (in_reset_bounds)
+  );
+
+  mow_reset_copy u_reset_compact (
+    .clk           (clk),
+    .rst_core_n    (rst_core_n),
+    .unit_reset_n  (reset_compact_n),
+    .unit_in_reset (in_reset_compact)
+  );
+
+  mow_reset_copy u_reset_gather (
+    .clk           (clk),
+    .rst_core_n    (rst_core_n),
+    .unit_reset_n  (reset_gather_n),
+    .unit_in_reset ()
+  );
+
+  mow_reset_copy u_reset_commit (
+    .clk           (clk),
+    .rst_core_n    (rst_core_n),
+    .unit_reset_n  (reset_commit_n),
+    .unit_in_reset (in_reset_commit)
+  );
+
+  mow_reset_copy u_reset_regs (
+    .clk           (clk),
+    .rst_core_n    (rst_core_n),
+    .unit_reset_n  (reset_regs_n),
+    .unit_in_reset (in_reset_regs)
+  );
+
+  // west and east halves of the vertex row
+  mow_reset_copy u_reset_west (
+    .clk           (clk),
+    .rst_core_n    (rst_core_n),
+    .unit_reset_n  (reset_west_n),
+    .unit_in_reset (in_reset_west)
+  );
+
+  mow_reset_copy u_reset_east (
+    .clk           (clk),
+    .rst_core_n    (rst_core_n),
+    .unit_reset_n  (reset_east_n),
+    .unit_in_reset (in_reset_east)
+  );
+
   // Scan chains are stitched after placement; the ports stay idle until then.
   assign scan_out = '0;
 
@@ -124,11 +200,13 @@ module bodhran_mow #(
   logic         pb_base_written;
 
   // INGRESS
+  logic ingress_ready;
+
   mow_ingress u_ingress (
     .clk                   (clk),
-    .rst_core_n            (rst_core_n),
+    .rst_core_n            (reset_ingress_n),
     .ing_valid             (ing_valid),
-    .ing_ready             (ing_ready),
+    .ing_ready             (ingress_ready),
     .ing_data              (ing_data),
     .ing_slot              (ing_slot),
     .ing_last              (ing_last),
@@ -173,7 +251,7 @@ module bodhran_mow #(
     .FIRST_SLOT (0)
   ) u_wbus_west (
     .clk        (clk),
-    .rst_core_n (rst_core_n),
+    .rst_core_n (reset_west_n),
     .vw_valid   (vw_valid),
     .vw_slot    (vw_slot),
     .vw_addr    (vw_addr),
@@ -187,7 +265,7 @@ module bodhran_mow #(
     .FIRST_SLOT (4)
   ) u_wbus_east (
     .clk        (clk),
-    .rst_core_n (rst_core_n),
+    .rst_core_n (reset_east_n),
     .vw_valid   (vw_valid),
     .vw_slot    (vw_slot),
     .vw_addr    (vw_addr),
@@ -205,8 +283,8 @@ module bodhran_mow #(
   for (genvar slot = 0; slot < 8; slot++) begin : g_vslot
     mow_vertex_slot u_vslot (
       .clk           (clk),
-      .rst_core_n    (rst_core_n),
-      .core_in_reset (core_in_reset),
+      .rst_core_n    (slot < 4 ? reset_west_n : reset_east_n),
+      .core_in_reset (slot < 4 ? in_reset_west : in_reset_east),
       .scan_en       (scan_en),
       .wr_en         (slot_wr_en[slot]),
       .wr_addr       (slot < 4 ? west_wr_addr : east_wr_addr),
@@ -221,7 +299,7 @@ module bodhran_mow #(
   for (genvar bank = 0; bank < 2; bank++) begin : g_tbank
     mow_triangle_bank u_tbank (
       .clk        (clk),
-      .rst_core_n (rst_core_n),
+      .rst_core_n (reset_compact_n),
       .tw_valid   (tw_valid[bank]),
       .tw_addr    (tw_addr),
       .tw_data    (tw_data),
@@ -239,8 +317,8 @@ module bodhran_mow #(
 
   mow_bounds u_bounds (
     .clk           (clk),
-    .rst_core_n    (rst_core_n),
-    .core_in_reset (core_in_reset),
+    .rst_core_n    (reset_bounds_n),
+    .core_in_reset (in_reset_bounds),
     .scan_en       (scan_en),
     .bin_wl        (bin_wl),
     .bin_hl        (bin_hl),
@@ -270,8 +348,8 @@ module bodhran_mow #(
     .TRI_PER_CYCLE (TRI_PER_CYCLE)
   ) u_compact (
     .clk            (clk),
-    .rst_core_n     (rst_core_n),
-    .core_in_reset  (core_in_reset),
+    .rst_core_n     (reset_compact_n),
+    .core_in_reset  (in_reset_compact),
     .scan_en        (scan_en),
     .slot_complete  (slot_complete),
     .slot_malformed (slot_malformed),
@@ -302,7 +380,7 @@ module bodhran_mow #(
 
   mow_gather u_gather (
     .clk                   (clk),
-    .rst_core_n            (rst_core_n),
+    .rst_core_n            (reset_gather_n),
     .gr_valid              (gr_valid),
     .gr_slot               (gr_slot),
     .gr_ready              (gr_ready),
@@ -328,11 +406,16 @@ module bodhran_mow #(
   logic [39:0] rec_ptr;
   logic        commit_busy;
 
+  logic commit_crd_valid;
+  logic commit_awvalid;
+  logic commit_wvalid;
+  logic commit_bready;
+
   // bid is ignored: every write uses one ID
   mow_commit u_commit (
     .clk                   (clk),
-    .rst_core_n            (rst_core_n),
-    .core_in_reset         (core_in_reset),
+    .rst_core_n            (reset_commit_n),
+    .core_in_reset         (in_reset_commit),
     .scan_en               (scan_en),
     .slot_complete         (slot_complete),
     .slot_malformed        (slot_malformed),
@@ -365,9 +448,9 @@ module bodhran_mow #(
     .stride_log2           (stride_log2),
     .frame_addr            (frame_addr),
     .pb_base_written       (pb_base_written),
-    .crd_valid             (crd_valid),
+    .crd_valid             (commit_crd_valid),
     .crd_slot              (crd_slot),
-    .axi_awvalid           (axi_awvalid),
+    .axi_awvalid           (commit_awvalid),
     .axi_awready           (axi_awready),
     .axi_awid              (axi_awid),
     .axi_awaddr            (axi_awaddr),
@@ -376,13 +459,13 @@ module bodhran_mow #(
     .axi_awburst           (axi_awburst),
     .axi_awcache           (axi_awcache),
     .axi_awprot            (axi_awprot),
-    .axi_wvalid            (axi_wvalid),
+    .axi_wvalid            (commit_wvalid),
     .axi_wready            (axi_wready),
     .axi_wdata             (axi_wdata),
     .axi_wstrb             (axi_wstrb),
     .axi_wlast             (axi_wlast),
     .axi_bvalid            (axi_bvalid),
-    .axi_bready            (axi_bready),
+    .axi_bready            (commit_bready),
     .axi_bresp             (axi_bresp),
     .meshlet_retired       (meshlet_retired),
     .record_written        (record_written),
@@ -394,6 +477,13 @@ module bodhran_mow #(
     .rec_ptr               (rec_ptr),
     .commit_busy           (commit_busy)
   );
+
+  // PORT HANDSHAKES IN RESET
+  assign ing_ready = ingress_ready & rst_core_n;
+  assign crd_valid = commit_crd_valid & rst_core_n;
+  assign axi_awvalid = commit_awvalid & rst_core_n;
+  assign axi_wvalid = commit_wvalid & rst_core_n;
+  assign axi_bready = commit_bready & rst_core_n;
 
   // REGISTER RING
   logic        req;
@@ -424,8 +514,8 @@ module bodhran_mow #(
 
   mow_regs u_regs (
     .clk               (clk),
-    .rst_core_n        (rst_core_n),
-    .core_in_reset     (core_in_reset),
+    .rst_core_n        (reset_regs_n),
+    .core_in_reset     (in_reset_regs),
     .scan_en           (scan_en),
     .req               (req),
     .req_address       (req_address),
