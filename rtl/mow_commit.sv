@@ -81,6 +81,32 @@ module mow_commit (
   output logic          commit_busy
 );
 
+  // CONFIGURATION COPIES
+  // The register file sits by the ring node at the west edge. A local copy of each setting gives
+  // that long wire a cycle of its own, and the settings change only while the block is idle.
+  logic [39:5] pb_base_local;
+  logic [39:5] pb_limit_local;
+  logic [39:2] bin_base_local;
+  logic [4:0]  stride_log2_local;
+  logic [39:5] frame_addr_local;
+  logic        pb_base_written_local;
+
+  always_ff @(posedge clk) begin
+    pb_base_local <= pb_base;
+    pb_limit_local <= pb_limit;
+    bin_base_local <= bin_base;
+    stride_log2_local <= stride_log2;
+    frame_addr_local <= frame_addr;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_core_n) begin
+      pb_base_written_local <= 1'b0;
+    end else begin
+      pb_base_written_local <= pb_base_written;
+    end
+  end
+
   // DECISIONS
   logic [7:0]  decided;
   logic [7:0]  writes;
@@ -99,9 +125,9 @@ module mow_commit (
     .slot_survivors        (slot_survivors),
     .slot_vertex_survivors (slot_vertex_survivors),
     .slot_covers           (slot_covers),
-    .pb_base               (pb_base),
-    .pb_limit              (pb_limit),
-    .pb_base_written       (pb_base_written),
+    .pb_base               (pb_base_local),
+    .pb_limit              (pb_limit_local),
+    .pb_base_written       (pb_base_written_local),
     .clear_valid           (clear_valid),
     .clear_slot            (clear_slot),
     .frame_done            (frame_done),
@@ -140,7 +166,7 @@ module mow_commit (
     .rst_core_n         (rst_core_n),
     .core_in_reset      (core_in_reset),
     .scan_en            (scan_en),
-    .stride_log2        (stride_log2),
+    .stride_log2        (stride_log2_local),
     .list_slots         (list_slots),
     .list_write_pointer (list_write_pointer),
     .slot_rect          (slot_rect),
@@ -182,8 +208,8 @@ module mow_commit (
   mow_commit_append u_append (
     .clk            (clk),
     .rst_core_n     (rst_core_n),
-    .bin_base       (bin_base),
-    .stride_log2    (stride_log2),
+    .bin_base       (bin_base_local),
+    .stride_log2    (stride_log2_local),
     .append_room    (append_room),
     .append_fire    (append_fire),
     .append_bin     (append_bin),
@@ -249,9 +275,9 @@ module mow_commit (
     .list_write_pointer    (list_write_pointer),
     .clear_valid           (clear_valid),
     .clear_slot            (clear_slot),
-    .pb_base               (pb_base),
-    .frame_addr            (frame_addr),
-    .pb_base_written       (pb_base_written),
+    .pb_base               (pb_base_local),
+    .frame_addr            (frame_addr_local),
+    .pb_base_written       (pb_base_written_local),
     .tb_ready              (tb_ready),
     .tb_slot               (tb_slot),
     .tb_beats              (tb_beats),
