@@ -1,0 +1,75 @@
+FLOW_THREADS ?= 8
+FLOW_BUILD ?= build/flow
+FLOW_RTL_LIST ?= flow/rtl.f
+FLOW_FLOORPLAN ?= flow/floorplan.cfg
+FLOW_SDC ?= constraints/bodhran_mow.sdc
+FLOW_SDC_SHIFT ?= constraints/bodhran_mow_shift.sdc
+FLOW_SIGNOFF ?= signoff/bodhran_mow.toml
+
+FLOW_ENV = FLOW_BUILD=$(FLOW_BUILD) FLOW_RTL_LIST=$(FLOW_RTL_LIST) FLOW_FLOORPLAN=$(FLOW_FLOORPLAN) \
+  FLOW_SDC=$(FLOW_SDC) FLOW_THREADS=$(FLOW_THREADS)
+FLOW_TIME = /usr/bin/time -f "%e s elapsed, %M kB peak" -o
+OPENROAD = openroad -no_init -no_splash -exit
+
+# A stage's stamp holds the hash of its inputs and is rewritten only when that
+# hash changes, so a stage reruns on new content, never on a new date alone.
+define flow_stamp
+	@mkdir -p $(@D)
+	@sha256sum $(1) | sha256sum > $@.new
+	@cmp -s $@.new $@ || mv $@.new $@
+	@rm -f $@.new
+endef
+
+FLOW_RTL = $(shell cat $(FLOW_RTL_LIST) 2>/dev/null)
+FLOW_SYNTH_INPUTS = $(FLOW_RTL_LIST) $(FLOW_RTL) flow/scripts/synth.tcl
+FLOW_FLOORPLAN_INPUTS = $(FLOW_BUILD)/1_synth.v $(FLOW_FLOORPLAN) $(FLOW_SDC) \
+  flow/scripts/floorplan.tcl flow/scripts/libraries.tcl
+FLOW_PDN_INPUTS = $(FLOW_BUILD)/2_floorplan.odb flow/scripts/pdn.tcl
+FLOW_PLACE_INPUTS = $(FLOW_BUILD)/3_pdn.odb $(FLOW_BUILD)/2_floorplan.regions $(FLOW_SDC) $(FLOW_FLOORPLAN) \
+  flow/scripts/place.tcl flow/scripts/scan_swap.tcl flow/scripts/scan_stitch.tcl flow/scripts/libraries.tcl \
+  flow/scripts/layout_image.py
+
+.PHONY: synth floorplan pdn place early flow-clean FORCE
+
+synth: $(FLOW_BUILD)/1_synth.v
+floorplan: $(FLOW_BUILD)/2_floorplan.odb
+pdn: $(FLOW_BUILD)/3_pdn.odb
+place: $(FLOW_BUILD)/4_place.odb
+
+$(FLOW_BUILD)/stamps/synth: FORCE
+	$(call flow_stamp,$(FLOW_SYNTH_INPUTS))
+$(FLOW_BUILD)/stamps/floorplan: $(FLOW_BUILD)/1_synth.v FORCE
+	$(call flow_stamp,$(FLOW_FLOORPLAN_INPUTS))
+$(FLOW_BUILD)/stamps/pdn: $(FLOW_BUILD)/2_floorplan.odb FORCE
+	$(call flow_stamp,$(FLOW_PDN_INPUTS))
+$(FLOW_BUILD)/stamps/place: $(FLOW_BUILD)/3_pdn.odb FORCE
+	$(call flow_stamp,$(FLOW_PLACE_INPUTS))
+
+$(FLOW_BUILD)/1_synth.v: $(FLOW_BUILD)/stamps/synth
+	@mkdir -p $(FLOW_BUILD)/logs
+	$(FLOW_ENV) $(FLOW_TIME) $(FLOW_BUILD)/logs/1_synth.time \
+	  yosys -q -l $(FLOW_BUILD)/logs/1_synth.log -c flow/scripts/synth.tcl \
+	  || (tail -20 $(FLOW_BUILD)/logs/1_synth.log; exit 1)
+
+$(FLOW_BUILD)/2_floorplan.odb: $(FLOW_BUILD)/stamps/floorplan
+	$(FLOW_ENV) $(FLOW_TIME) $(FLOW_BUILD)/logs/2_floorplan.time \
+	  $(OPENROAD) flow/scripts/floorplan.tcl > $(FLOW_BUILD)/logs/2_floorplan.log 2>&1 \
+	  || (tail -20 $(FLOW_BUILD)/logs/2_floorplan.log; exit 1)
+
+$(FLOW_BUILD)/3_pdn.odb: $(FLOW_BUILD)/stamps/pdn
+	$(FLOW_ENV) $(FLOW_TIME) $(FLOW_BUILD)/logs/3_pdn.time \
+	  $(OPENROAD) flow/scripts/pdn.tcl > $(FLOW_BUILD)/logs/3_pdn.log 2>&1 \
+	  || (tail -20 $(FLOW_BUILD)/logs/3_pdn.log; exit 1)
+
+$(FLOW_BUILD)/4_place.odb: $(FLOW_BUILD)/stamps/place
+	$(FLOW_ENV) $(FLOW_TIME) $(FLOW_BUILD)/logs/4_place.time \
+	  $(OPENROAD) flow/scripts/place.tcl > $(FLOW_BUILD)/logs/4_place.log 2>&1 \
+	  || (tail -20 $(FLOW_BUILD)/logs/4_place.log; exit 1)
+	klayout -zz -rd boxes=$(FLOW_BUILD)/4_place.boxes -rd png=$(FLOW_BUILD)/reports/place.png -rd width=2400 \
+	  -r flow/scripts/layout_image.py
+
+early: $(FLOW_BUILD)/4_place.odb
+	signoff run $(FLOW_SIGNOFF) --early $(FLOW_BUILD)/4_place.odb
+
+flow-clean:
+	rm -rf $(FLOW_BUILD)
