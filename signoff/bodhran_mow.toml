@@ -23,3 +23,40 @@ model = ["models/fakeram7_128x64.sv"]
 [[macro]]
 name = "fakeram7_256x32"
 model = ["models/fakeram7_256x32.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops and chains are added at placement"
+
+# Scan data in func mode: the chains' end registers are ordinary core registers there.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets, each through its own reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "in scan mode the reset synchronizers are bypassed and each reset pin drives its domain's resets"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.req", "u_regs.ack", "u_clkrst.u_core_reset_sync.second_stage"]
+reason = "ring handshake and core reset status, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.req_address*", "u_ring.req_write", "u_ring.req_write_data*", "u_regs.ack_read_data*", "u_regs.ack_error"]
+reason = "request and response fields are held stable while the synchronized handshake is raised"

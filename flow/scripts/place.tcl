@@ -55,6 +55,12 @@ repair_design -slew_margin 10 -cap_margin 10
 estimate_parasitics -placement
 elapsed "repair_design"
 
+# Setup repair of the paths that the placed wires push over the period: sizing, pin swaps and
+# buffering, before legalization.
+repair_timing -setup -setup_margin 0 -repair_tns 100
+estimate_parasitics -placement
+elapsed "repair_timing"
+
 # DETAILED PLACEMENT
 if {[catch {detailed_placement} message]} {
   write_db $build/4_place-failed.odb
