@@ -39,10 +39,11 @@ module mow_commit_decide (
   output logic [39:0]  rec_ptr
 );
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     DECIDE_IDLE,
     DECIDE_LENGTH,
     DECIDE_SUM,
+    DECIDE_FIT,
     DECIDE_CHECK
   } decide_state_t;
 
@@ -60,8 +61,9 @@ module mow_commit_decide (
 
   assign start = (state == DECIDE_IDLE) & ~frame_hold & slot_complete[slot_pointer] & ~decided[slot_pointer];
 
+  // Loaded in every idle cycle, so the last load is the one of the start
   always_ff @(posedge clk) begin
-    if (start) begin
+    if (state == DECIDE_IDLE) begin
       field_malformed <= slot_malformed[slot_pointer];
       field_eof <= slot_eof[slot_pointer];
       field_covers <= slot_covers[slot_pointer];
@@ -77,70 +79,63 @@ module mow_commit_decide (
 
   assign triangle_beats_next = 4'(({1'b0, field_survivors} + {field_survivors, 1'b0} + 9'd31) >> 5);
 
+  // Taken every cycle, settled in the sum state and held until the slot is decided
   always_ff @(posedge clk) begin
-    if (state == DECIDE_LENGTH) begin
-      triangle_beats <= triangle_beats_next;
-    end
-    if (state == DECIDE_SUM) begin
-      record_beats <= 7'd1 + {3'b0, triangle_beats} + field_vertices;
-    end
+    triangle_beats <= triangle_beats_next;
+    record_beats <= 7'd1 + {3'b0, triangle_beats} + field_vertices;
   end
 
   // FIT RULE
-  // Room below the limit in 32-byte beats, LIMIT - P, in two stages: four parts of the
-  // difference with their borrows and flags, then the flags of the whole difference. P settles
-  // two cycles after a decision, and the flags two cycles after that, in time for the next one.
+  // Room below the limit in 32-byte beats, LIMIT - P, in two stages: five 7-bit parts of the
+  // difference with their borrows, then the flags of the whole difference. P settles two cycles
+  // after a decision, and the flags two cycles after that, in time for the next compare. The
+  // compare result is registered and the decision taken the cycle after.
   logic [39:5]  record_pointer;
-  logic [11:5]  room_low;
-  logic         low_borrow;
-  logic [18:12] room_page;
-  logic         page_borrow;
-  logic [29:19] room_middle;
-  logic         middle_borrow;
-  logic [39:30] room_top;
-  logic         top_borrow;
-  logic         page_zero;
-  logic         page_one;
-  logic         middle_zero;
-  logic         middle_one;
-  logic         top_zero;
-  logic         top_one;
-  logic         page_borrow_out;    // with the borrow from below
-  logic         middle_borrow_out;
+  logic [6:0]   room_part [0:4];
+  logic         part_borrow [0:4];
+  logic [4:1]   part_zero;
+  logic [4:1]   part_one;
+  logic [5:1]   borrow_in;          // into each part from the parts below, [5] out of the top
+  logic [4:1]   part_nonzero;       // with the borrow from below
   logic         room_negative;
   logic         room_large;         // at least 128 beats
   logic [6:0]   room_beats;
   logic         fits;
   logic         candidate;
   logic         record_writes;
+  logic         record_drops;       // only the limit stops the record
   logic         frame_end;
 
-  always_ff @(posedge clk) begin
-    {low_borrow, room_low} <= {1'b0, pb_limit[11:5]} - {1'b0, record_pointer[11:5]};
-    {page_borrow, room_page} <= {1'b0, pb_limit[18:12]} - {1'b0, record_pointer[18:12]};
-    {middle_borrow, room_middle} <= {1'b0, pb_limit[29:19]} - {1'b0, record_pointer[29:19]};
-    {top_borrow, room_top} <= {1'b0, pb_limit[39:30]} - {1'b0, record_pointer[39:30]};
+  for (genvar g = 0; g < 5; g++) begin : g_room_part
+    always_ff @(posedge clk) begin
+      {part_borrow[g], room_part[g]} <= {1'b0, pb_limit[7*g+5 +: 7]} - {1'b0, record_pointer[7*g+5 +: 7]};
+    end
   end
 
-  assign page_zero = room_page == 7'd0;
-  assign page_one = room_page == 7'd1;
-  assign middle_zero = room_middle == 11'd0;
-  assign middle_one = room_middle == 11'd1;
-  assign top_zero = room_top == 10'd0;
-  assign top_one = room_top == 10'd1;
-  assign page_borrow_out = page_borrow | (page_zero & low_borrow);
-  assign middle_borrow_out = middle_borrow | (middle_zero & page_borrow_out);
+  assign borrow_in[1] = part_borrow[0];
+
+  for (genvar g = 1; g < 5; g++) begin : g_room_flag
+    assign part_zero[g] = room_part[g] == 7'd0;
+    assign part_one[g] = room_part[g] == 7'd1;
+    assign borrow_in[g+1] = part_borrow[g] | (part_zero[g] & borrow_in[g]);
+    assign part_nonzero[g] = ~(borrow_in[g] ? part_one[g] : part_zero[g]);
+  end
 
   always_ff @(posedge clk) begin
-    room_negative <= top_borrow | (top_zero & middle_borrow_out);
-    room_large <= ~(low_borrow ? page_one : page_zero) | ~(page_borrow_out ? middle_one : middle_zero) | ~(middle_borrow_out ? top_one : top_zero);
-    room_beats <= room_low;
+    room_negative <= borrow_in[5];
+    room_large <= |part_nonzero;
+    room_beats <= room_part[0];
   end
 
   assign fits = ~room_negative & (room_large | (room_beats >= record_beats));
   assign candidate = ~field_malformed & (field_survivors != 8'd0) & field_covers;
-  assign record_writes = candidate & fits;
   assign frame_end = field_eof & ~field_malformed;
+
+  // Taken every cycle, read in the check state from the fit state
+  always_ff @(posedge clk) begin
+    record_writes <= candidate & fits;
+    record_drops <= candidate & ~fits;
+  end
 
   // STATE
   always_ff @(posedge clk) begin
@@ -158,6 +153,9 @@ module mow_commit_decide (
           state <= DECIDE_SUM;
         end
         DECIDE_SUM: begin
+          state <= DECIDE_FIT;
+        end
+        DECIDE_FIT: begin
           state <= DECIDE_CHECK;
         end
         default: begin
@@ -203,7 +201,7 @@ module mow_commit_decide (
     if (!rst_core_n) begin
       record_dropped <= 1'b0;
     end else begin
-      record_dropped <= (state == DECIDE_CHECK) & candidate & ~fits;
+      record_dropped <= (state == DECIDE_CHECK) & record_drops;
     end
   end
 

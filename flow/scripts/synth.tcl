@@ -59,6 +59,8 @@ hierarchy -check -top $top
 # A quick mapping that keeps the hierarchy, only to count cells and area per unit.
 synth -top $top -run :fine
 design -save coarse
+memory_map
+opt -fast
 techmap
 dfflibmap -liberty $flop_lib {*}$dont_use_args
 abc {*}$liberty_args {*}$dont_use_args
