@@ -38,8 +38,11 @@ A meshlet flows through the block in this order:
    16-entry cache, and sends the slot's credit.
 #. After a slot that ends a frame, the commit unit writes the 256 tails out and zeroes them.
 
-The sizing parameter ``TRI_PER_CYCLE`` is 4 as planned, and 2 to 4 are legal (Bodhran-MOW
-implementation requirements, Function item 6). Only compaction's time depends on it.
+The sizing parameter ``TRI_PER_CYCLE`` was planned at 4, and 2 to 4 are legal (Bodhran-MOW
+implementation requirements, Function item 6). Only compaction's time and size depend on it. After
+the first synthesis we set it to 2: full meshlets still retire every 97 cycles, and compaction is
+about 3,300 cells smaller, which brings the block nearer its planned size. The bench builds 2, and
+the project's parameter test runs the workload and the mixed run at 4.
 
 .. _plan-units:
 
@@ -78,7 +81,8 @@ Units and pipeline
    * - ``u_vslot[0..7]``
      - ``mow_vertex_slot``
      - ``rtl/mow_vertex_slot.sv``
-     - one 64 x 256 SRAM with its request and read-data registers
+     - one 64 x 256 SRAM with its request registers; the gather unit's first read-bus stage,
+       placed beside the slot, registers the read data
    * - ``u_tbank[0..1]``
      - ``mow_triangle_bank``
      - ``rtl/mow_triangle_bank.sv``
@@ -282,63 +286,60 @@ macros, and it is 52%. We size the core from that:
 - At 52% the cells need 18,650 um\ :sup:`2` outside the macros, so the core is about
   32,900 um\ :sup:`2`, or 405 x 81 um at 5:1.
 
-We plan with a core of 400 x 80 um, which holds 9,230 um\ :sup:`2` of cells at 52%. The outline
-is fixed from the first synthesis with scan, and goes into the sign-off limits at RTL freeze.
-Sign-off's utilization counts the macros too, and reads about 73% for the same core.
+We planned with a core of 400 x 80 um. The first synthesis with scan gave 12,897 um\ :sup:`2` of
+standard cells (11,510 um\ :sup:`2` mapped, and 1,388 um\ :sup:`2` more once its 19,034
+flip-flops became scan flip-flops), so the floorplan script froze the core at 441.9 x 88.6 um: that
+area at 52% plus the macros, at 5:1, rounded to the rows and sites. The outline goes into the
+sign-off limits at RTL freeze. Sign-off's utilization counts the macros too, and reads about 72%.
 
 The vertex SRAMs stand in one row along the north edge as four face-to-face pairs, two pairs on
-each side of the centre. In each pair one macro is R0 and the other mirrored, so their pin edges
-face each other across one shared channel of 18 um. The channel holds the request and read-data
-registers of both slots (DR-8). A pair is 33.25 + 18 + 33.25 = 84.5 um wide, and the row is
-338 um long and 46.8 um deep. With a centre column of about 50 um, that leaves about 6 um at each
-end of the die for the halo and the edge routing. A halo keeps cells off the macros' other edges.
+each side of the centre. In each pair one macro is mirrored and the other R0, so their pin edges
+face each other across one shared channel of 18 um. The channel holds the request registers of
+both slots and the gather unit's first read stage (DR-8). A halo keeps cells off the macros' other
+edges.
 
 The shared logic is T-shaped:
 
-- A centre column of about 50 um between the inner pairs holds the ingress skid buffer, header
-  check and mask logic under the ``ing_`` pins, the root of the write bus, and the read select
-  and gather FIFO.
-- The strip south of the vertex row is 80 - 46.8 = 33.2 um deep. Spread east and west of the
-  centre, it holds the triangle banks with compaction, the remap table and the triangle buffers,
-  the bus register stages, and the record packer, commit unit and AXI registers over the ``axi_``
-  pins. The four triangle macros (21.6 um tall) stand in the strip, one bank on each side of the
-  centre.
-- The tail SRAM is 42.0 um tall and does not fit the strip, so it stands at the south end of the
-  centre column, next to the commit unit.
-- The ring node and its synchronizers sit at the west end of the strip by the ``ring_`` pins.
+- A centre column between the inner pairs holds the ingress skid buffer, header check and mask
+  logic under the ``ing_`` pins, the root of the write bus, the read select and the gather FIFO.
+- The four triangle macros stand at the top of the column as two face-to-face banks with 8 um pin
+  channels, and the tail SRAM stands beside them against the east pairs. In the south strip they
+  walled off its east-west buses: the first placements with them there overflowed global routing.
+- The strip south of the vertex row, 41.8 um deep, holds compaction and the triangle buffers, the
+  bus register stages, bounds, and the commit unit and AXI registers over the ``axi_`` pins.
+- The ring node and its synchronizers sit at the west end by the ``ring_`` pins, with the register
+  file.
 
-The floorplan script sets a density target for each region and reports the density reached
-(DR-8). These are the first targets. They are checked at the first placement and moved only with
-a reason from its density report.
+The floorplan script sets a density target for each region and reports the density reached at
+placement (DR-8). A capped region is a partial placement blockage during global placement.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 40 20
+   :widths: 25 40 20
 
    * - region
-     - area (um\ :sup:`2`)
      - contents
      - density target
-   * - macro channels
-     - 4 x 842
-     - pin registers of 8 slots, about 4,200 flip-flops
+   * - vertex channels (4)
+     - request registers and first read stages of 8 slots
      - at most 60%
-   * - centre column
-     - 3,650
-     - ingress, write-bus root, read select, gather FIFO
-     - at most 55%
-   * - south strip
-     - 10,180
-     - compaction and triangle buffers, bus stages, bounds, commit, AXI, ring, registers
+   * - bank channels (2)
+     - triangle-bank pin logic
      - at most 60%
+   * - port rows (``ing_`` and ``axi_``)
+     - port registers
+     - at most 60%
+   * - centre column, south strip
+     - everything else
+     - 65%, the placement target
 
 The channel target keeps room near the SRAM pins for the hold and transition cells of the ECO
 (DR-10). The port registers get the same room along the pin edges.
 
 The 256-bit write bus runs from the ingress register at the centre east and west with one register
 stage on each side. The read bus runs back to the centre with two register stages on each side.
-Both may route over the macros on M5 to M7. The column is centred at x = 200 um, and the channel
-centres are near x = 48, 133, 267 and 352 um. We place the stages in the strip, so each hop
+Both may route over the macros on M5 to M7. The column is centred at x = 222 um, and the channel
+centres are near x = 43, 128, 316 and 401 um. We place the stages in the strip, so each hop
 includes a vertical run of about 25 um:
 
 - The write stage of each side sits under the inner channel, about 90 um from the root and at most

@@ -32,7 +32,7 @@ fix lies in the specification alone, and the state names that section.
      - Up to 64 outstanding writes on one AXI ID, with the response latency stated in the
        throughput budget (Interface, :ref:`interface-axi`. Plan, :ref:`plan-throughput`).
      - ``workload`` run with 64-cycle write responses, ``cycles_per_meshlet`` at most 100
-     - open
+     - shown: ``workload`` prints 97 cycles per meshlet
    * - DR-2
      - A box of 5 x 4 bins needs 20 appends, but a 16-entry tail cache with only a hit path loses
        appends 17 to 20 or writes them at a wrong tail.
@@ -42,7 +42,7 @@ fix lies in the specification alone, and the state names that section.
        :ref:`plan-units`).
      - ``limits`` run with 1, 16, 17 and 256 bins, a 4-vertex meshlet over 16 bins and same-bin
        appends in consecutive cycles, and the tail-cache forwarding assertion
-     - open
+     - shown: ``limits`` passes with rectangles of 1, 16, 18, 20, 32 and 256 bins (17 bins is no rectangle on the 16 x 16 grid)
    * - DR-3
      - With one triangle buffer, a full meshlet behind a small one has 5 beats of cover instead
        of 80 and takes 120 to 155 cycles.
@@ -51,7 +51,7 @@ fix lies in the specification alone, and the state names that section.
        buffer is free, up to two slots ahead (Plan, :ref:`plan-throughput`).
      - ``mixed`` and ``slots_full`` runs, each printing its rate, and the project's parameter test
        for the ``TRI_PER_CYCLE`` value that the bench does not build
-     - open
+     - shown: ``mixed`` 66 and ``slots_full`` 109 cycles per meshlet, and the parameter test at ``TRI_PER_CYCLE`` = 4 prints 97 and 58
    * - DR-4
      - A header with 130 triangles to slot 3 is discarded, slot 3 never completes, and ordered
        commit waits for it until a reset.
@@ -61,7 +61,7 @@ fix lies in the specification alone, and the state names that section.
        (Interface, :ref:`interface-malformed`).
      - ``limits`` run with each malformed header and beat count followed by good traffic, under
        the credit latency assertion
-     - open
+     - shown: ``limits`` passes
    * - DR-5
      - A slot-state flip-flop that powers up at 1 behind a clock gate held closed in reset never
        resets, so the slot looks complete and a garbage record and a second credit follow.
@@ -70,7 +70,7 @@ fix lies in the specification alone, and the state names that section.
        :ref:`plan-clock-gating`).
      - ``core_reset`` run from an unknown start, and sign-off's gate-level runs from random and
        all-ones starts
-     - open
+     - shown in RTL simulation from random initial values; gate-level runs are the next stage
    * - DR-6
      - The block leaves reset two edges before the dispatcher and sends the credits of slots 0
        and 1, which the dispatcher drops, so workgroup 0 is never sent.
@@ -79,7 +79,7 @@ fix lies in the specification alone, and the state names that section.
        holds all eight credits, and no credit is sent for it.
      - ``core_reset`` run with a packet in the first cycle after the reset and the credit count
        after it
-     - specified (Interface, :ref:`interface-credits`)
+     - shown: ``core_reset`` passes
    * - DR-7
      - The frame's last workgroup finishes last, so a flush that arrives first on the ring writes
        the tails without it, and a clear races the next frame's appends.
@@ -89,7 +89,7 @@ fix lies in the specification alone, and the state names that section.
        (Interface, :ref:`interface-frame`).
      - ``limits`` and ``random`` runs in which the end-of-frame workgroup arrives last, after
        workgroups of the next frame
-     - open
+     - shown: ``limits`` passes
    * - DR-8
      - The 60 um centre column had about 3,000 um\ :sup:`2` free but about 6,000 flip-flops, and
        each 9.25 um pin channel needed 66% density before hold cells.
@@ -98,7 +98,7 @@ fix lies in the specification alone, and the state names that section.
        the south strip, and a density target per region set and reported by the floorplan script
        (Plan, :ref:`plan-floorplan`).
      - region density and congestion map at the first placement
-     - open
+     - shown at placement: region densities within their targets; global-route overflow remains (see the README)
    * - DR-9
      - Clocked with their pin registers, 2,446 SRAM inputs need about 55 ps of hold delay each,
        about 890 um\ :sup:`2` or 10% of cell area before shift hold.
@@ -107,7 +107,7 @@ fix lies in the specification alone, and the state names that section.
        :ref:`plan-clock-tree`).
      - clock-tree plan for the next stage (Plan, :ref:`plan-clock-tree`), then the hold-buffer
        share after the clock tree and after routing
-     - open
+     - planned (Plan, :ref:`plan-clock-tree`); measured after the clock tree
    * - DR-10
      - Hold repaired to just above zero at 5 ps leaves about 1,000 SRAM inputs and 1,400 shift
        paths failing at 10 ps, against an ECO limit of about 1,600 instances.
@@ -117,7 +117,7 @@ fix lies in the specification alone, and the state names that section.
        ``base`` routing and kept under 3% (Plan, :ref:`plan-scan` and :ref:`plan-eco`).
      - clock-tree and scan plan for the next stage (Plan, :ref:`plan-scan`), then the predicted
        ECO size at ``base`` routing and the ECO's own counts
-     - open
+     - planned (Plan, :ref:`plan-scan` and :ref:`plan-eco`); measured at ``base`` routing
    * - DR-11
      - With the last W handshake at edge k, ``crd_valid`` out of its flip-flop at k+4 is captured
        by the dispatcher at k+5, and an assertion written at the pin passed it.
@@ -125,7 +125,7 @@ fix lies in the specification alone, and the state names that section.
      - ``crd_valid`` leaves its flip-flop at most 3 cycles after the last handshake, and the bench
        asserts at the dispatcher's capture edge (Interface, :ref:`interface-credits`).
      - credit latency assertion in every bench run
-     - open
+     - shown: the assertion holds in every run
    * - DR-12
      - IR was planned at TT, while Bodhran-MOW implementation requirements, Implementation item 10
        sets it at SS, with more current per SRAM, about seven times the leakage and an 18.9 mV
@@ -133,7 +133,7 @@ fix lies in the specification alone, and the state names that section.
      - minor
      - Power and IR analysed at SS with each SRAM at 3 mW (Plan, :ref:`plan-power-grid`).
      - IR at SS in the sign-off configuration
-     - specified (Plan, :ref:`plan-power-grid`)
+     - configured: power and IR at SS in the sign-off configuration; measured at sign-off
    * - DR-13
      - Sign-off holds ASAP7 clock pins to 60 ps at TT, and a clock net at 110 ps at SS is about
        72 ps at TT.
@@ -141,7 +141,7 @@ fix lies in the specification alone, and the state names that section.
      - The clock tree built to about 90 ps at SS (Plan, :ref:`plan-clock-tree`).
      - clock-tree plan for the next stage (Plan, :ref:`plan-clock-tree`), then sign-off's clock
        check
-     - open
+     - planned (Plan, :ref:`plan-clock-tree`); measured after the clock tree
    * - DR-14
      - ``ing_ready`` falls only at the first edge after reset asserts, so that edge completes a
        transfer into a skid buffer that is being reset.
@@ -150,7 +150,7 @@ fix lies in the specification alone, and the state names that section.
        once (Interface, :ref:`interface-ports`).
      - ``core_reset`` and ``ring_reset`` runs, with the assertion that no handshake completes
        while a domain is in reset
-     - open
+     - shown: ``core_reset`` and ``ring_reset`` pass
    * - DR-15
      - A core reset shorter than about two ring cycles is missed by the ring-side synchronizer,
        so a ring access in flight completes without an error reply.
@@ -158,4 +158,50 @@ fix lies in the specification alone, and the state names that section.
      - Each reset asserted for at least 4 ``ring_clk`` cycles with both clocks running
        (Interface, :ref:`interface-resets`).
      - ``core_reset`` and ``ring_reset`` runs at the minimum width
-     - specified (Interface, :ref:`interface-resets`)
+     - shown: ``core_reset`` and ``ring_reset`` pass at the minimum width
+
+Later findings
+--------------
+
+These came up while the RTL and the flow were built, and are kept here with the review's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 17 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - shown by
+     - state
+   * - F-1
+     - The frame write-out read each tail and zeroed it in one SRAM access, so it relied on the
+       macro returning the old word in a write cycle, which the macro's views do not specify.
+     - serious
+     - The write-out reads all 256 tails, then zeroes them in a pass of its own; a frame that ends
+       during that pass waits for it.
+     - ``limits``, ``random`` and ``workload`` runs with frame ends
+     - shown
+   * - F-2
+     - Yosys with ``read_slang`` dropped a write to a register through a part-select with a
+       variable index, so every frame write-out of the netlist read zeros while the RTL passed.
+     - serious
+     - The frame beat's lanes are written by a loop over constant part-selects, and the RTL keeps
+       no variable part-select on the left of an assignment.
+     - the sign-off mutant check's run with no mutant on, which simulates the RTL as Yosys reads it
+     - shown
+   * - F-3
+     - One synchronized core reset net fanned out from the west edge to every synchronous reset
+       and clock-gate enable, and missed setup by up to 195 ps at placement.
+     - serious
+     - Each unit, and each half of the vertex row, takes a registered copy of the reset; the
+       ready and valid outputs stay gated by the synchronizer's own output (DR-14).
+     - placement timing report, and the ``core_reset`` run
+     - shown
+   * - F-4
+     - DR-2's case of 17 bins is no rectangle on a 16 x 16 grid.
+     - minor
+     - The ``limits`` run uses rectangles of 18 and 20 bins for the miss path.
+     - ``limits`` run
+     - shown

@@ -66,7 +66,7 @@ FLAG_BITS = {
 }
 
 
-# FP32 HELPERS
+# FP32 FUNCTIONS
 
 def float_bits(value):
     return struct.unpack("<I", struct.pack("<f", value))[0]

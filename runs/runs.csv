@@ -1,0 +1,7 @@
+run,commit,stage,wns_ps,tns_ps,failing_endpoints,hold_ps,overflow,drc,std_cells,std_cell_area_um2,note
+place-1,c022dcd,placement,-706.6,-456974.6,1791,,,,87874,13591,first placement; no setup repair; commit unit paths
+place-2,d4ee484,placement,-273.6,-13690.1,202,,5762,,84031,13634,after commit gather and register timing work; worst are reset fan-out and crossings
+place-3,a35aedf,placement,-205.7,-23678.7,727,,,,,,reset copies per unit; worst in register counters and AW slice to writer; flow scripts before their first commit
+place-4,a35aedf,placement,-73.9,-4416.7,202,,1306,,,,tail SRAM and banks moved to the centre column; flow scripts before their first commit
+place-5,b1a773c,placement,-64.8,-1537.2,36,,946,,83503,13634,ABC to 80% of the period; local settings in commit; setup repair at placement
+place-6,622a3d9,placement,21.2,0.0,0,,2,,83621,13617,decide compare registered; run of .ci/run on a clean checkout
