@@ -15,7 +15,7 @@ function:
 
 # CONTINUOUS INTEGRATION
 .PHONY: ci
-ci: model-test function place early
+ci: model-test function place early check-targets check-targets-fault
 
 .PHONY: clean
 clean:

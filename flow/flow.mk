@@ -73,3 +73,27 @@ early: $(FLOW_BUILD)/4_place.odb
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)
+
+# TARGET CHECKS
+# check-targets-fault plants a vertex SRAM in R0 and an AXI pin on the north edge in a copy,
+# and passes only if the check fails on both.
+CHECK_THREADS ?= 4
+CHECK_FAULT_DIR ?= $(FLOW_BUILD)/check-fault
+CHECK_RUN = FLOW_FLOORPLAN=$(FLOW_FLOORPLAN) $(OPENROAD) -threads $(CHECK_THREADS) flow/scripts/check_targets.tcl
+
+.PHONY: check-targets check-targets-fault
+
+check-targets: $(FLOW_BUILD)/4_place.odb
+	CHECK_ODB=$(FLOW_BUILD)/4_place.odb $(CHECK_RUN)
+
+check-targets-fault: $(FLOW_BUILD)/4_place.odb
+	@mkdir -p $(CHECK_FAULT_DIR)
+	FAULT_SOURCE=$(FLOW_BUILD)/4_place.odb FAULT_ODB=$(CHECK_FAULT_DIR)/4_place.odb \
+	  $(OPENROAD) -threads $(CHECK_THREADS) tests/cases/check_targets_fault.tcl > $(CHECK_FAULT_DIR)/fault.log 2>&1 \
+	  || (tail -20 $(CHECK_FAULT_DIR)/fault.log; exit 1)
+	CHECK_ODB=$(CHECK_FAULT_DIR)/4_place.odb $(CHECK_RUN) > $(CHECK_FAULT_DIR)/check.log 2>&1; \
+	  status=$$?; cat $(CHECK_FAULT_DIR)/check.log; \
+	  test $$status -ne 0 \
+	  && grep -q '^FAIL vertex SRAMs: .*pair 1 does not face' $(CHECK_FAULT_DIR)/check.log \
+	  && grep '^FAIL pin sides: ' $(CHECK_FAULT_DIR)/check.log | grep -qF 'axi_awid[0] north (south expected)' \
+	  || (echo "check-targets-fault: the check did not fail on the planted SRAM and pin"; exit 1)

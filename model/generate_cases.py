@@ -555,7 +555,8 @@ def run_limits():
 
     # PARAMETER BUFFER LIMIT AT THE TOP OF THE ADDRESS SPACE AND ACROSS ADDRESS BOUNDARIES
     # Records of 3, 4, 5 and 47 beats: fits below the limit, fits exactly, passes 2^40, one beat over,
-    # P above the limit, room of 128 beats or more, with P and the limit on either side of bit 12, 19 or 30.
+    # P above the limit, room of 128 beats or more, with P and the limit on either side of bit 12, 19, 26,
+    # 30 or 33.
     three_beats = make_meshlet([(1.0, 1.0)], [(0, 0, 0)])
     four_beats = make_meshlet([(1.0, 1.0), (2.0, 2.0)], [(0, 1, 1)])
 
@@ -570,7 +571,7 @@ def run_limits():
         (window(0x40_0000_1000, 0x40_0000_0FE0), [three_beats, four_beats]),
         ([(mow.PB_LIMIT_LO, 0x1060)], [four_beats, three_beats]),
     ]
-    for boundary in (0x05_0000_1000, 0x05_0008_0000, 0x05_4000_0000):
+    for boundary in (0x05_0000_1000, 0x05_0008_0000, 0x05_0400_0000, 0x05_4000_0000, 0x0A_0000_0000):
         fit_steps += [
             (window(boundary - 0x40, boundary + 0x20), [three_beats, three_beats]),
             (window(boundary, boundary - 0x20), [three_beats]),
@@ -585,7 +586,23 @@ def run_limits():
         case.quiet()
         for address in (mow.REC_PTR_LO, mow.REC_PTR_HI, mow.RECORD_DROP_COUNT):
             case.read(address)
-    for address in (mow.STATUS, mow.RECORD_COUNT):
+
+    # ONE POWER OF TWO IN ONE 7-BIT PART OF THE ROOM
+    # LIMIT - P is 2^b beats in one part of the beat difference and 4 beats in the lowest. The 5-beat
+    # record fits on that part alone; the 3-beat record after it borrows through the parts below.
+    for part in range(1, 5):
+        for bit in range(7):
+            pointer = 32 * sum(rng.randrange(64) << (7 * number) for number in range(1, 5))
+            pointer += 32 * rng.randrange(100)
+            limit = pointer + 32 * ((1 << (7 * part + bit)) + 4)
+            configure(case, window(pointer, limit))
+            send(small)
+            send(three_beats)
+            case.quiet()
+            for address in (mow.REC_PTR_LO, mow.REC_PTR_HI):
+                case.read(address)
+            assert case.model.pointer == pointer + 32 * 8
+    for address in (mow.STATUS, mow.RECORD_COUNT, mow.RECORD_DROP_COUNT):
         case.read(address)
     case.write(mow.STATUS, 1 << 17)
 

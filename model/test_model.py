@@ -211,6 +211,29 @@ class LimitTest(unittest.TestCase):
         self.assertEqual(model.counters["record_drop"], 4)
         self.assertEqual(model.pointer, 0x4000001060)
 
+    def test_record_limit_far_above(self):
+        model = mow.Model()
+        five = packet(1, [(1.0, 1.0), (2.0, 1.0), (1.0, 2.0)], [(0, 1, 2)])
+        three = packet(2, [(1.0, 1.0)], [(0, 0, 0)])
+        pointer = 0x1234567880
+        limit = pointer + 32 * ((1 << 30) + 4)
+        for address, data in ((mow.PB_BASE_HI, pointer >> 32), (mow.PB_BASE_LO, pointer & mow.MASK32),
+                              (mow.PB_LIMIT_HI, limit >> 32), (mow.PB_LIMIT_LO, limit & mow.MASK32)):
+            model.ring_access(True, address, data)
+        # room of 2^30 + 4 beats, then 2^30 - 1 beats
+        model.packet(0, five)
+        model.packet(1, three)
+        # room of 4 beats
+        model.ring_access(True, mow.PB_LIMIT_HI, (pointer + 0x180) >> 32)
+        model.ring_access(True, mow.PB_LIMIT_LO, (pointer + 0x180) & mow.MASK32)
+        model.packet(2, five)
+        model.packet(3, three)
+        records = [write for write in model.writes if write.kind == "record"]
+        self.assertEqual([(write.address, write.length) for write in records],
+                         [(pointer, 4), (pointer + 0xA0, 2), (pointer + 0x100, 2)])
+        self.assertEqual(model.counters["record_drop"], 1)
+        self.assertEqual(model.pointer, pointer + 0x160)
+
     def test_triangle_errors(self):
         model = mow.Model()
         points = [(1.0, 1.0), (2.0, 2.0), (3.0, 3.0)]

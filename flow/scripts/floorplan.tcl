@@ -33,6 +33,10 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $area}]
     continue
   }
+  # synthesis buffers go before placement, so they do not count
+  if {[string match BUF* [$master getName]]} {
+    continue
+  }
   set cell_area [expr {$cell_area + $area}]
   if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> drive vt]} {
     set scan_master [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$vt]
@@ -43,17 +47,22 @@ foreach inst [$block getInsts] {
 }
 set scan_cell_area [expr {$cell_area + $scan_extra}]
 set derived_core_area [expr {$scan_cell_area / 0.52 + $macro_area}]
-set derived_width [expr {sqrt(5.0 * $derived_core_area)}]
-set derived_height [expr {$derived_width / 5.0}]
+# The die is 5:1 with the core margin on every side: (5h - 2m)(h - 2m) = core area.
+set margin_sum [expr {2.0 * $core_margin}]
+set quadratic_b [expr {-6.0 * $margin_sum}]
+set quadratic_c [expr {$margin_sum * $margin_sum - $derived_core_area}]
+set derived_die_height [expr {(-$quadratic_b + sqrt($quadratic_b * $quadratic_b - 20.0 * $quadratic_c)) / 10.0}]
+set derived_width [expr {5.0 * $derived_die_height - $margin_sum}]
+set derived_height [expr {$derived_die_height - $margin_sum}]
 
 set outline_report [open $reports/outline.rpt w]
-puts $outline_report "standard-cell area after synthesis   [format %10.1f $cell_area] um2"
+puts $outline_report "standard-cell area after synthesis   [format %10.1f $cell_area] um2 (buffers aside)"
 puts $outline_report "scan flip-flops                      [format %10d $scan_flops]"
 puts $outline_report "area added by the scan swap          [format %10.1f $scan_extra] um2"
 puts $outline_report "standard-cell area with scan         [format %10.1f $scan_cell_area] um2"
 puts $outline_report "macro area                           [format %10.1f $macro_area] um2"
 puts $outline_report "core area at 52% outside the macros  [format %10.1f $derived_core_area] um2"
-puts $outline_report "core at 5:1                          [format %.1f $derived_width] x [format %.1f $derived_height] um"
+puts $outline_report "core for a 5:1 die                    [format %.1f $derived_width] x [format %.1f $derived_height] um"
 puts $outline_report "frozen core                          $core_width x $core_height um"
 puts $outline_report "utilization of the frozen core       [format %.1f [expr {100.0 * $scan_cell_area / ($core_width * $core_height - $macro_area)}]]%"
 close $outline_report
@@ -106,11 +115,28 @@ proc size_of {inst} {
   return [list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]]
 }
 
+# place_macro snaps a macro's pins to the routing tracks, which can lift it past the core's top
+# edge; such a macro goes down by one M4 track pitch.
+proc keep_inside {inst} {
+  set block [ord::get_db_block]
+  set core_top [[$block getCoreArea] yMax]
+  set box [$inst getBBox]
+  if {[$box yMax] > $core_top} {
+    set pitch [expr {round(0.048 * [$block getDbUnitsPerMicron])}]
+    set status [$inst getPlacementStatus]
+    $inst setPlacementStatus PLACED
+    $inst setLocation [$box xMin] [expr {[$box yMin] - $pitch}]
+    $inst setPlacementStatus $status
+  }
+}
+
 # Fakeram pins are all on the west edge in R0, so MY turns them east.
 proc place_pair {west east x y channel} {
   lassign [size_of $west] width
   place_macro -macro_name [$west getName] -location [list $x $y] -orientation MY
   place_macro -macro_name [$east getName] -location [list [expr {$x + $width + $channel}] $y] -orientation R0
+  keep_inside $west
+  keep_inside $east
 }
 
 # Vertex SRAMs: one row along the north edge, slots 0 to 3 west and 4 to 7 east of the
@@ -137,6 +163,7 @@ set tail [lindex [macros_of fakeram7_256x32 {()}] 0 2]
 lassign [size_of $tail] tail_width tail_height
 place_macro -macro_name [$tail getName] -location [list [expr {$column_urx - $tail_width}] \
   [expr {$core_ury - $tail_height}]] -orientation R0
+keep_inside $tail
 
 # AXI pins: on the south edge at the centre.
 set axi_llx [expr {$centre - $axi_west}]

@@ -78,7 +78,11 @@ opt -purge
 # Registers are named after their output wires, so that netlists and reports
 # show the RTL's names.
 splitnets
-yosys rename -wire -move-to-cell {t:$_*DFF*}
+# A register that drives a port keeps the port's name on the wire: moving that name to the cell
+# would rename the port.
+select -set port_registers {t:$_*DFF*} {o:*} %ci1 %i
+yosys rename -wire -move-to-cell {t:$_*DFF*} @port_registers %d
+yosys rename -wire @port_registers
 
 dfflibmap -liberty $flop_lib {*}$dont_use_args
 opt

@@ -129,7 +129,7 @@ Yosys with `read_slang`, OpenROAD, KLayout, Python 3 and GNU make, with the ASAP
 
 | command | what it does |
 |---|---|
-| `.ci/run` (`make ci`) | the test command: model tests, the function checks (bench, coverage, mutants), the flow through placement and the early constraint check |
+| `.ci/run` (`make ci`) | the test command: model tests, the function checks (bench, coverage, mutants), the flow through placement, the early constraint check and the target check |
 | `make model-test` | unit tests of the reference model |
 | `make cases` | regenerate `tests/cases/` from the model |
 | `make bench` | build the bench with Verilator and run every run |
@@ -137,6 +137,8 @@ Yosys with `read_slang`, OpenROAD, KLayout, Python 3 and GNU make, with the ASAP
 | `make function` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `make synth floorplan pdn place` | the flow stages; each reruns when its inputs' content changes |
 | `make early` | `signoff run --early` on the placed database |
+| `make check-targets` | the project's own check of the placed design against the floorplan and scan targets (utilization, keep-outs, macro pairs, pin sides, chains, routing and supply layers) |
+| `make check-targets-fault` | the same check on a copy with a turned SRAM and a misplaced pin, which must fail |
 
 The flow runs with `FLOW_THREADS = 8`; results repeat at a fixed thread count. Run times on this
 machine (15 cores): the whole `.ci/run` took 26 minutes (synthesis 113 s, floorplan 20 s, power
