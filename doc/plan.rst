@@ -286,11 +286,13 @@ macros, and it is 52%. We size the core from that:
 - At 52% the cells need 18,650 um\ :sup:`2` outside the macros, so the core is about
   32,900 um\ :sup:`2`, or 405 x 81 um at 5:1.
 
-We planned with a core of 400 x 80 um. The first synthesis with scan gave 12,897 um\ :sup:`2` of
-standard cells (11,510 um\ :sup:`2` mapped, and 1,388 um\ :sup:`2` more once its 19,034
-flip-flops became scan flip-flops), so the floorplan script froze the core at 441.9 x 88.6 um: that
-area at 52% plus the macros, at 5:1, rounded to the rows and sites. The outline goes into the
-sign-off limits at RTL freeze. Sign-off's utilization counts the macros too, and reads about 72%.
+We planned with a core of 400 x 80 um. The first synthesis with scan gave 12,255 um\ :sup:`2` of
+standard cells (10,768 um\ :sup:`2` mapped, without the buffers that synthesis puts on port and
+hierarchy boundaries and placement removes, and 1,488 um\ :sup:`2` more once its 20,406
+flip-flops became scan flip-flops), so the floorplan script froze the core at 439.2 x 86.1 um:
+that area at 52% plus the macros, for a 5:1 die with a 1.08 um margin, rounded to the rows and
+sites. The outline goes into the sign-off limits at RTL freeze. Sign-off's utilization counts the
+macros too, and reads about 74%.
 
 The vertex SRAMs stand in one row along the north edge as four face-to-face pairs, two pairs on
 each side of the centre. In each pair one macro is mirrored and the other R0, so their pin edges
@@ -305,7 +307,7 @@ The shared logic is T-shaped:
 - The four triangle macros stand at the top of the column as two face-to-face banks with 8 um pin
   channels, and the tail SRAM stands beside them against the east pairs. In the south strip they
   walled off its east-west buses: the first placements with them there overflowed global routing.
-- The strip south of the vertex row, 41.8 um deep, holds compaction and the triangle buffers, the
+- The strip south of the vertex row, 39.3 um deep, holds compaction and the triangle buffers, the
   bus register stages, bounds, and the commit unit and AXI registers over the ``axi_`` pins.
 - The ring node and its synchronizers sit at the west end by the ``ring_`` pins, with the register
   file.

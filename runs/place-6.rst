@@ -2,8 +2,8 @@ place-6: setup met at placement
 ===============================
 
 Commit 622a3d9, one run of ``.ci/run`` on a clean checkout (model tests, function checks, the flow
-through placement, the early constraint check), 26 minutes in all. Excerpts of its reports are in
-``place-6/``.
+through placement, the early constraint check), 26 minutes in all. Its report excerpts were
+replaced by place-7's, which ran on the outline that this run's target check showed to be off.
 
 ::
 

@@ -5,3 +5,4 @@ place-3,a35aedf,placement,-205.7,-23678.7,727,,,,,,reset copies per unit; worst 
 place-4,a35aedf,placement,-73.9,-4416.7,202,,1306,,,,tail SRAM and banks moved to the centre column; flow scripts before their first commit
 place-5,b1a773c,placement,-64.8,-1537.2,36,,946,,83503,13634,ABC to 80% of the period; local settings in commit; setup repair at placement
 place-6,622a3d9,placement,21.2,0.0,0,,2,,83621,13617,decide compare registered; run of .ci/run on a clean checkout
+place-7,54ee9e1,placement,2.7,0.0,0,,3470,,84633,13732,outline at 52% for a 5:1 die; run of .ci/run on a clean checkout

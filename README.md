@@ -9,7 +9,7 @@ level, `bodhran_mow`, with 13 SRAM macros, at 1.06 GHz (0.943 ns).
 
 ![placement](doc/images/placement.png)
 
-Placement of run place-6: SRAM macros in blue, flip-flops in green, other cells in grey. The
+Placement of run place-7: SRAM macros in blue, flip-flops in green, other cells in grey. The
 picture is drawn by `flow/scripts/layout_image.py` from the placed database.
 
 The specification is [doc/plan.rst](doc/plan.rst) (structure, floorplan, clocking, budgets) with
@@ -20,8 +20,8 @@ findings and what shows each fix).
 ## State
 
 Trial netlist of the `base` revision: full-size RTL, bench, constraints by mode and the flow through
-placement. The figures below come from commit 622a3d9, from one run of `.ci/run` on a clean checkout
-(run place-6 in `runs/`; report excerpts in `runs/place-6/`), except where the last column names
+placement. The figures below come from commit 54ee9e1, from one run of `.ci/run` on a clean checkout
+(run place-7 in `runs/`; report excerpts in `runs/place-7/`), except where the last column names
 another run.
 
 | target | specification | measured | run |
@@ -31,29 +31,32 @@ another run.
 | mixed full and small meshlets | no target | 66 cycles per meshlet | `make function` |
 | bench | all runs pass | 10 of 10 runs pass | `make function` |
 | coverage | 90% of lines and branches | 99.8% of lines, 99.6% of branches | `make function` |
-| mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | `make function` |
+| mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | `make function` |
 | `TRI_PER_CYCLE` = 4 (the value the bench does not build) | at most 100 cycles | 97, mixed 58 | `make bench-tpc` at 622a3d9 |
-| setup at placement, SS, `func`, ideal clocks | WNS no worse than -47 ps | +21.2 ps, no failing endpoint | `make place` |
+| setup at placement, SS, `func`, ideal clocks | WNS no worse than -47 ps | +2.7 ps, no failing endpoint | `make place` |
 | constraints | `signoff run --early` clean for sdc, constrained, exceptions | clean in `func` and `shift` (and taps) | `make early` |
-| cells | about 50,000 (ceiling 100,000) | 83,621 placed standard cells (no taps or macros) | `make place` |
-| starting utilization | 52% (Plan, Floorplan) | 53.2% on the outline frozen at the first synthesis | `make floorplan` |
-| global-route overflow at placement | none before detailed routing | 2 | `make place` |
+| cells | about 50,000 (ceiling 100,000) | 84,633 placed standard cells (no taps or macros) | `make place` |
+| starting utilization | 52% (Plan, Floorplan) | 52.0% at the floorplan, 52.2% placed (repair buffers aside) | `make floorplan`, `make check-targets` |
+| outline | 5:1 | die 441.3 x 88.3 um, 4.999:1 | `make check-targets` |
+| global-route overflow at placement | none before detailed routing | 3,470 (M6, M4, M2) | `make place` |
 | SLVT share | at most 28% of cells | 0% (no SLVT cell is used) | `make synth` |
 
 Closed: the function checks (`signoff run --only lock,design,bench,coverage,mutants` passes), the
 early constraint check in both modes, the floorplan as designed with its region densities
-(`runs/place-6/place_regions.rpt`: channels 26 to 37% against 60% caps, centre column 53%, south
-strip 60%), placed setup timing at SS, and the throughput bar.
+(`runs/place-7/place_regions.rpt`: channels 27 to 39% against 60% caps, centre column 54%, south
+strip 64% against 65%), placed setup timing at SS, the project's own target check (outline,
+keep-outs, macro pairs, pin sides, 16 chains, layers), and the throughput bar.
 
 Open:
-- The size: 83,621 placed cells against about 50,000 planned (see Size).
-- Two mutant survivors: `plan_vertices` in the commit writer is loaded in every cycle by the mutant
+- The size: 84,633 placed cells against about 50,000 planned (see Size).
+- One mutant survivor: `plan_vertices` in the commit writer is loaded in every cycle by the mutant
   instead of in one planning state, which no input sequence shows, since the slot table holds the
-  field while the slot is planned; and one bit of the decide stage's room compare, which a new
-  limits case is to catch.
-- The global route of the placement still shows 2 overflowing tiles (M2 and M4).
-- The outline was frozen from the first synthesis; the RTL has grown since, so the floorplan starts
-  at 53.2% instead of 52%. It is derived again at RTL freeze.
+  field while the slot is planned.
+- Routability: the global route of the placement overflows by 3,470 (M6 1,762, M4 1,091, M2 567)
+  while M7 carries 2.8% of its capacity. With the previous, larger outline (run place-6, 53.2%
+  starting utilization on a 4.9:1 die) it was 2. The bus layers over the macros are the first thing
+  to change before detailed routing.
+- The outline is derived again at RTL freeze, when it joins the sign-off limits.
 
 Not run yet, as the next stage: clock tree, routing, GDS, the whole sign-off run (timing with
 extracted parasitics, hold, IR, DRC, LVS, gate-level simulation, equivalence, crossings on the final
@@ -97,20 +100,19 @@ slot table), and nothing was cut or padded to reach a size.
 
 At SS (0.63 V, 100 C) with scan flip-flops swapped in and the chains stitched, the clock gates,
 5% derates (10% on the macros' typical-only views), 28 ps setup uncertainty, placement parasitics
-and ideal clocks, the worst setup slack is +21.2 ps and no endpoint fails (`runs/place-6/`). The
-worst path is a port budget, not a register path: the synchronized core reset, which gates
-`axi_bready` at once when a reset asserts (DR-14), against the 470 ps output budget of the AXI
-port. The excerpt, from `runs/place-6/worst_path.rpt`:
+and ideal clocks, the worst setup slack is +2.7 ps and no endpoint fails (`runs/place-7/`). The
+worst path runs from the commit unit's triangle-buffer read address to compaction's read-data
+register: a fan-out of the address across the 24 beats of the two triangle buffers, then the read
+mux. The excerpt, from `runs/place-7/worst_path.rpt`:
 
 ```
-Startpoint: u_clkrst.u_core_reset_sync.second_stage (clocked by clk_core)
-Endpoint: axi_bready (output port clocked by clk_core)
-   57.1 v u_clkrst.u_core_reset_sync.second_stage/QN (DFFASRHQNx1_ASAP7_75t_L)
-  ...   four buffers across the die, the reset AND, the output buffer
-  423.8 ^ axi_bready (out)
-        -28.0  clock uncertainty, -470.0 output external delay
-  445.0   data required time
-   21.2   slack (MET)
+Startpoint: tb_rd_beat[2] (rising edge-triggered flip-flop clocked by clk_core)
+Endpoint: tb_rd_data[210] (rising edge-triggered flip-flop clocked by clk_core)
+   72.2 v tb_rd_beat[2]/QN (SDFHx1_ASAP7_75t_L)
+  ...   the address decode and a seven-buffer fan-out tree, then the read mux
+  883.9 ^ tb_rd_data[210]/D (SDFHx1_ASAP7_75t_L)
+  943.0 - 28.0 uncertainty - 28.4 setup = 886.6 required
+    2.7   slack (MET)
 ```
 
 The way there, run by run, is in `runs/runs.csv` and the records beside it: the first placement
@@ -118,8 +120,8 @@ missed by 707 ps, almost all in the commit unit; registered reads and loads, wid
 steps, registered copies of the core reset for each unit, local copies of the settings in the commit
 unit, ABC mapping to 80% of the period and setup repair at placement brought it to -65 ps; the last
 36 endpoints, in the decide stage's fit compare, closed once the compare result was registered.
-The figures rest on the macros' typical-only views with a 10% derate and are estimates until the
-clock tree and extracted parasitics.
+The margin is thin. The figures rest on the macros' typical-only views with a 10% derate and are
+estimates until the clock tree and extracted parasitics.
 
 ## Running it
 
@@ -141,8 +143,9 @@ Yosys with `read_slang`, OpenROAD, KLayout, Python 3 and GNU make, with the ASAP
 | `make check-targets-fault` | the same check on a copy with a turned SRAM and a misplaced pin, which must fail |
 
 The flow runs with `FLOW_THREADS = 8`; results repeat at a fixed thread count. Run times on this
-machine (15 cores): the whole `.ci/run` took 26 minutes (synthesis 113 s, floorplan 20 s, power
-grid 83 s, placement 1,041 s with 10 minutes of it in the congestion estimate, 2.4 GB at most).
+machine (15 cores): the whole `.ci/run` took 33 minutes (synthesis 101 s, floorplan 16 s, power
+grid 67 s, placement 1,473 s with about 12 minutes of it in the congestion estimate, 2.6 GB at
+most), with other runs sharing the machine.
 
 ## Layout of the repository
 
