@@ -7,15 +7,42 @@ SIGNOFF_CONFIG := signoff/bodhran_mow.toml
 
 include tb/bench.mk
 include flow/flow.mk
+include flow/gds.mk
+include tb/scan_flush.mk
+include flow/figures.mk
 
 # FUNCTION CHECKS
 .PHONY: function
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
+# SCAN FLUSH OF THE PLACED NETLIST
+# The flush test and its planted broken chain, on the netlist and chains of the placement.
+.PHONY: scan-flush-place
+scan-flush-place: $(FLOW_BUILD)/4_place.odb
+	$(MAKE) scan-flush-place-inputs
+	$(MAKE) scan-flush scan-flush-fault SCAN_NETLIST=$(SCAN_BUILD)/place/4_place.v \
+	  SCAN_CHAINS=$(SCAN_BUILD)/place/scan_chains.rpt
+
 # CONTINUOUS INTEGRATION
 .PHONY: ci
-ci: model-test function place early check-targets check-targets-fault
+ci: model-test function place early check-targets check-targets-fault figures-fault scan-flush-place
+
+# SIGN-OFF OF THE BASE REVISION
+# Every result from a clean checkout: the flow to GDS, the scan flush of the final netlist, the
+# project's own figures, then the whole sign-off run in both modes. Each part runs even when one
+# before it failed; the target fails if any did.
+.PHONY: signoff signoff-record
+signoff: $(FLOW_BUILD)/6_final.gds
+	status=0; \
+	$(MAKE) scan-flush scan-flush-fault || status=1; \
+	$(MAKE) figures || status=1; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	exit $$status
+
+# Renews runs/signoff.csv from a whole run; not for CI.
+signoff-record: $(FLOW_BUILD)/6_final.gds
+	signoff run $(SIGNOFF_CONFIG) --record
 
 .PHONY: clean
 clean:

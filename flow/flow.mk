@@ -27,14 +27,26 @@ FLOW_FLOORPLAN_INPUTS = $(FLOW_BUILD)/1_synth.v $(FLOW_FLOORPLAN) $(FLOW_SDC) \
 FLOW_PDN_INPUTS = $(FLOW_BUILD)/2_floorplan.odb flow/scripts/pdn.tcl
 FLOW_PLACE_INPUTS = $(FLOW_BUILD)/3_pdn.odb $(FLOW_BUILD)/2_floorplan.regions $(FLOW_SDC) $(FLOW_FLOORPLAN) \
   flow/scripts/place.tcl flow/scripts/scan_swap.tcl flow/scripts/scan_stitch.tcl flow/scripts/libraries.tcl \
-  flow/scripts/layout_image.py
+  flow/scripts/routing_layers.tcl flow/scripts/layout_image.py
+FLOW_CTS_INPUTS = $(FLOW_BUILD)/4_place.odb $(FLOW_SDC) flow/scripts/cts.tcl flow/scripts/libraries.tcl \
+  flow/scripts/clock_arrival.tcl flow/scripts/scan_reorder.tcl flow/scripts/stage_reports.tcl \
+  flow/scripts/flow_constraints.tcl
+FLOW_GRT_INPUTS = $(FLOW_BUILD)/5_cts.odb $(FLOW_SDC) flow/scripts/grt.tcl flow/scripts/libraries.tcl \
+  flow/scripts/routing_layers.tcl flow/scripts/stage_reports.tcl flow/scripts/flow_constraints.tcl
+FLOW_ROUTE_INPUTS = $(FLOW_BUILD)/6_grt.odb flow/scripts/drt.tcl flow/scripts/routing_layers.tcl
+FLOW_FINAL_INPUTS = $(FLOW_BUILD)/6_route.odb $(FLOW_SDC) flow/scripts/final.tcl flow/scripts/fill.tcl \
+  flow/scripts/stage_reports.tcl
 
-.PHONY: synth floorplan pdn place early flow-clean FORCE
+.PHONY: synth floorplan pdn place cts grt route final early flow-clean FORCE
 
 synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
 pdn: $(FLOW_BUILD)/3_pdn.odb
 place: $(FLOW_BUILD)/4_place.odb
+cts: $(FLOW_BUILD)/5_cts.odb
+grt: $(FLOW_BUILD)/6_grt.odb
+route: $(FLOW_BUILD)/6_route.odb
+final: $(FLOW_BUILD)/6_final.odb
 
 $(FLOW_BUILD)/stamps/synth: FORCE
 	$(call flow_stamp,$(FLOW_SYNTH_INPUTS))
@@ -44,6 +56,14 @@ $(FLOW_BUILD)/stamps/pdn: $(FLOW_BUILD)/2_floorplan.odb FORCE
 	$(call flow_stamp,$(FLOW_PDN_INPUTS))
 $(FLOW_BUILD)/stamps/place: $(FLOW_BUILD)/3_pdn.odb FORCE
 	$(call flow_stamp,$(FLOW_PLACE_INPUTS))
+$(FLOW_BUILD)/stamps/cts: $(FLOW_BUILD)/4_place.odb FORCE
+	$(call flow_stamp,$(FLOW_CTS_INPUTS))
+$(FLOW_BUILD)/stamps/grt: $(FLOW_BUILD)/5_cts.odb FORCE
+	$(call flow_stamp,$(FLOW_GRT_INPUTS))
+$(FLOW_BUILD)/stamps/route: $(FLOW_BUILD)/6_grt.odb FORCE
+	$(call flow_stamp,$(FLOW_ROUTE_INPUTS))
+$(FLOW_BUILD)/stamps/final: $(FLOW_BUILD)/6_route.odb FORCE
+	$(call flow_stamp,$(FLOW_FINAL_INPUTS))
 
 $(FLOW_BUILD)/1_synth.v: $(FLOW_BUILD)/stamps/synth
 	@mkdir -p $(FLOW_BUILD)/logs
@@ -67,6 +87,26 @@ $(FLOW_BUILD)/4_place.odb: $(FLOW_BUILD)/stamps/place
 	  || (tail -20 $(FLOW_BUILD)/logs/4_place.log; exit 1)
 	klayout -zz -rd boxes=$(FLOW_BUILD)/4_place.boxes -rd png=$(FLOW_BUILD)/reports/place.png -rd width=2400 \
 	  -r flow/scripts/layout_image.py
+
+$(FLOW_BUILD)/5_cts.odb: $(FLOW_BUILD)/stamps/cts
+	$(FLOW_ENV) $(FLOW_TIME) $(FLOW_BUILD)/logs/5_cts.time \
+	  $(OPENROAD) flow/scripts/cts.tcl > $(FLOW_BUILD)/logs/5_cts.log 2>&1 \
+	  || (tail -20 $(FLOW_BUILD)/logs/5_cts.log; exit 1)
+
+$(FLOW_BUILD)/6_grt.odb: $(FLOW_BUILD)/stamps/grt
+	$(FLOW_ENV) $(FLOW_TIME) $(FLOW_BUILD)/logs/6_grt.time \
+	  $(OPENROAD) flow/scripts/grt.tcl > $(FLOW_BUILD)/logs/6_grt.log 2>&1 \
+	  || (tail -20 $(FLOW_BUILD)/logs/6_grt.log; exit 1)
+
+$(FLOW_BUILD)/6_route.odb: $(FLOW_BUILD)/stamps/route
+	$(FLOW_ENV) $(FLOW_TIME) $(FLOW_BUILD)/logs/6_route.time \
+	  $(OPENROAD) flow/scripts/drt.tcl > $(FLOW_BUILD)/logs/6_route.log 2>&1 \
+	  || (tail -20 $(FLOW_BUILD)/logs/6_route.log; exit 1)
+
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/stamps/final
+	$(FLOW_ENV) $(FLOW_TIME) $(FLOW_BUILD)/logs/6_final.time \
+	  $(OPENROAD) flow/scripts/final.tcl > $(FLOW_BUILD)/logs/6_final.log 2>&1 \
+	  || (tail -20 $(FLOW_BUILD)/logs/6_final.log; exit 1)
 
 early: $(FLOW_BUILD)/4_place.odb
 	signoff run $(FLOW_SIGNOFF) --early $(FLOW_BUILD)/4_place.odb

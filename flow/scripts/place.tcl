@@ -4,9 +4,8 @@ set_thread_count $::env(FLOW_THREADS)
 read_db $build/3_pdn.odb
 source flow/scripts/libraries.tcl
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+source flow/scripts/routing_layers.tcl
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_SL}
 set start [clock seconds]
 proc elapsed {step} {
   utl::info FLW 30 "$step done at [expr {[clock seconds] - $::start}] s."
@@ -30,8 +29,19 @@ remove_buffers
 # FIRST PLACEMENT, SCAN CHAINS
 global_placement -skip_io -density $place_density
 source flow/scripts/scan_stitch.tcl
+# Synthesis gives one tie cell of each kind for the whole design; each load gets its own beside it.
+set tie_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {[regexp {^TIE(HI|LO)} $master_name -> kind]} {
+    dict set tie_pins "$master_name/[string index $kind 0]" 1
+  }
+}
+foreach tie_pin [dict keys $tie_pins] {
+  repair_tie_fanout -separation 0.5 $tie_pin
+}
 global_connect
-elapsed "first placement and scan chains"
+elapsed "first placement, scan chains and tie cells"
 
 # GLOBAL PLACEMENT
 # buffer_ports passes over inputs under case analysis, so scan_mode gets its buffer here.
@@ -141,10 +151,6 @@ foreach inst [$block getInsts] {
 }
 close $boxes
 
-# Congestion estimate by global routing; the routes are not kept.
-# The clock and scan enable nets, which have no tree yet, are left out.
-global_route -allow_congestion -congestion_iterations 10 -skip_large_fanout_nets 1000 \
-  -congestion_report_file $reports/place_congestion.rpt -verbose
-elapsed "congestion estimate"
-
+# Routability is judged at the global route after the clock tree (route stage), where the router
+# runs to convergence; an estimate here took ten minutes a run.
 file rename -force $build/4_place.odb.new $build/4_place.odb

@@ -1,0 +1,17 @@
+set build $::env(FLOW_BUILD)
+set reports $build/reports
+set_thread_count $::env(FLOW_THREADS)
+read_db $build/6_grt.odb
+source flow/scripts/libraries.tcl
+source flow/scripts/routing_layers.tcl
+set start [clock seconds]
+proc elapsed {step} {
+  utl::info FLW 30 "$step done at [expr {[clock seconds] - $::start}] s."
+}
+
+# DETAILED ROUTE
+# On the global route's guides, M2 to M7. ASAP7 has no antenna rules, so no antenna repair follows.
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+  -output_drc $reports/drt_violations.rpt -droute_end_iter 64 -verbose 1
+elapsed "detailed route"
+write_db $build/6_route.odb

@@ -1,0 +1,178 @@
+source flow/scripts/figure_common.tcl
+
+# Each SRAM clock pin is planned 50 to 60 ps ahead of its pin registers: SRAM arrival less the
+# registers' mean arrival from -60 to -50 ps.
+set offset_min -60.0
+set offset_max -50.0
+
+set report [open $figures_dir/clocks.rpt w]
+section clocks {
+  read_database FIGURE_ODB
+  set sdc [need_file FLOW_SDC [setting FLOW_SDC constraints/bodhran_mow.sdc]]
+}
+if {$figure_failures} {
+  close $report
+  finish
+}
+set block [ord::get_db_block]
+
+# TIMING AT SS
+# The constraints measure the mean clock arrival for the port budgets only when they are told
+# that the tree is built, and then propagate the clocks themselves.
+set ::env(FLOW_CORNER) SS
+unset -nocomplain ::env(FLOW_CORNERS)
+section timing {
+  source flow/scripts/libraries.tcl
+  set parasitics [load_parasitics clocks]
+  set ::clock_tree_built 1
+  read_sdc $sdc
+}
+if {$figure_failures} {
+  close $report
+  finish
+}
+
+# SINKS AND TREES
+# Sinks are the register and macro clock pins that the constraints' clocks reach; a clock whose
+# port reaches them through no buffer has no tree, and its figures would be those of an ideal net.
+set networks [clock_ports]
+set macro_names {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_names [[$inst getMaster] getName]
+  }
+}
+set clocks {}
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  set ports [lmap source [get_property $clock sources] {get_full_name $source}]
+  set pins [all_registers -clock $clock -clock_pins]
+  if {![llength $pins]} {
+    figure_fail ${name}_sinks "$name from port $ports has no sinks"
+    continue
+  }
+  set port [lindex $ports 0]
+  if {![dict exists $networks $port] || [dict get $networks $port buffers] == 0} {
+    figure_fail ${name}_tree "$name is ideal: port $port reaches its [llength $pins] sinks through no buffer, so no clock tree is built"
+    continue
+  }
+  set flops {}
+  set macros {}
+  foreach pin $pins {
+    if {[get_property [get_cells -of_objects $pin] ref_name] in $macro_names} {
+      lappend macros $pin
+    } else {
+      lappend flops $pin
+    }
+  }
+  lappend clocks [list $name $port $flops $macros]
+}
+if {$figure_failures} {
+  close $report
+  finish
+}
+set_propagated_clock [all_clocks]
+reload_parasitics
+
+# Arrival of the rising edge, midway between its early and late derated values
+proc arrival {pin} {
+  return [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
+}
+
+# Least, largest and mean arrival, skew, and the skew with OCV: the latest late arrival less the
+# earliest early one
+proc spread {pins} {
+  set times [lmap pin $pins {arrival $pin}]
+  set low [tcl::mathfunc::min {*}$times]
+  set high [tcl::mathfunc::max {*}$times]
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set early [tcl::mathfunc::min {*}[lmap pin $pins {get_property $pin arrival_min_rise}]]
+  set late [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]
+  return [list $low $high $mean [expr {$high - $low}] [expr {$late - $early}]]
+}
+
+puts $report "Clock arrivals at SS, [setting FIGURE_ODB {}], propagated clocks, parasitics $parasitics"
+puts $report "Arrival of the rising edge, midway between the early and late derated times, in ps"
+puts $report ""
+puts $report [format "%-10s %-22s %6s %9s %9s %9s %9s %9s" clock sinks count min max mean skew "with OCV"]
+foreach entry $clocks {
+  lassign $entry name port flops macros
+  section ${name}_arrival {
+    foreach kind {flip-flops macros} pins [list $flops $macros] label {flops sram} {
+      if {![llength $pins]} {
+        puts $report [format "%-10s %-22s %6d" $name $kind 0]
+        continue
+      }
+      lassign [spread $pins] low high mean skew ocv_skew
+      puts $report [format "%-10s %-22s %6d %9.1f %9.1f %9.1f %9.1f %9.1f" $name $kind [llength $pins] $low $high $mean \
+        $skew $ocv_skew]
+      figure ${name}_${label}_insertion_min_ps [format %.1f $low]
+      figure ${name}_${label}_insertion_max_ps [format %.1f $high]
+      figure ${name}_${label}_insertion_mean_ps [format %.1f $mean]
+      figure ${name}_${label}_skew_ps [format %.1f $skew]
+      figure ${name}_${label}_skew_ocv_ps [format %.1f $ocv_skew]
+    }
+    set network [dict get $networks $port]
+    puts $report [format "%-10s tree from port %s: %d buffers and inverters, %d clock gates, largest fanout %d" \
+      $name $port [dict get $network buffers] [dict get $network gates] [dict get $network largest_fanout]]
+  }
+}
+
+# SRAM CLOCK OFFSET
+# Each macro's clock arrival less the mean arrival of the flip-flops in the fan-in of its inputs
+puts $report ""
+puts $report "SRAM clock pins against the flip-flops that drive their inputs, in ps: input pins, flip-flops"
+puts $report "in their fan-in, their mean arrival, and the SRAM arrival less that mean ($offset_min to $offset_max"
+puts $report "planned)"
+puts $report [format "%-42s %8s %7s %10s %9s %8s  %s" macro arrival inputs flip-flops mean offset ""]
+foreach entry $clocks {
+  lassign $entry name port flops macros
+  foreach clock_pin $macros {
+    set cell [get_cells -of_objects $clock_pin]
+    set cell_name [get_full_name $cell]
+    section sram_clock_offset {
+      set inputs {}
+      foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+        if {$pin ne $clock_pin} {
+          lappend inputs $pin
+        }
+      }
+      set registers {}
+      foreach start [get_fanin -to $inputs -startpoints_only -only_cells -flat] {
+        if {[get_property $start ref_name] in $macro_names} {
+          continue
+        }
+        set start_clock [get_pins -quiet -of_objects $start -filter "is_register_clock == 1"]
+        if {[llength $start_clock] == 1} {
+          lappend registers $start_clock
+        }
+      }
+      if {![llength $registers]} {
+        error "$cell_name: no flip-flop drives its inputs"
+      }
+      lassign [spread $registers] low high mean
+      set macro_arrival [arrival $clock_pin]
+      set offset [expr {$macro_arrival - $mean}]
+      set within [expr {$offset >= $offset_min && $offset <= $offset_max}]
+      puts $report [format "%-42s %8.1f %7d %10d %9.1f %8.1f  %s" $cell_name $macro_arrival [llength $inputs] \
+        [llength $registers] $mean $offset [expr {$within ? "" : "outside the plan"}]]
+      lappend offsets $offset
+    }
+  }
+}
+if {[info exists offsets]} {
+  figure sram_clock_offset_min_ps [format %.1f [tcl::mathfunc::min {*}$offsets]]
+  figure sram_clock_offset_max_ps [format %.1f [tcl::mathfunc::max {*}$offsets]]
+  set outside 0
+  foreach offset $offsets {
+    if {$offset < $offset_min || $offset > $offset_max} {
+      incr outside
+    }
+  }
+  if {$outside} {
+    puts "NOTE sram_clock_offset: $outside of [llength $offsets] SRAM clocks are outside $offset_min to $offset_max ps"
+  }
+}
+
+close $report
+finish

@@ -1,0 +1,34 @@
+set build $::env(FLOW_BUILD)
+set reports $build/reports
+set_thread_count $::env(FLOW_THREADS)
+read_db $build/6_route.odb
+source flow/scripts/libraries.tcl
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+set start [clock seconds]
+proc elapsed {step} {
+  utl::info FLW 30 "$step done at [expr {[clock seconds] - $::start}] s."
+}
+
+# FILL
+source flow/scripts/fill.tcl
+global_connect
+check_placement -verbose
+elapsed "fill"
+
+# VIEWS
+# The database and DEF are written before extraction, which drops the router's patches.
+write_db $build/6_final.odb.new
+write_def $build/6_final.def
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $build/6_final.v
+elapsed "views"
+
+# REPORTS AT SS, EXTRACTED
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+source flow/scripts/stage_reports.tcl
+stage_reports final
+elapsed "reports"
+file rename -force $build/6_final.odb.new $build/6_final.odb

@@ -1,0 +1,52 @@
+set build $::env(FLOW_BUILD)
+set reports $build/reports
+set_thread_count $::env(FLOW_THREADS)
+read_db $build/5_cts.odb
+set ::env(FLOW_CORNERS) "SS FF"
+source flow/scripts/libraries.tcl
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+source flow/scripts/routing_layers.tcl
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_SL}
+set start [clock seconds]
+proc elapsed {step} {
+  utl::info FLW 30 "$step done at [expr {[clock seconds] - $::start}] s."
+}
+
+# CONSTRAINTS WITH THE TREE
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+source flow/scripts/flow_constraints.tcl
+set_propagated_clock [all_clocks]
+
+# GLOBAL ROUTE
+# Without -allow_congestion the router stops with an error when overflow remains, and the congestion
+# report, written only then, shows where; detailed routing starts only from a route without overflow.
+file delete -force $reports/grt_congestion.rpt $reports/grt_congestion_incremental.rpt
+proc route_or_stop {args} {
+  if {[catch {global_route {*}$args} message]} {
+    write_db $::build/6_grt-failed.odb
+    error "global route: $message"
+  }
+}
+route_or_stop -congestion_iterations 30 -verbose -congestion_report_file $reports/grt_congestion.rpt
+estimate_parasitics -global_routing
+elapsed "global route"
+source flow/scripts/stage_reports.tcl
+stage_reports grt_before_repair
+
+# REPAIR ON GLOBAL-ROUTE PARASITICS
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin 5 -allow_setup_violations -max_buffer_percent 10
+repair_timing -setup -setup_margin 0 -repair_tns 100
+detailed_placement
+check_placement -verbose
+global_connect
+route_or_stop -end_incremental -congestion_report_file $reports/grt_congestion_incremental.rpt
+estimate_parasitics -global_routing
+elapsed "repair"
+write_db $build/6_grt.odb.new
+stage_reports grt
+
+file rename -force $build/6_grt.odb.new $build/6_grt.odb
