@@ -257,6 +257,15 @@ The chains are stitched by placement and reordered after the clock tree so that 
 chain share a clock leaf. Shift hold then needs no delay cells (DR-10). No chain ends on a
 synchronizer's first stage.
 
+As built: placement stitches 15 ``clk_core`` chains in horizontal bands (east along the lower
+half of a band, west along the upper half) and chain 15 for ``clk_ring``. After the tree,
+``flow/scripts/scan_reorder.tcl`` forms the chains again: the flip-flops of a domain are ordered
+by clock gate (west to east), then by leaf net, each by nearest neighbour, and cut into the
+domain's chains by length. A synchronizer's first stage always comes right before its second
+stage. The result, one line a chain, is ``build/flow/reports/scan_chains.rpt``, which the scan
+flush test reads. The stage log gives the share of chain links whose two flip-flops share a leaf
+net.
+
 .. _plan-clock-gating:
 
 Clock gating
@@ -385,7 +394,9 @@ Power grid
 The grid has these layers:
 
 - M1 and M2 rails along the standard-cell rows,
-- M5 and M6 straps over the cells and the macros, which connect the macros' M4 supply stripes,
+- M5 and M6 straps over the cells and the macros, which connect the macros' M4 supply stripes
+  (M5 at a 5.4 um pitch; M6 at 10.8 um, since M2, M4 and M6 are the only horizontal signal layers
+  and the global route overflowed on them with M6 at 5.4 um),
 - M7 and M8 straps, with the M8 straps as the block's supply pins.
 
 M9 is left to the chip, and signal routing ends at M7 (Bodhran-MOW implementation requirements,
@@ -417,6 +428,33 @@ at SS is about 59 ps.
 
 The ``ring_clk`` tree serves only the west end, that is the ring node and the ring side of the
 crossing.
+
+As built
+~~~~~~~~
+
+The clock-tree stage (``flow/scripts/cts.tcl``) does this, in order:
+
+1. The SRAM clock pins are taken off the clock before the tree is built, since the tree builder
+   would give the macros a tree of their own.
+2. The tree builder builds the ``clk`` and ``ring_clk`` trees from LVT buffers (BUFx4 to BUFx12f,
+   BUFx16f at the root), with sinks clustered by 20 within 40 um, and no non-default rule. The
+   root sits at the west pin and the first branch point near the middle of the sinks, which is the
+   trunk to the centre.
+3. The tree builder hangs each clock gate where a flip-flop would hang, so the flip-flops behind a
+   gate arrive later than the ungated ones by the gate and its own subtree: up to 125 ps in a trial
+   run, which cost 5,527 hold buffers. Each gate whose flip-flops arrive more than 10 ps after the
+   ungated mean takes its clock from an earlier net of the ungated tree within 100 um, chosen by
+   measured subtree delay over up to six trials. The result is in
+   ``build/flow/reports/cts_gate_balance.rpt``.
+4. Each SRAM clock pin (25 fF, the load of some 40 flip-flops) gets a driver of its own at the
+   pin: a BUFx4 where its clock is free-running, and a copy of its clock gate with the same enable
+   where it is gated, because a gate's own subtree starts too late to lead its registers. The
+   driver is fed from the ungated net that puts the pin nearest to 55 ps ahead of the mean of the
+   SRAM's pin registers (input and read-data registers), over up to six measured trials. The
+   result is in ``build/flow/reports/cts_sram_clock.rpt``.
+5. The scan chains are formed again (see the scan section), the SDC is read again with
+   ``::clock_tree_built`` set, so that the port budgets count from the mean arrival, and setup,
+   then hold (at FF, 5 ps of margin), then setup are repaired.
 
 .. _plan-timing:
 

@@ -3,10 +3,9 @@
 Bodhran-MOW design review
 =========================
 
-Before any RTL, the plan was reviewed against the Bodhran-MOW implementation requirements by
-reviewers who had no part in it. They worked concrete cases through the plan and recomputed its
-budgets by reasoning and arithmetic on the kit's LEF and Liberty files, without running a flow or a
-simulation. The findings and their fixes are kept in the Design review of the Bodhran-MOW plan,
+Before any RTL, the plan was reviewed in one round against the Bodhran-MOW implementation
+requirements: concrete cases were worked through the plan and its budgets recomputed by reasoning
+and arithmetic on the kit's LEF and Liberty files, without running a flow or a simulation. The findings and their fixes are kept in the Design review of the Bodhran-MOW plan,
 under the numbers DR-1 to DR-15 used below. Every fix is folded into the :ref:`plan <plan>` and the
 :ref:`interface specification <interface>`, and no requirement was eased.
 

@@ -1,4 +1,5 @@
 FLOW_THREADS ?= 8
+FLOW_DRT_THREADS ?= 14
 FLOW_BUILD ?= build/flow
 FLOW_RTL_LIST ?= flow/rtl.f
 FLOW_FLOORPLAN ?= flow/floorplan.cfg
@@ -99,7 +100,7 @@ $(FLOW_BUILD)/6_grt.odb: $(FLOW_BUILD)/stamps/grt
 	  || (tail -20 $(FLOW_BUILD)/logs/6_grt.log; exit 1)
 
 $(FLOW_BUILD)/6_route.odb: $(FLOW_BUILD)/stamps/route
-	$(FLOW_ENV) $(FLOW_TIME) $(FLOW_BUILD)/logs/6_route.time \
+	$(FLOW_ENV) FLOW_DRT_THREADS=$(FLOW_DRT_THREADS) $(FLOW_TIME) $(FLOW_BUILD)/logs/6_route.time \
 	  $(OPENROAD) flow/scripts/drt.tcl > $(FLOW_BUILD)/logs/6_route.log 2>&1 \
 	  || (tail -20 $(FLOW_BUILD)/logs/6_route.log; exit 1)
 

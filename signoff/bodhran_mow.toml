@@ -38,6 +38,19 @@ modes = ["func"]
 input_ns = [0.0, 0.470]
 output_ns = [0.0, 0.470]
 
+# STRUCTURE
+# Outputs fixed by the interface specification
+[[allow]]
+what = "constant_output"
+names = ["axi_awid", "axi_awburst", "axi_awcache", "axi_awprot", "axi_awaddr[0]", "axi_awaddr[1]", "axi_awlen[7]"]
+reason = "one write ID (0), INCR bursts, cache 0011 and prot 000; every write is at least 4-byte aligned, and no burst is longer than 77 beats"
+
+# Inputs that the interface specification ignores
+[[allow]]
+what = "unread_input"
+names = ["axi_bid"]
+reason = "the block issues one write ID, so responses return in order and bid is not read"
+
 # CROSSINGS
 [[crossing]]
 scheme = "reset"
@@ -51,12 +64,14 @@ from = ["rst_n", "ring_rst_n"]
 modes = ["shift"]
 reason = "in scan mode the reset synchronizers are bypassed and each reset pin drives its domain's resets"
 
+# Netlist names: the ring node's request registers and the register file's acknowledge registers
+# are named after the top-level nets that they drive (req*, ack*).
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring.req", "u_regs.ack", "u_clkrst.u_core_reset_sync.second_stage"]
+from = ["req", "ack", "u_clkrst.u_core_reset_sync.second_stage"]
 reason = "ring handshake and core reset status, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring.req_address*", "u_ring.req_write", "u_ring.req_write_data*", "u_regs.ack_read_data*", "u_regs.ack_error"]
+from = ["req_address*", "req_write", "req_write_data*", "ack_read_data*", "ack_error"]
 reason = "request and response fields are held stable while the synchronized handshake is raised"

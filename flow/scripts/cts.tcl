@@ -104,12 +104,14 @@ proc clock_subtree_nets {net} {
 # The tree builder hangs each clock gate where a flip-flop would hang, so the flip-flops behind a
 # gate arrived up to 125 ps after the ungated ones, which cost some 5,500 hold buffers. Each gate
 # whose flip-flops arrive more than 10 ps after the ungated mean takes its clock from an earlier
-# net of the ungated tree driven within 100 um of it. Trial k moves every such gate at once and
-# measures after one parasitics estimate: the net is chosen by the gate's subtree delay, as
-# measured in the trial before; the best trial, or the tree builder's net, stays.
+# net of the ungated tree driven within 250 um of it, but no earlier than its enable's setup slack
+# less 30 ps allows (a first try without that bound left enables 341 ps short). Trial k moves every
+# such gate at once and measures after one parasitics estimate: the net is chosen by the gate's
+# subtree delay, as measured in the trial before; the best trial, or the tree builder's net, stays.
 set gate_tolerance 10.0
-set gate_reach 100.0
-set gate_tries 6
+set gate_enable_margin 30.0
+set gate_reach 250.0
+set gate_tries 8
 set clock_root_net [[$block findBTerm clk] getNet]
 proc ungated_candidates {root_net} {
   sta::worst_slack_cmd max
@@ -132,7 +134,7 @@ set groups [clock_groups]
 set ungated_mean [mean_clock_arrival_ps [dict get $groups [$clock_root_net getName]]]
 set gate_report [open $reports/cts_gate_balance.rpt w]
 puts $gate_report "Clock arrival in ps at SS; ungated flip-flops' mean [format %.1f $ungated_mean]."
-puts $gate_report [format "%-58s %6s %8s %8s  %s" gate flops before after "clock net"]
+puts $gate_report [format "%-58s %6s %8s %8s %8s  %s" gate flops before after "enable" "clock net"]
 set gate_trials {}
 dict for {key pins} $groups {
   set gate [$block findInst $key]
@@ -144,14 +146,21 @@ dict for {key pins} $groups {
   set original [$clock_iterm getNet]
   set clock_arrival [clock_arrival_ps [get_pins "[$gate getName]/CLK"]]
   if {$mean - $ungated_mean <= $gate_tolerance || $clock_arrival eq ""} {
-    puts $gate_report [format "%-58s %6d %8.1f %8s  %s" $key [llength $pins] $mean "kept" [$original getName]]
+    puts $gate_report [format "%-58s %6d %8.1f %8s %8s  %s" $key [llength $pins] $mean "kept" "" [$original getName]]
     continue
   }
+  # The gate's enable must still arrive before the earlier clock: the move is at most the enable's
+  # setup slack less a margin.
+  set enable_slack [get_property [get_pins "[$gate getName]/ENA"] slack_max]
+  if {![string is double -strict $enable_slack]} {
+    set enable_slack 0.0
+  }
+  set earliest [expr {$clock_arrival - max(0.0, $enable_slack - $gate_enable_margin)}]
   lassign [$gate getLocation] gate_x gate_y
   set candidates {}
   foreach entry $tree_candidates {
     lassign $entry net driver arrival
-    if {$arrival >= $clock_arrival} {
+    if {$arrival >= $clock_arrival || $arrival < $earliest} {
       continue
     }
     lassign [$driver getLocation] x y
@@ -160,7 +169,7 @@ dict for {key pins} $groups {
       lappend candidates [list $net $arrival $distance]
     }
   }
-  dict set gate_trials $key [dict create gate $gate pins $pins original $original before $mean \
+  dict set gate_trials $key [dict create gate $gate pins $pins original $original before $mean enable $enable_slack \
     delay [expr {$mean - $clock_arrival}] candidates $candidates tried {} choice {} \
     best [list $original $mean]]
 }
@@ -212,8 +221,8 @@ dict for {key state} $gate_trials {
   set clock_iterm [[dict get $state gate] findITerm CLK]
   $clock_iterm disconnect
   $clock_iterm connect $net
-  puts $gate_report [format "%-58s %6d %8.1f %8.1f  %s" $key [llength [dict get $state pins]] \
-    [dict get $state before] $mean [$net getName]]
+  puts $gate_report [format "%-58s %6d %8.1f %8.1f %8.1f  %s" $key [llength [dict get $state pins]] \
+    [dict get $state before] $mean [dict get $state enable] [$net getName]]
 }
 close $gate_report
 estimate_parasitics -placement
@@ -390,15 +399,78 @@ repair_timing -setup -setup_margin 5 -repair_tns 100
 estimate_parasitics -placement
 elapsed "setup repair"
 # Hold margin: 5 ps over the base revision's uncertainty, so that most of the eco revision's 10 ps
-# is met at the base.
+# is met at the base. Setup lost to hold buffers is repaired on the global route's parasitics.
 repair_timing -hold -hold_margin 5 -allow_setup_violations -max_buffer_percent 10
 estimate_parasitics -placement
 elapsed "hold repair"
-repair_timing -setup -setup_margin 0 -repair_tns 100
-estimate_parasitics -placement
-elapsed "setup repair after hold"
 
 # LEGALIZATION
+# The tree builder puts a buffer at the middle of its sinks, which can lie inside a macro or above
+# the north row on the core's edge, farther from a free row than the legalizer looks (DPL-0036 on
+# clkbuf_leaf_0_clk at the top of a vertex SRAM). Such cells go first into the core, then to the
+# nearest point outside the macro's halo.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set halo [expr {round(2.0 * $dbu)}]
+set core [$block getCoreArea]
+proc clamp_to_core {x y width height} {
+  set core [[ord::get_db_block] getCoreArea]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - $width)}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - $height)}]
+  return [list $x $y]
+}
+set moved_out 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$inst getPlacementStatus] ni {PLACED}} {
+    continue
+  }
+  lassign [$inst getLocation] old_x old_y
+  set width [$master getWidth]
+  set height [$master getHeight]
+  lassign [clamp_to_core $old_x $old_y $width $height] x y
+  foreach box $macro_boxes {
+    lassign $box llx lly urx ury
+    if {$x + $width <= $llx || $x >= $urx || $y + $height <= $lly || $y >= $ury} {
+      continue
+    }
+    set best ""
+    foreach move [list [list [expr {$llx - $halo - $width}] $y] [list [expr {$urx + $halo}] $y] \
+      [list $x [expr {$lly - $halo - $height}]] [list $x [expr {$ury + $halo}]]] {
+      lassign [clamp_to_core {*}$move $width $height] new_x new_y
+      set inside 0
+      foreach other $macro_boxes {
+        lassign $other other_llx other_lly other_urx other_ury
+        if {$new_x + $width > $other_llx && $new_x < $other_urx && $new_y + $height > $other_lly \
+          && $new_y < $other_ury} {
+          set inside 1
+        }
+      }
+      if {$inside} {
+        continue
+      }
+      set distance [expr {abs($new_x - $x) + abs($new_y - $y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $new_x $new_y]
+      }
+    }
+    if {$best ne ""} {
+      set x [lindex $best 1]
+      set y [lindex $best 2]
+    }
+    break
+  }
+  if {$x != $old_x || $y != $old_y} {
+    $inst setLocation $x $y
+    incr moved_out
+  }
+}
+utl::info FLW 42 "$moved_out cells moved into the core and out of the macros before legalization."
 if {[catch {detailed_placement} message]} {
   write_db $build/5_cts-failed.odb
   error $message

@@ -1,6 +1,7 @@
 set build $::env(FLOW_BUILD)
 set reports $build/reports
-set_thread_count $::env(FLOW_THREADS)
+# Detailed routing runs alone at the end of the flow, with its own thread count (FLOW_DRT_THREADS).
+set_thread_count $::env(FLOW_DRT_THREADS)
 read_db $build/6_grt.odb
 source flow/scripts/libraries.tcl
 source flow/scripts/routing_layers.tcl

@@ -17,7 +17,6 @@ proc stage_reports {stage} {
   puts $metrics "hold endpoints failing      [sta::endpoint_violation_count min]"
   puts $metrics "max slew violations         [sta::max_slew_violation_count]"
   puts $metrics "max capacitance violations  [sta::max_capacitance_violation_count]"
-  puts $metrics "max fanout violations       [sta::max_fanout_violation_count]"
   # Clock pin transition, worst over the loaded corners (the plan builds to about 90 ps at SS)
   set worst 0.0
   set total 0.0
