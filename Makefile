@@ -24,6 +24,18 @@ scan-flush-place: $(FLOW_BUILD)/4_place.odb
 	$(MAKE) scan-flush scan-flush-fault SCAN_NETLIST=$(SCAN_BUILD)/place/4_place.v \
 	  SCAN_CHAINS=$(SCAN_BUILD)/place/scan_chains.rpt
 
+# LAYOUT PICTURE
+# The picture of any stage's database: make picture PICTURE_ODB=build/flow/6_final.odb
+PICTURE_ODB ?= $(FLOW_BUILD)/6_final.odb
+PICTURE_PNG ?= $(basename $(PICTURE_ODB)).png
+.PHONY: picture
+picture:
+	BOXES_ODB=$(PICTURE_ODB) BOXES_OUT=$(basename $(PICTURE_ODB)).boxes \
+	  openroad -no_init -no_splash -exit flow/scripts/layout_boxes.tcl > $(basename $(PICTURE_ODB)).boxes.log 2>&1 \
+	  || (tail -20 $(basename $(PICTURE_ODB)).boxes.log; exit 1)
+	klayout -zz -rd boxes=$(basename $(PICTURE_ODB)).boxes -rd png=$(PICTURE_PNG) -rd width=2400 \
+	  -r flow/scripts/layout_image.py
+
 # CONTINUOUS INTEGRATION
 .PHONY: ci
 ci: model-test function place early check-targets check-targets-fault figures-fault scan-flush-place

@@ -97,7 +97,9 @@ fix lies in the specification alone, and the state names that section.
        the south strip, and a density target per region set and reported by the floorplan script
        (Plan, :ref:`plan-floorplan`).
      - region density and congestion map at the first placement
-     - shown at placement: region densities within their targets; global-route overflow remains (see the README)
+     - shown at placement: region densities within their targets (place-7); the global-route
+       overflow of the bus layers went with M6 straps at twice the M5 pitch (run route-1); the south
+       strip is at 68.1% against 65% after the clock tree and repair (route-1)
    * - DR-9
      - Clocked with their pin registers, 2,446 SRAM inputs need about 55 ps of hold delay each,
        about 890 um\ :sup:`2` or 10% of cell area before shift hold.
@@ -106,7 +108,9 @@ fix lies in the specification alone, and the state names that section.
        :ref:`plan-clock-tree`).
      - clock-tree plan for the next stage (Plan, :ref:`plan-clock-tree`), then the hold-buffer
        share after the clock tree and after routing
-     - planned (Plan, :ref:`plan-clock-tree`); measured after the clock tree
+     - partly shown after the clock tree (run route-1, ``cts_sram_clock.rpt``): 10 of 13 SRAM
+       clock pins 52.7 to 56.9 ps ahead, the others 19.6, 64.7 and 71.4 ps; open until the
+       hold-buffer share at routing
    * - DR-10
      - Hold repaired to just above zero at 5 ps leaves about 1,000 SRAM inputs and 1,400 shift
        paths failing at 10 ps, against an ECO limit of about 1,600 instances.
@@ -116,7 +120,9 @@ fix lies in the specification alone, and the state names that section.
        ``base`` routing and kept under 3% (Plan, :ref:`plan-scan` and :ref:`plan-eco`).
      - clock-tree and scan plan for the next stage (Plan, :ref:`plan-scan`), then the predicted
        ECO size at ``base`` routing and the ECO's own counts
-     - planned (Plan, :ref:`plan-scan` and :ref:`plan-eco`); measured at ``base`` routing
+     - open: chains formed again after the tree with 94% of links on a shared leaf net (run
+       route-1); the predicted ECO size is 7.66% on the clock-tree database, over the 3% bar, and is
+       measured again at ``base`` routing
    * - DR-11
      - With the last W handshake at edge k, ``crd_valid`` out of its flip-flop at k+4 is captured
        by the dispatcher at k+5, and an assertion written at the pin passed it.
@@ -140,7 +146,8 @@ fix lies in the specification alone, and the state names that section.
      - The clock tree built to about 90 ps at SS (Plan, :ref:`plan-clock-tree`).
      - clock-tree plan for the next stage (Plan, :ref:`plan-clock-tree`), then sign-off's clock
        check
-     - planned (Plan, :ref:`plan-clock-tree`); measured after the clock tree
+     - open: clock pins at 30.5 ps on average and 131.1 ps at worst at SS after the tree (run
+       route-1, placement parasitics); sign-off's clock check has not run
    * - DR-14
      - ``ing_ready`` falls only at the first edge after reset asserts, so that edge completes a
        transfer into a skid buffer that is being reset.

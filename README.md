@@ -7,10 +7,11 @@ in API order, writes each meshlet record over a 256-bit AXI4 write master and ap
 covered bin's list. Configuration and status ride a daisy-chained register ring. It is one flat ASAP7
 level, `bodhran_mow`, with 13 SRAM macros, at 1.06 GHz (0.943 ns).
 
-![placement](doc/images/placement.png)
+![layout](doc/images/cts.png)
 
-Placement of run place-7: SRAM macros in blue, flip-flops in green, other cells in grey. The
-picture is drawn by `flow/scripts/layout_image.py` from the placed database.
+The layout after the clock tree of run route-1: SRAM macros in blue, flip-flops in green, other
+cells in grey. The picture is drawn by `make picture` (`flow/scripts/layout_boxes.tcl` and
+`flow/scripts/layout_image.py`) from the database of the clock-tree stage.
 
 The specification is [doc/plan.rst](doc/plan.rst) (structure, floorplan, clocking, budgets) with
 [doc/interface.rst](doc/interface.rst) (ports, formats, the outcome wherever requests meet, resets),
@@ -19,48 +20,70 @@ findings and what shows each fix).
 
 ## State
 
-Trial netlist of the `base` revision: full-size RTL, bench, constraints by mode and the flow through
-placement. The figures below come from commit 54ee9e1, from one run of `.ci/run` on a clean checkout
-(run place-7 in `runs/`; report excerpts in `runs/place-7/`), except where the last column names
-another run.
+First full pass of the `base` revision, in progress: the flow now runs from synthesis through the
+clock tree, global route, detailed route, fill and GDS (`make final gds`), with the project's own
+scan flush test and figure scripts. Run route-1 (commit 4d04f2e, `runs/route-1.rst`) has passed
+placement and the clock tree, and its global route was running when this was written. The whole sign-off run of the routed database has not
+run yet. Figures from earlier runs name their run.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | clock `clk_core` | 0.943 ns | 0.943 ns in every run | all |
-| throughput, full meshlets | at most 100 cycles per meshlet | 97 (`bench_cycles_per_meshlet`) | `make function` |
-| mixed full and small meshlets | no target | 66 cycles per meshlet | `make function` |
-| bench | all runs pass | 10 of 10 runs pass | `make function` |
-| coverage | 90% of lines and branches | 99.8% of lines, 99.6% of branches | `make function` |
-| mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | `make function` |
+| throughput, full meshlets | at most 100 cycles per meshlet | 97 (`bench_cycles_per_meshlet`) | place-7 (`make function`) |
+| mixed full and small meshlets | no target | 66 cycles per meshlet | place-7 |
+| bench | all runs pass | 10 of 10 runs pass | place-7 |
+| coverage | 90% of lines and branches | 99.8% of lines, 99.6% of branches | place-7 |
+| mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | place-7 |
 | `TRI_PER_CYCLE` = 4 (the value the bench does not build) | at most 100 cycles | 97, mixed 58 | `make bench-tpc` at 622a3d9 |
-| setup at placement, SS, `func`, ideal clocks | WNS no worse than -47 ps | +2.7 ps, no failing endpoint | `make place` |
-| constraints | `signoff run --early` clean for sdc, constrained, exceptions | clean in `func` and `shift` (and taps) | `make early` |
-| cells | about 50,000 (ceiling 100,000) | 84,633 placed standard cells (no taps or macros) | `make place` |
-| starting utilization | 52% (Plan, Floorplan) | 52.0% at the floorplan, 52.2% placed (repair buffers aside) | `make floorplan`, `make check-targets` |
-| outline | 5:1 | die 441.3 x 88.3 um, 4.999:1 | `make check-targets` |
-| global-route overflow at placement | none before detailed routing | 3,470 (M6, M4, M2) | `make place` |
-| SLVT share | at most 28% of cells | 0% (no SLVT cell is used) | `make synth` |
+| cells | about 50,000 (ceiling 100,000; sign-off's size bar 1.5 times) | 83,149 synthesised (sign-off `size` passes); 93,035 after the clock tree and repair, taps and macros aside | route-1 |
+| starting utilization | 52% (Plan, Floorplan) | 52.0% | route-1 (`figure_utilization.tcl`) |
+| utilization after the clock tree | no target | 62.5% by the plan's definition (repair, tree and hold buffers in); 76.9% by sign-off's, which counts the macros | route-1, clock-tree database |
+| outline | 5:1 | die 441.3 x 88.3 um, 4.999:1 | route-1 (`make check-targets`) |
+| setup at placement, SS, ideal clocks | WNS no worse than -47 ps | +5.7 ps, no failing endpoint | route-1 |
+| setup after the clock tree, SS, placement parasitics | met at sign-off | -104.1 ps, 183 endpoints (see Timing) | route-1 |
+| hold after the clock tree, FF | met at sign-off | -33.0 ps, 1,986 endpoints, before the global-route repair | route-1 |
+| global-route overflow | none before detailed routing | none on the placement in a trial with M6 at 10.8 um; the route of the clock-tree database was running | route-1 |
+| clock skew, `clk_core`, gated groups | balanced (DR-9, DR-10) | ungated flip-flops' mean 507.8 ps (SS); 26 of 53 gate groups within 13 ps of it; the 24 compaction-buffer gates 22 to 101 ps late, the tail cache's 68 ps and a copy of the remap table's gate 35 ps, each held back by its enable's setup slack (see Open); one vertex slot 18 ps early | route-1, `cts_gate_balance.rpt` |
+| SRAM clock advance (DR-9) | 50 to 60 ps ahead of the pin registers | 10 of 13 SRAMs at 52.7 to 56.9 ps; 64.7, 71.4 and 19.6 ps for the other three | route-1, `cts_sram_clock.rpt` |
+| clock-pin transition, SS (DR-13) | built to about 90 ps, at most 110 ps | mean 30.5 ps, worst 131.1 ps over 20,423 register clock pins (placement parasitics) | route-1, `cts_metrics.rpt` |
+| scan chains after the tree (DR-10) | neighbours share a clock leaf | 19,112 of 20,390 links share a leaf net; 16 chains of 132 to 1,352 | route-1 |
+| scan flush, own test | every chain shifts its length | 16 of 16 chains on the placed netlist; fails on a broken chain as it must | `make scan-flush-place` |
+| hold-buffer area | at most 10% of cell area | 2.84% after the clock tree | route-1, clock-tree database |
+| SLVT share | at most 28% of cells | 0% | route-1 |
+| predicted ECO size (DR-10) | under 3% of instances | 7.66% on the clock-tree database (placement parasitics, before the global-route hold repair): 6,612 endpoints under 5 ps of eco hold slack, most at FF, and 516 nets over 110 ps | route-1, clock-tree database |
+| logic checks on the clock-tree netlist | pass | size, equiv, rtl, structure, crossings pass; gatesim cannot bind the netlists' split bus ports | `signoff run --only` on the clock-tree database |
+| layout checks on the clock-tree database | pass | placement, macros, grid pass | `signoff run --only` on the clock-tree database |
 
-Closed: the function checks (`signoff run --only lock,design,bench,coverage,mutants` passes), the
-early constraint check in both modes, the floorplan as designed with its region densities
-(`runs/place-7/place_regions.rpt`: channels 27 to 39% against 60% caps, centre column 54%, south
-strip 64% against 65%), placed setup timing at SS, the project's own target check (outline,
-keep-outs, macro pairs, pin sides, 16 chains, layers), and the throughput bar.
+Closed: the function checks (place-7), the floorplan and target check, the power grid with M6 at
+10.8 um, global placement and setup timing at placement, the clock tree with its gate balance and
+SRAM drivers, the scan reorder, and the project's own checks, each seen to fail on a planted input
+(`check-targets-fault`, `scan-flush-fault`, `figures-fault`).
 
 Open:
-- The size: 84,633 placed cells against about 50,000 planned (see Size).
+- Routing: the global route of the clock-tree database, its repair, detailed routing, fill, GDS,
+  the final figures, the scan flush of the final netlist and the whole sign-off run in both modes
+  are the rest of this pass.
+- Setup after the clock tree: the clock gates of the compaction triangle buffer take their enable
+  (`write_enable` and the beat decode in `mow_compact_buffer`) from the packer's state through
+  logic and a fan-out to 24 gates. Where the tree builder clocks those gates, the enable already
+  misses its setup by 116 to 190 ps (placement parasitics), so the gates cannot move earlier to
+  balance their flip-flops: they stay 22 to 101 ps late, the hold repair pays for it, and setup
+  repair has to win the enables back. The enable has to come from a register: an RTL change for the
+  next pass.
+- Setup from `axi_wready`: the W output slice enables its 290 data registers from the input port
+  through its 470 ps budget, which misses by 104 ps after the tree. The W slice needs a full
+  (skid) register so that the port drives one flip-flop: an RTL change for the next pass.
+- Synthesis splits the bus ports into bits (`splitnets -ports` in `flow/scripts/synth.tcl`), so
+  neither netlist has the RTL's bus ports and sign-off's gate-level simulation cannot bind them.
+  Synthesis keeps the bus ports from the next pass; the change reruns the whole flow, so it waits
+  for the RTL changes above.
+- The predicted ECO size is 7.66% against the 3% bar, on the clock-tree database with placement
+  parasitics; it is measured again on the routed database.
+- The size: 83,149 synthesised cells against about 50,000 planned (see Size).
 - One mutant survivor: `plan_vertices` in the commit writer is loaded in every cycle by the mutant
   instead of in one planning state, which no input sequence shows, since the slot table holds the
   field while the slot is planned.
-- Routability: the global route of the placement overflows by 3,470 (M6 1,762, M4 1,091, M2 567)
-  while M7 carries 2.8% of its capacity. With the previous, larger outline (run place-6, 53.2%
-  starting utilization on a 4.9:1 die) it was 2. The bus layers over the macros are the first thing
-  to change before detailed routing.
-- The outline is derived again at RTL freeze, when it joins the sign-off limits.
-
-Not run yet, as the next stage: clock tree, routing, GDS, the whole sign-off run (timing with
-extracted parasitics, hold, IR, DRC, LVS, gate-level simulation, equivalence, crossings on the final
-netlist), and the project's own figures of that stage.
+- RTL freeze is not declared: the two RTL changes above come first.
 
 ## Size
 
@@ -96,32 +119,30 @@ throughput bar: compaction is about 3,300 cells smaller than at 4 and full meshl
 (two 12-beat triangle buffers, eight vertex slots' write registers, the read-bus and AXI stages, the
 slot table), and nothing was cut or padded to reach a size.
 
-## Timing at placement
+## Timing
 
-At SS (0.63 V, 100 C) with scan flip-flops swapped in and the chains stitched, the clock gates,
-5% derates (10% on the macros' typical-only views), 28 ps setup uncertainty, placement parasitics
-and ideal clocks, the worst setup slack is +2.7 ps and no endpoint fails (`runs/place-7/`). The
-worst path runs from the commit unit's triangle-buffer read address to compaction's read-data
-register: a fan-out of the address across the 24 beats of the two triangle buffers, then the read
-mux. The excerpt, from `runs/place-7/worst_path.rpt`:
+At placement (SS, 0.63 V, 100 C; scan flip-flops, clock gates, 5% derates and 10% on the macros'
+typical-only views, 28 ps setup uncertainty, placement parasitics, ideal clocks) run route-1 has
++5.7 ps of setup slack and no failing endpoint (place-7, the run of the previous outline and grid,
+had +2.7 ps).
+
+After the clock tree, with propagated clocks and the port budgets counted from the mean arrival,
+setup at SS is -104.1 ps over 183 endpoints (`build/flow/reports/cts_setup.rpt`). The worst path
+starts at the `axi_wready` port and ends on the W slice's data registers:
 
 ```
-Startpoint: tb_rd_beat[2] (rising edge-triggered flip-flop clocked by clk_core)
-Endpoint: tb_rd_data[210] (rising edge-triggered flip-flop clocked by clk_core)
-   72.2 v tb_rd_beat[2]/QN (SDFHx1_ASAP7_75t_L)
-  ...   the address decode and a seven-buffer fan-out tree, then the read mux
-  883.9 ^ tb_rd_data[210]/D (SDFHx1_ASAP7_75t_L)
-  943.0 - 28.0 uncertainty - 28.4 setup = 886.6 required
-    2.7   slack (MET)
+Startpoint: axi_wready (input port clocked by clk_core)
+Endpoint: axi_wdata[156]$_DFFE_PP_ (rising edge-triggered flip-flop clocked by clk_core)
+  the port's 470 ps budget from the mean clock arrival, then the enable's fan-out to 290 data
+  registers of the W slice
+  -104.1 slack (VIOLATED)
 ```
 
-The way there, run by run, is in `runs/runs.csv` and the records beside it: the first placement
-missed by 707 ps, almost all in the commit unit; registered reads and loads, wide adds cut into
-steps, registered copies of the core reset for each unit, local copies of the settings in the commit
-unit, ABC mapping to 80% of the period and setup repair at placement brought it to -65 ps; the last
-36 endpoints, in the decide stage's fit compare, closed once the compare result was registered.
-The margin is thin. The figures rest on the macros' typical-only views with a 10% derate and are
-estimates until the clock tree and extracted parasitics.
+The clock tree itself spends about 200 ps of its 500 ps insertion in a chain of delay buffers that
+the tree builder put at the root of the register tree to balance it against the clock-gate tree
+(`cts_setup.rpt`, `delaybuf_34_clk_core` to `delaybuf_40_clk_core`).
+
+The way there, run by run, is in `runs/runs.csv` and the records beside it.
 
 ## Running it
 
@@ -131,21 +152,28 @@ Yosys with `read_slang`, OpenROAD, KLayout, Python 3 and GNU make, with the ASAP
 
 | command | what it does |
 |---|---|
-| `.ci/run` (`make ci`) | the test command: model tests, the function checks (bench, coverage, mutants), the flow through placement, the early constraint check and the target check |
+| `.ci/run` (`make ci`) | the test command: model tests, the function checks (bench, coverage, mutants), the flow through placement, the early constraint check, the target check, the figure scripts' and the scan flush test's planted faults, and the scan flush of the placed netlist |
 | `make model-test` | unit tests of the reference model |
 | `make cases` | regenerate `tests/cases/` from the model |
 | `make bench` | build the bench with Verilator and run every run |
 | `make bench-tpc` | the bench with the other `TRI_PER_CYCLE` value (workload and mixed) |
 | `make function` | `signoff run --only lock,design,bench,coverage,mutants` |
-| `make synth floorplan pdn place` | the flow stages; each reruns when its inputs' content changes |
+| `make synth floorplan pdn place cts grt route final gds` | the flow stages; each reruns when its inputs' content changes |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-targets` | the project's own check of the placed design against the floorplan and scan targets (utilization, keep-outs, macro pairs, pin sides, chains, routing and supply layers) |
 | `make check-targets-fault` | the same check on a copy with a turned SRAM and a misplaced pin, which must fail |
+| `make scan-flush` | the project's scan flush test of the final netlist (`SCAN_NETLIST`, `SCAN_CHAINS` name others) |
+| `make scan-flush-fault` | the same test on a copy with one chain broken, which must fail on that chain |
+| `make figures` | the project's figures of the final database: utilization, SLVT share, hold-buffer area, clock skew and insertion, region densities, predicted ECO size (`FIGURE_ODB` names another) |
+| `make figures-fault` | each figure script on a planted bad input, which must fail |
+| `make picture` | the layout picture of a database (`PICTURE_ODB`) |
+| `make signoff` | everything of the `base` revision from a clean checkout: the flow to GDS, the scan flush, the figures and the whole `signoff run` in both modes |
 
-The flow runs with `FLOW_THREADS = 8`; results repeat at a fixed thread count. Run times on this
-machine (15 cores): the whole `.ci/run` took 33 minutes (synthesis 101 s, floorplan 16 s, power
-grid 67 s, placement 1,473 s with about 12 minutes of it in the congestion estimate, 2.6 GB at
-most), with other runs sharing the machine.
+The flow runs with `FLOW_THREADS = 8` and detailed routing, which runs alone, with
+`FLOW_DRT_THREADS = 14`; results repeat at a fixed thread count. Run times of route-1 on this machine
+(15 cores, with other runs sharing it): synthesis 73 s, floorplan 18 s, power grid 66 s, placement
+692 s (1.7 GB at most), clock tree about 1,450 s (two parts, see `runs/route-1.rst`), global route running. The whole `.ci/run` of place-7 took 33 minutes. `make signoff` has not run from a clean
+checkout yet, so its time is not known.
 
 ## Layout of the repository
 
