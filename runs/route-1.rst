@@ -45,8 +45,11 @@ of the macros, so a run from the start of the stage can place a few cells differ
 After the tree (placement parasitics, SS and FF loaded; ``cts_metrics.rpt``): setup -104.1 ps at
 SS over 183 endpoints, hold -33.0 ps at FF over 1,986 endpoints, 43 transition violations, clock
 pins at 30.5 ps on average and 131.1 ps at worst. 5,745 hold buffers went in; setup lost to them is
-repaired on the global route's parasitics. The worst setup path starts at ``axi_wready``
-(``cts_worst_setup.rpt``).
+repaired on the global route's parasitics. The worst setup path runs in the commit writer, with six
+hold buffers in it and its capture register clocked 57 ps before its launch register
+(``cts_worst_setup.rpt``); the next starts at ``axi_wready``, whose 470 ps budget counts from the
+mean arrival while the W slice's registers are clocked some 50 to 70 ps before it
+(``cts_axi_wready_setup.rpt``).
 
 Sign-off checks on the clock-tree database
 ------------------------------------------

@@ -70,9 +70,13 @@ Open:
   balance their flip-flops: they stay 22 to 101 ps late, the hold repair pays for it, and setup
   repair has to win the enables back. The enable has to come from a register: an RTL change for the
   next pass.
-- Setup from `axi_wready`: the W output slice enables its 290 data registers from the input port
-  through its 470 ps budget, which misses by 104 ps after the tree. The W slice needs a full
-  (skid) register so that the port drives one flip-flop: an RTL change for the next pass.
+- Setup from `axi_wready`: the W output slice loads its 290 data registers with an enable made from
+  the port (`out_free` in `mow_commit_slice`). The port's 470 ps budget counts from the mean clock
+  arrival, the slice's registers are clocked some 50 to 70 ps before it, and the enable's fan-out
+  takes about 415 ps, so the path misses by 56 to 104 ps after the tree (`runs/route-1/`). Two
+  changes are called for: port registers held at the mean arrival by the clock-tree stage (the
+  plan's rule, which the stage does not enforce yet), and a slice whose data registers do not load
+  on the port's ready (an RTL change).
 - Synthesis splits the bus ports into bits (`splitnets -ports` in `flow/scripts/synth.tcl`), so
   neither netlist has the RTL's bus ports and sign-off's gate-level simulation cannot bind them.
   Synthesis keeps the bus ports from the next pass; the change reruns the whole flow, so it waits
@@ -128,15 +132,24 @@ had +2.7 ps).
 
 After the clock tree, with propagated clocks and the port budgets counted from the mean arrival,
 setup at SS is -104.1 ps over 183 endpoints (`build/flow/reports/cts_setup.rpt`). The worst path
-starts at the `axi_wready` port and ends on the W slice's data registers:
+runs in the commit writer, from `plan_slot[2]` through a fan-out tree to `staged[190]`, and the
+hold repair at FF put six delay buffers (180 ps) into its last gates; its capture register is
+clocked 57 ps before its launch register. The next, at -56.1 ps, starts at the `axi_wready` port
+(see Open):
 
 ```
-Startpoint: axi_wready (input port clocked by clk_core)
-Endpoint: axi_wdata[156]$_DFFE_PP_ (rising edge-triggered flip-flop clocked by clk_core)
-  the port's 470 ps budget from the mean clock arrival, then the enable's fan-out to 290 data
-  registers of the W slice
-  -104.1 slack (VIOLATED)
+Startpoint: u_commit.u_writer.plan_slot[2] (rising edge-triggered flip-flop clocked by clk_core)
+Endpoint: u_commit.u_writer.staged[190] (rising edge-triggered flip-flop clocked by clk_core)
+  553.3 ^ plan_slot[2]/CLK        launch clock
+  ...   a seven-buffer fan-out tree, five AND-OR gates and six hold buffers (hold47526 to 47531)
+ 1539.9 ^ staged[190]/D           data arrival
+ 1439.1 ^ staged[190]/CLK         capture clock, 943 ps later
+ 1435.8   required (28 ps uncertainty, 22.3 ps setup)
+ -104.1   slack (VIOLATED)
 ```
+
+The global-route stage repairs setup again on its own parasitics, setup first, then hold, then
+setup.
 
 The clock tree itself spends about 200 ps of its 500 ps insertion in a chain of delay buffers that
 the tree builder put at the root of the register tree to balance it against the clock-gate tree
