@@ -60,6 +60,9 @@ constant AXI outputs and the unread ``axi_bid``, and crossings on register names
 the configuration and then passing; gatesim cannot bind either netlist, whose bus ports synthesis
 split into bits; placement, macros and grid pass.
 
+The project's scan flush test on the netlist of the clock-tree database, with the chain report of
+the stage, passes on all 16 chains (``scan_flush_cts.txt``).
+
 The project's figures on the clock-tree database (``figures_cts.txt``, placement parasitics, the
 platform's clock wire estimate): starting utilization 52.0%, 62.5% after the tree; SLVT 0%;
 hold buffers 2.84% of cell area; predicted ECO size 7.66% of instances, over its 3% bar; the south

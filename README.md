@@ -47,7 +47,7 @@ run yet. Figures from earlier runs name their run.
 | SRAM clock advance (DR-9) | 50 to 60 ps ahead of the pin registers | 10 of 13 SRAMs at 52.7 to 56.9 ps; 64.7, 71.4 and 19.6 ps for the other three | route-1, `cts_sram_clock.rpt` |
 | clock-pin transition, SS (DR-13) | built to about 90 ps, at most 110 ps | mean 30.5 ps, worst 131.1 ps over 20,423 register clock pins (placement parasitics) | route-1, `cts_metrics.rpt` |
 | scan chains after the tree (DR-10) | neighbours share a clock leaf | 19,112 of 20,390 links share a leaf net; 16 chains of 132 to 1,352 | route-1 |
-| scan flush, own test | every chain shifts its length | 16 of 16 chains on the placed netlist; fails on a broken chain as it must | `make scan-flush-place` |
+| scan flush, own test | every chain shifts its length | 16 of 16 chains on the netlist of the clock-tree database, chains formed again (`runs/route-1/scan_flush_cts.txt`); 16 of 16 on the placed netlist; fails on a broken chain as it must | route-1 (`make scan-flush` on the clock-tree netlist), `make scan-flush-place` |
 | hold-buffer area | at most 10% of cell area | 2.84% after the clock tree | route-1, clock-tree database |
 | SLVT share | at most 28% of cells | 0% | route-1 |
 | predicted ECO size (DR-10) | under 3% of instances | 7.66% on the clock-tree database (placement parasitics, before the global-route hold repair): 6,612 endpoints under 5 ps of eco hold slack, most at FF, and 516 nets over 110 ps | route-1, clock-tree database |
