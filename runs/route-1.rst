@@ -71,4 +71,12 @@ strip at 68.1% against its 65% target after the tree and repair buffers.
 Global route
 ------------
 
-Running when this record was written.
+The global route of the clock-tree database did not converge: after 30 congestion iterations
+(about 60 minutes, one thread) the router's total overflow was 1,319 (M6 650, M4 530, M2 116, the
+rest 23), and the stage stopped, as it must, before repair and detailed routing
+(``grt_congestion_summary.txt``). Against the trial route of the placement, which had none, the
+demand rose by a fifth (1.77 to 2.14 million track units): the clock tree on M4 to M7, 5,745 hold
+buffers and about 800 repair buffers. Three quarters of the congestion report's markers lie between
+x = 300 and 360 um, at the east inner vertex channel and the pin edge of the fifth vertex SRAM,
+where the east read bus leaves the channel; the same channel on the west side has almost none.
+Detailed routing, fill, GDS and the whole sign-off run have not run on route-1.

@@ -23,7 +23,8 @@ findings and what shows each fix).
 First full pass of the `base` revision, in progress: the flow now runs from synthesis through the
 clock tree, global route, detailed route, fill and GDS (`make final gds`), with the project's own
 scan flush test and figure scripts. Run route-1 (commit 4d04f2e, `runs/route-1.rst`) has passed
-placement and the clock tree, and its global route was running when this was written. The whole sign-off run of the routed database has not
+placement and the clock tree; its global route did not converge (overflow 1,319 after 30
+congestion iterations), so detailed routing did not start. The whole sign-off run of the routed database has not
 run yet. Figures from earlier runs name their run.
 
 | target | specification | measured | run |
@@ -42,7 +43,7 @@ run yet. Figures from earlier runs name their run.
 | setup at placement, SS, ideal clocks | WNS no worse than -47 ps | +5.7 ps, no failing endpoint | route-1 |
 | setup after the clock tree, SS, placement parasitics | met at sign-off | -104.1 ps, 183 endpoints (see Timing) | route-1 |
 | hold after the clock tree, FF | met at sign-off | -33.0 ps, 1,986 endpoints, before the global-route repair | route-1 |
-| global-route overflow | none before detailed routing | none on the placement in a trial with M6 at 10.8 um; the route of the clock-tree database was running | route-1 |
+| global-route overflow | none before detailed routing | 1,319 on the clock-tree database after 30 iterations (M6 650, M4 530, M2 116); none on the placement alone in a trial with M6 at 10.8 um | route-1 (`runs/route-1/grt_congestion_summary.txt`) |
 | clock skew, `clk_core`, gated groups | balanced (DR-9, DR-10) | ungated flip-flops' mean 507.8 ps (SS); 26 of 53 gate groups within 13 ps of it; the 24 compaction-buffer gates 22 to 101 ps late, the tail cache's 68 ps and a copy of the remap table's gate 35 ps, each held back by its enable's setup slack (see Open); one vertex slot 18 ps early | route-1, `cts_gate_balance.rpt` |
 | SRAM clock advance (DR-9) | 50 to 60 ps ahead of the pin registers | 10 of 13 SRAMs at 52.7 to 56.9 ps; 64.7, 71.4 and 19.6 ps for the other three | route-1, `cts_sram_clock.rpt` |
 | clock-pin transition, SS (DR-13) | built to about 90 ps, at most 110 ps | mean 30.5 ps, worst 131.1 ps over 20,423 register clock pins (placement parasitics) | route-1, `cts_metrics.rpt` |
@@ -60,9 +61,11 @@ SRAM drivers, the scan reorder, and the project's own checks, each seen to fail 
 (`check-targets-fault`, `scan-flush-fault`, `figures-fault`).
 
 Open:
-- Routing: the global route of the clock-tree database, its repair, detailed routing, fill, GDS,
-  the final figures, the scan flush of the final netlist and the whole sign-off run in both modes
-  are the rest of this pass.
+- Routing: the global route of the clock-tree database overflows by 1,319, three quarters of it at
+  the east inner vertex channel and the fifth vertex SRAM's pin edge (x = 300 to 360 um), where the
+  east read bus leaves the channel. The tree, 5,745 hold buffers and the repair buffers raised the
+  demand by a fifth over the placement, whose route was clean. Detailed routing, fill, GDS, the final
+  figures, the scan flush of the final netlist and the whole sign-off run in both modes wait for it.
 - Setup after the clock tree: the clock gates of the compaction triangle buffer take their enable
   (`write_enable` and the beat decode in `mow_compact_buffer`) from the packer's state through
   logic and a fan-out to 24 gates. Where the tree builder clocks those gates, the enable already
@@ -185,7 +188,7 @@ Yosys with `read_slang`, OpenROAD, KLayout, Python 3 and GNU make, with the ASAP
 The flow runs with `FLOW_THREADS = 8` and detailed routing, which runs alone, with
 `FLOW_DRT_THREADS = 14`; results repeat at a fixed thread count. Run times of route-1 on this machine
 (15 cores, with other runs sharing it): synthesis 73 s, floorplan 18 s, power grid 66 s, placement
-692 s (1.7 GB at most), clock tree about 1,450 s (two parts, see `runs/route-1.rst`), global route running. The whole `.ci/run` of place-7 took 33 minutes. `make signoff` has not run from a clean
+692 s (1.7 GB at most), clock tree about 1,450 s (two parts, see `runs/route-1.rst`), global route 3,656 s before it stopped on overflow (3.5 GB). The whole `.ci/run` of place-7 took 33 minutes. `make signoff` has not run from a clean
 checkout yet, so its time is not known.
 
 ## Layout of the repository
