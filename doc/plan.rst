@@ -443,15 +443,18 @@ The clock-tree stage (``flow/scripts/cts.tcl``) does this, in order:
 3. The tree builder hangs each clock gate where a flip-flop would hang, so the flip-flops behind a
    gate arrive later than the ungated ones by the gate and its own subtree: up to 125 ps in a trial
    run, which cost 5,527 hold buffers. Each gate whose flip-flops arrive more than 10 ps after the
-   ungated mean takes its clock from an earlier net of the ungated tree within 100 um, chosen by
-   measured subtree delay over up to six trials. The result is in
+   ungated mean takes its clock from an earlier net of the ungated tree within 250 um, chosen by
+   measured subtree delay over up to eight trials, but no earlier than its enable's setup slack
+   less 30 ps allows. The result is in
    ``build/flow/reports/cts_gate_balance.rpt``.
 4. Each SRAM clock pin (25 fF, the load of some 40 flip-flops) gets a driver of its own at the
    pin: a BUFx4 where its clock is free-running, and a copy of its clock gate with the same enable
    where it is gated, because a gate's own subtree starts too late to lead its registers. The
-   driver is fed from the ungated net that puts the pin nearest to 55 ps ahead of the mean of the
-   SRAM's pin registers (input and read-data registers), over up to six measured trials. The
-   result is in ``build/flow/reports/cts_sram_clock.rpt``.
+   driver is fed from the ungated net that puts the pin nearest to 70 ps at SS (about 45 ps at FF,
+   where the macros' 50 ps input hold binds) ahead of the mean of the registers that drive the
+   SRAM's inputs, over up to six measured trials. The first pass aimed 55 ps ahead of the mean of
+   all its pin registers, read registers too, and the inputs of the east vertex SRAMs still took
+   3,400 hold buffers. The result is in ``build/flow/reports/cts_sram_clock.rpt``.
 5. The scan chains are formed again (see the scan section), the SDC is read again with
    ``::clock_tree_built`` set, so that the port budgets count from the mean arrival, and setup,
    then hold (at FF, 5 ps of margin), then setup are repaired.

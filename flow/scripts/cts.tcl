@@ -47,7 +47,7 @@ estimate_parasitics -placement
 elapsed "clock tree"
 
 # TREE QUERIES
-proc pin_registers {inst_name} {
+proc pin_registers {inst_name {with_outputs 1}} {
   set registers {}
   set inputs {}
   foreach pin [get_pins -of_objects [get_cells $inst_name] -filter "direction == input"] {
@@ -59,8 +59,10 @@ proc pin_registers {inst_name} {
   foreach cell [get_fanin -to $inputs -startpoints_only -only_cells -flat] {
     dict set registers [get_full_name $cell] 1
   }
-  foreach cell [get_fanout -from $outputs -endpoints_only -only_cells -flat] {
-    dict set registers [get_full_name $cell] 1
+  if {$with_outputs} {
+    foreach cell [get_fanout -from $outputs -endpoints_only -only_cells -flat] {
+      dict set registers [get_full_name $cell] 1
+    }
   }
   set clock_pins {}
   foreach name [dict keys $registers] {
@@ -229,9 +231,11 @@ estimate_parasitics -placement
 elapsed "clock gate balance"
 
 # SRAM CLOCK PINS
-# Each SRAM clock pin is taken ahead of its pin registers by the planned advance (DR-9), from a net
-# of the ungated tree driven within 120 um of the pin.
-set sram_advance 55.0
+# Each SRAM clock pin is taken ahead of the registers that drive its inputs (DR-9), from a net of
+# the ungated tree driven within 120 um of the pin. The advance is 70 ps at SS, about 45 ps at FF,
+# where the macros' 50 ps input hold binds: 55 ps against the mean of all its pin registers, read
+# registers too, left 3,400 hold buffers on the inputs of the east vertex SRAMs (run route-1).
+set sram_advance 70.0
 set sram_reach 120.0
 # Each SRAM clock pin (25 fF, the load of some 40 flip-flops) gets a driver of its own beside it:
 # a buffer where the SRAM's clock is free-running, and a copy of its clock gate, with the same
@@ -239,22 +243,22 @@ set sram_reach 120.0
 # driver stands at the pin, where the channel has room for it (placed by the feeding net, some
 # copies found no legal site). The
 # driver is fed from the ungated tree net that puts the pin nearest to the advance ahead of the
-# mean of its pin registers. A gate's copy first takes the net that clocks the gate itself; other
+# mean of its input registers. A gate's copy first takes the net that clocks the gate itself; other
 # trials take an assumed driver delay at first and then the delay measured in the trial before.
 set sram_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set sram_gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
 set sram_driver_delay 40.0
 set sram_tries 6
 set sram_report [open $reports/cts_sram_clock.rpt w]
-puts $sram_report "Clock arrival in ps at SS: mean of the pin registers, target (55 ps ahead), the SRAM clock"
-puts $sram_report "pin; advance = registers - pin; um from the feeding net's driver to the SRAM clock pin."
+puts $sram_report "Clock arrival in ps at SS: mean of the registers that drive the inputs, target (70 ps ahead),"
+puts $sram_report "the SRAM clock pin; advance = registers - pin; um from the feeding net's driver to the pin."
 puts $sram_report [format "%-44s %8s %8s %8s %8s %6s  %-8s %s" SRAM "regs" "target" "pin" "advance" "um" \
   "driver" "tree net"]
 set tree_candidates [ungated_candidates $clock_root_net]
 set sram_index 0
 set sram_trials {}
 dict for {sram_name old_net} $sram_clock_nets {
-  set registers [pin_registers $sram_name]
+  set registers [pin_registers $sram_name 0]
   if {[llength $registers] == 0} {
     utl::error FLW 40 "$sram_name has no pin registers"
   }
