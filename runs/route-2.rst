@@ -1,0 +1,22 @@
+route-2: SRAM clocks ahead of their input registers
+====================================================
+
+The clock-tree stage of route-1 again at commit ee30167, from route-1's placement (``make grt`` in
+``build/flow``), with one change: each SRAM clock pin is aimed 70 ps at SS ahead of the mean of the registers that
+drive its inputs, instead of 55 ps ahead of the mean of all its pin registers. Excerpts are in
+``route-2/``.
+
+Why: in route-1, 3,400 of the 5,745 hold buffers stood in the two east vertex channels
+(x = 300 to 320 and 380 to 400 um), one on each data input of the east vertex SRAMs, and those
+channels are where route-1's global route overflowed. The macros' 50 ps input hold binds at FF,
+where 55 ps of advance at SS is about 35 ps, and the read registers, which arrive later, had lifted
+the mean that the advance counted from.
+
+Clock tree (``cts_sram_clock.rpt``, ``cts_metrics.rpt``): the SRAM clock pins stand 52.6 to
+86.4 ps ahead of their input registers at SS. Hold repair put in 3,325 buffers instead of 5,745:
+43 in the east outer channel (1,690 in route-1), 724 in the east inner channel (1,689) and 611 in
+the west inner channel (109). Setup at SS is -93.5 ps over 339 endpoints, the worst from
+``axi_wready`` (``cts_worst_setup.rpt``); hold at FF -12.4 ps over 543 endpoints before the
+global-route repair. 90,618 standard cells of 14,559 um2.
+
+Global route: running when this record was written.

@@ -22,10 +22,13 @@ findings and what shows each fix).
 
 First full pass of the `base` revision, in progress: the flow now runs from synthesis through the
 clock tree, global route, detailed route, fill and GDS (`make final gds`), with the project's own
-scan flush test and figure scripts. Run route-1 (commit 4d04f2e, `runs/route-1.rst`) has passed
-placement and the clock tree; its global route did not converge (overflow 1,319 after 30
-congestion iterations), so detailed routing did not start. The whole sign-off run of the routed database has not
-run yet. Figures from earlier runs name their run.
+scan flush test and figure scripts. Run route-1 (commit 4d04f2e, `runs/route-1.rst`) passed
+placement and the clock tree, and its global route did not converge (overflow 1,319 after 30
+congestion iterations), so detailed routing did not start. Run route-2 (commit ee30167,
+`runs/route-2.rst`) repeats the clock tree with the SRAM clocks aimed ahead of their input
+registers, which moved most hold buffers out of the congested channels; its global route was
+running when this was written. The whole sign-off run of a routed database has not run yet.
+Figures from earlier runs name their run.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -41,15 +44,15 @@ run yet. Figures from earlier runs name their run.
 | utilization after the clock tree | no target | 62.5% by the plan's definition (repair, tree and hold buffers in); 76.9% by sign-off's, which counts the macros | route-1, clock-tree database |
 | outline | 5:1 | die 441.3 x 88.3 um, 4.999:1 | route-1 (`make check-targets`) |
 | setup at placement, SS, ideal clocks | WNS no worse than -47 ps | +5.7 ps, no failing endpoint | route-1 |
-| setup after the clock tree, SS, placement parasitics | met at sign-off | -104.1 ps, 183 endpoints (see Timing) | route-1 |
+| setup after the clock tree, SS, placement parasitics | met at sign-off | -104.1 ps, 183 endpoints (see Timing); route-2 -93.5 ps, 339 endpoints, worst from `axi_wready` | route-1, route-2 |
 | hold after the clock tree, FF | met at sign-off | -33.0 ps, 1,986 endpoints, before the global-route repair | route-1 |
 | global-route overflow | none before detailed routing | 1,319 on the clock-tree database after 30 iterations (M6 650, M4 530, M2 116); none on the placement alone in a trial with M6 at 10.8 um | route-1 (`runs/route-1/grt_congestion_summary.txt`) |
 | clock skew, `clk_core`, gated groups | balanced (DR-9, DR-10) | ungated flip-flops' mean 507.8 ps (SS); 26 of 53 gate groups within 13 ps of it; the 24 compaction-buffer gates 22 to 101 ps late, the tail cache's 68 ps and a copy of the remap table's gate 35 ps, each held back by its enable's setup slack (see Open); one vertex slot 18 ps early | route-1, `cts_gate_balance.rpt` |
-| SRAM clock advance (DR-9) | 50 to 60 ps ahead of the pin registers | 10 of 13 SRAMs at 52.7 to 56.9 ps; 64.7, 71.4 and 19.6 ps for the other three | route-1, `cts_sram_clock.rpt` |
+| SRAM clock advance (DR-9) | 50 to 60 ps ahead of the pin registers | route-1, against all pin registers: 10 of 13 SRAMs at 52.7 to 56.9 ps, the others 19.6, 64.7 and 71.4 ps, and 3,400 hold buffers on the east SRAMs' inputs; route-2, against the input registers, aimed at 70 ps at SS (about 45 at FF): 52.6 to 86.4 ps | route-1 and route-2, `cts_sram_clock.rpt` |
 | clock-pin transition, SS (DR-13) | built to about 90 ps, at most 110 ps | mean 30.5 ps, worst 131.1 ps over 20,423 register clock pins (placement parasitics) | route-1, `cts_metrics.rpt` |
 | scan chains after the tree (DR-10) | neighbours share a clock leaf | 19,112 of 20,390 links share a leaf net; 16 chains of 132 to 1,352 | route-1 |
 | scan flush, own test | every chain shifts its length | 16 of 16 chains on the netlist of the clock-tree database, chains formed again (`runs/route-1/scan_flush_cts.txt`); 16 of 16 on the placed netlist; fails on a broken chain as it must | route-1 (`make scan-flush` on the clock-tree netlist), `make scan-flush-place` |
-| hold-buffer area | at most 10% of cell area | 2.84% after the clock tree | route-1, clock-tree database |
+| hold-buffer area | at most 10% of cell area | 2.84% after the clock tree (5,745 buffers); route-2 has 3,325 | route-1, clock-tree database; route-2 |
 | SLVT share | at most 28% of cells | 0% | route-1 |
 | predicted ECO size (DR-10) | under 3% of instances | 7.66% on the clock-tree database (placement parasitics, before the global-route hold repair): 6,612 endpoints under 5 ps of eco hold slack, most at FF, and 516 nets over 110 ps | route-1, clock-tree database |
 | logic checks on the clock-tree netlist | pass | size, equiv, rtl, structure, crossings pass; gatesim cannot bind the netlists' split bus ports | `signoff run --only` on the clock-tree database |
