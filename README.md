@@ -20,9 +20,10 @@ findings and what shows each fix).
 
 ## State
 
-First full pass of the `base` revision, in progress: the flow now runs from synthesis through the
-clock tree, global route, detailed route, fill and GDS (`make final gds`), with the project's own
-scan flush test and figure scripts. Run route-1 (commit 4d04f2e, `runs/route-1.rst`) passed
+First full pass of the `base` revision, in progress. The flow has every stage from synthesis to GDS
+(`make final gds`), with the project's own scan flush test and figure scripts; detailed routing has
+not run on this design yet, and the fill and GDS stream scripts were tried on the placed database
+only. Run route-1 (commit 4d04f2e, `runs/route-1.rst`) passed
 placement and the clock tree, and its global route did not converge (overflow 1,319 after 30
 congestion iterations), so detailed routing did not start. Run route-2 (commit ee30167,
 `runs/route-2.rst`) repeats the clock tree with the SRAM clocks aimed ahead of their input
@@ -79,10 +80,10 @@ Open:
 - Setup from `axi_wready`: the W output slice loads its 290 data registers with an enable made from
   the port (`out_free` in `mow_commit_slice`). The port's 470 ps budget counts from the mean clock
   arrival, the slice's registers are clocked some 50 to 70 ps before it, and the enable's fan-out
-  takes about 415 ps, so the path misses by 56 to 104 ps after the tree (`runs/route-1/`). Two
-  changes are called for: port registers held at the mean arrival by the clock-tree stage (the
-  plan's rule, which the stage does not enforce yet), and a slice whose data registers do not load
-  on the port's ready (an RTL change).
+  takes about 415 ps, so the path misses by 56 to 104 ps after the tree (`runs/route-1/`). The
+  clock-tree stage has to hold port registers at the mean arrival (the plan's rule, which it does
+  not enforce yet), and the enable's fan-out from the port has to get shorter; every output stays
+  on a flip-flop next to its pin.
 - Synthesis splits the bus ports into bits (`splitnets -ports` in `flow/scripts/synth.tcl`), so
   neither netlist has the RTL's bus ports and sign-off's gate-level simulation cannot bind them.
   Synthesis keeps the bus ports from the next pass; the change reruns the whole flow, so it waits
@@ -93,7 +94,7 @@ Open:
 - One mutant survivor: `plan_vertices` in the commit writer is loaded in every cycle by the mutant
   instead of in one planning state, which no input sequence shows, since the slot table holds the
   field while the slot is planned.
-- RTL freeze is not declared: the two RTL changes above come first.
+- RTL freeze is not declared: the change to the compaction gate enables comes first.
 
 ## Size
 
