@@ -380,9 +380,7 @@ module mow_compact #(
   end
 
   // PACKER
-  logic         write_enable;
-  logic         write_buffer;
-  logic [3:0]   write_beat;
+  logic [23:0]  beat_write;
   logic [191:0] write_data;
 
   mow_compact_packer #(
@@ -395,9 +393,7 @@ module mow_compact #(
     .in_buffer    (lookup_buffer_q),
     .in_keep      (lookup_keep_q),
     .in_value     (lookup_value_q),
-    .write_enable (write_enable),
-    .write_buffer (write_buffer),
-    .write_beat   (write_beat),
+    .beat_write   (beat_write),
     .write_data   (write_data),
     .done         (done),
     .done_buffer  (done_buffer),
@@ -413,8 +409,7 @@ module mow_compact #(
       .clk           (clk),
       .core_in_reset (core_in_reset),
       .scan_en       (scan_en),
-      .write_enable  (write_enable & (write_buffer == 1'(b))),
-      .write_beat    (write_beat),
+      .beat_write    (beat_write[12*b +: 12]),
       .write_data    (write_data),
       .read_beat     (tb_rd_beat),
       .read_data     (read_data[b])

@@ -3,8 +3,7 @@ module mow_compact_buffer (
   input  logic         clk,
   input  logic         core_in_reset,
   input  logic         scan_en,
-  input  logic         write_enable,
-  input  logic [3:0]   write_beat,
+  input  logic [11:0]  beat_write,
   input  logic [191:0] write_data,
   input  logic [3:0]   read_beat,
   output logic [191:0] read_data
@@ -18,7 +17,7 @@ module mow_compact_buffer (
   for (genvar i = 0; i < 12; i++) begin : g_beat
     logic [191:0] beat_q;
 
-    assign beat_enable[i] = (write_enable & (write_beat == 4'(i))) | core_in_reset;
+    assign beat_enable[i] = beat_write[i] | core_in_reset;
 
     mow_clock_gate u_gate (
       .clk         (clk),

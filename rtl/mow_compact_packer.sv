@@ -9,9 +9,7 @@ module mow_compact_packer #(
   input  logic                  in_buffer,
   input  logic [LANES-1:0]      in_keep,
   input  logic [LANES*18-1:0]   in_value,
-  output logic                  write_enable,
-  output logic                  write_buffer,
-  output logic [3:0]            write_beat,
+  output logic [23:0]           beat_write,
   output logic [191:0]          write_data,
   output logic                  done,
   output logic                  done_buffer,
@@ -115,6 +113,12 @@ module mow_compact_packer #(
   assign rotate_16 = compress_offset[4] ? {rotate_8[95:0], rotate_8[191:96]} : rotate_8;
   assign chunk_full = ({1'b0, compress_offset} + {2'b00, compress_bytes}) > 6'd31;
 
+  // The beat writes of the merge stage are decoded here and registered, so that each clock gate of
+  // the triangle buffers takes its enable straight from a flip-flop.
+  logic chunk_write;
+
+  assign chunk_write = compress_valid & (chunk_full | (compress_flush & (compress_offset != 5'd0)));
+
   // ROTATE STAGE REGISTERS
   logic         rotate_valid;
   logic         rotate_flush;
@@ -123,12 +127,19 @@ module mow_compact_packer #(
   logic [4:0]   rotate_offset;
   logic [3:0]   rotate_beat;
   logic         rotate_full;
+  logic [23:0]  rotate_write;
 
   always_ff @(posedge clk) begin
     if (!rst_core_n) begin
       rotate_valid <= 1'b0;
+      rotate_write <= '0;
     end else begin
       rotate_valid <= compress_valid;
+      for (int b = 0; b < 2; b++) begin
+        for (int i = 0; i < 12; i++) begin
+          rotate_write[12*b+i] <= chunk_write & (compress_buffer == 1'(b)) & (compress_beat == 4'(i));
+        end
+      end
     end
   end
 
@@ -166,9 +177,7 @@ module mow_compact_packer #(
   assign offset_nonzero = |rotate_offset;
 
   // BUFFER WRITE
-  assign write_enable = rotate_valid & (rotate_full | (rotate_flush & offset_nonzero));
-  assign write_buffer = rotate_buffer;
-  assign write_beat = rotate_beat;
+  assign beat_write = rotate_write;
   assign write_data = merged;
 
   // SLOT DONE
