@@ -75,8 +75,10 @@ Open:
   logic and a fan-out to 24 gates. Where the tree builder clocks those gates, the enable already
   misses its setup by 116 to 190 ps (placement parasitics), so the gates cannot move earlier to
   balance their flip-flops: they stay 22 to 101 ps late, the hold repair pays for it, and setup
-  repair has to win the enables back. The enable has to come from a register: an RTL change for the
-  next pass.
+  repair has to win the enables back. Since commit 1360079 each gate's enable comes from a flip-flop of
+  its own (24 flip-flops; writes land in the same cycles, throughput unchanged at 97 and 66 cycles;
+  bench 10 of 10, coverage 99.82% and 99.57%, mutants 29 of 30 and 19 of 20), which has not been
+  through the flow yet: route-1 and route-2 ran the RTL before it.
 - Setup from `axi_wready`: the W output slice loads its 290 data registers with an enable made from
   the port (`out_free` in `mow_commit_slice`). The port's 470 ps budget counts from the mean clock
   arrival, the slice's registers are clocked some 50 to 70 ps before it, and the enable's fan-out
@@ -93,8 +95,11 @@ Open:
 - The size: 83,149 synthesised cells against about 50,000 planned (see Size).
 - One mutant survivor: `plan_vertices` in the commit writer is loaded in every cycle by the mutant
   instead of in one planning state, which no input sequence shows, since the slot table holds the
-  field while the slot is planned.
-- RTL freeze is not declared: the change to the compaction gate enables comes first.
+  field while the slot is planned. Since commit 1360079 a second one: `core_in_reset` stuck at 0 in a
+  triangle-buffer beat gate's enable, which no run shows, since the beat registers have no reset;
+  the term keeps the plan's rule that each gate is open while its domain's reset is asserted.
+- RTL freeze is not declared: the compaction gate enables (commit 1360079) and the synthesis of bus
+  ports go through the flow first.
 
 ## Size
 
