@@ -19,4 +19,13 @@ the west inner channel (109). Setup at SS is -93.5 ps over 339 endpoints, the wo
 ``axi_wready`` (``cts_worst_setup.rpt``); hold at FF -12.4 ps over 543 endpoints before the
 global-route repair. 90,618 standard cells of 14,559 um2.
 
-Global route: running when this record was written.
+Global route (``grt_congestion_summary.txt``): after 30 congestion iterations (3,514 s) the router's
+total overflow was 1,229 (M6 591, M4 523, M2 108), against 1,319 in route-1, and the stage stopped
+before repair and detailed routing. The congestion report's markers still lie mostly at
+x = 320 to 340 um, at the pin edge of the fifth vertex SRAM and the strip below it, from the south
+edge to the north: the hold buffers were not what filled it. Every net between the east end and the
+centre crosses that line, south of the vertex row on M2, M4 and M6 and over the macros on M6 alone.
+
+Two trials of the same stage on this database, with the script's adjustments changed by one line:
+keeping nothing back on M5 to M7 left 274 (M4 149, M6 117); keeping back a fifth instead of a
+quarter on M2 to M4 had not finished when this record was written. Neither is in the flow.

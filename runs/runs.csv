@@ -10,3 +10,4 @@ route-1,4d04f2e,placement,5.7,0.0,0,,,,84625,13731,M6 straps at 10.8 um; one tie
 route-1,4d04f2e,clock tree,-104.1,-3758.7,183,-33.0,,,93035,14735,gate moves bounded by enable slack; own SRAM clock drivers; chains formed again; resumed before legalization
 route-1,4d04f2e,global route,,,,,1319,,,,30 congestion iterations on the clock-tree database did not clear the overflow; stage stopped before repair and detailed routing
 route-2,ee30167,clock tree,-93.5,-8780.2,339,-12.4,,,90618,14559,SRAM clocks 70 ps ahead of their input registers; 3325 hold buffers against 5745
+route-2,ee30167,global route,,,,,1229,,,,30 congestion iterations did not clear the overflow; mostly at x = 320-340 um across the die's height; stage stopped before repair

@@ -27,8 +27,8 @@ only. Run route-1 (commit 4d04f2e, `runs/route-1.rst`) passed
 placement and the clock tree, and its global route did not converge (overflow 1,319 after 30
 congestion iterations), so detailed routing did not start. Run route-2 (commit ee30167,
 `runs/route-2.rst`) repeats the clock tree with the SRAM clocks aimed ahead of their input
-registers, which moved most hold buffers out of the congested channels; its global route was
-running when this was written. The whole sign-off run of a routed database has not run yet.
+registers, which moved most hold buffers out of the east channels, but its global route still
+overflowed (1,229), so the congestion is the buses', not the hold buffers'. The whole sign-off run of a routed database has not run yet.
 Figures from earlier runs name their run.
 
 | target | specification | measured | run |
@@ -47,7 +47,7 @@ Figures from earlier runs name their run.
 | setup at placement, SS, ideal clocks | WNS no worse than -47 ps | +5.7 ps, no failing endpoint | route-1 |
 | setup after the clock tree, SS, placement parasitics | met at sign-off | -104.1 ps, 183 endpoints (see Timing); route-2 -93.5 ps, 339 endpoints, worst from `axi_wready` | route-1, route-2 |
 | hold after the clock tree, FF | met at sign-off | -33.0 ps, 1,986 endpoints, before the global-route repair | route-1 |
-| global-route overflow | none before detailed routing | 1,319 on the clock-tree database after 30 iterations (M6 650, M4 530, M2 116); none on the placement alone in a trial with M6 at 10.8 um | route-1 (`runs/route-1/grt_congestion_summary.txt`) |
+| global-route overflow | none before detailed routing | 1,319 on the clock-tree database after 30 iterations (M6 650, M4 530, M2 116); 1,229 in route-2; none on the placement alone in a trial with M6 at 10.8 um | route-1, route-2 (`grt_congestion_summary.txt`) |
 | clock skew, `clk_core`, gated groups | balanced (DR-9, DR-10) | ungated flip-flops' mean 507.8 ps (SS); 26 of 53 gate groups within 13 ps of it; the 24 compaction-buffer gates 22 to 101 ps late, the tail cache's 68 ps and a copy of the remap table's gate 35 ps, each held back by its enable's setup slack (see Open); one vertex slot 18 ps early | route-1, `cts_gate_balance.rpt` |
 | SRAM clock advance (DR-9) | 50 to 60 ps ahead of the pin registers | route-1, against all pin registers: 10 of 13 SRAMs at 52.7 to 56.9 ps, the others 19.6, 64.7 and 71.4 ps, and 3,400 hold buffers on the east SRAMs' inputs; route-2, against the input registers, aimed at 70 ps at SS (about 45 at FF): 52.6 to 86.4 ps | route-1 and route-2, `cts_sram_clock.rpt` |
 | clock-pin transition, SS (DR-13) | built to about 90 ps, at most 110 ps | mean 30.5 ps, worst 131.1 ps over 20,423 register clock pins (placement parasitics) | route-1, `cts_metrics.rpt` |
@@ -65,11 +65,13 @@ SRAM drivers, the scan reorder, and the project's own checks, each seen to fail 
 (`check-targets-fault`, `scan-flush-fault`, `figures-fault`).
 
 Open:
-- Routing: the global route of the clock-tree database overflows by 1,319, three quarters of it at
-  the east inner vertex channel and the fifth vertex SRAM's pin edge (x = 300 to 360 um), where the
-  east read bus leaves the channel. The tree, 5,745 hold buffers and the repair buffers raised the
-  demand by a fifth over the placement, whose route was clean. Detailed routing, fill, GDS, the final
-  figures, the scan flush of the final netlist and the whole sign-off run in both modes wait for it.
+- Routing: the global route of the clock-tree database overflows by 1,319 (route-1) and 1,229
+  (route-2), mostly at x = 320 to 340 um, the pin edge of the fifth vertex SRAM and the strip below
+  it, across the die's height: every net between the east end and the centre crosses that line,
+  south of the vertex row on M2, M4 and M6 and over the macros on M6 alone. The tree and the repair
+  buffers raised the demand by a fifth over the placement, whose route was clean. A trial that kept
+  nothing back on M5 to M7 left 274. Detailed routing, fill, GDS, the final figures, the scan flush
+  of the final netlist and the whole sign-off run in both modes wait for a route without overflow.
 - Setup after the clock tree: the clock gates of the compaction triangle buffer take their enable
   (`write_enable` and the beat decode in `mow_compact_buffer`) from the packer's state through
   logic and a fan-out to 24 gates. Where the tree builder clocks those gates, the enable already
