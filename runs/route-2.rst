@@ -35,3 +35,12 @@ The cause is not found yet. Counted on the clock-tree database by the places of 
 route has almost no overflow; so the east crossing carries no more nets than the west one, and the
 difference lies in where they cross (the strip against the macros' M6, and the pin access at the
 fifth SRAM's edge), which the next run has to find from the route's guides.
+
+What the congestion report names there (2,663 nets at x = 319 to 341 um, from its markers, placed
+spans on the clock-tree database): 1,326 nets span 40 to 100 um and 69 more than 100 um. Among the
+named ones are the SRAM read data of vertex slots 5, 4 and 6 (180, 112 and 74 nets): slot 6's data
+comes from the next channel to the east, so its first read-stage registers stand west of its own
+channel; and leaf clock nets of the compaction buffer's beat registers, each 100 to 145 um long
+and 2 to 6 um tall, since one beat's 192 bits lie along the strip from x = 235 to 395 um. Both are
+placement matters for the next run: the read stage in its own channel, and each beat's bits
+together.
