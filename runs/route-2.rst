@@ -28,7 +28,7 @@ centre crosses that line, south of the vertex row on M2, M4 and M6 and over the 
 
 Two trials of the same stage on this database, with the script's adjustments changed by one line:
 keeping nothing back on M5 to M7 left 274 (M4 149, M6 117); keeping back a fifth instead of a
-quarter on M2 to M4 had not finished when this record was written. Neither is in the flow.
+quarter on M2 to M4 left 894. Neither is in the flow.
 
 The cause is not found yet. Counted on the clock-tree database by the places of each net's pins,
 2,171 nets cross x = 330 um and 2,295 cross its mirror line on the west side, x = 110 um, where the
