@@ -6,6 +6,11 @@ set ::env(FLOW_CORNERS) "SS FF"
 source flow/scripts/libraries.tcl
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 source flow/scripts/routing_layers.tcl
+# For the global route after the tree, a fifth kept back on M2 to M4 and nothing on M5 to M7: with
+# the placement's quarter and 5% the route of the clock-tree database overflowed by 1,229 after 30
+# iterations, with nothing on M5 to M7 by 274, and with both changes it had none (runs/route-2.rst).
+set_global_routing_layer_adjustment M2-M4 0.20
+set_global_routing_layer_adjustment M5-M7 0.0
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_SL}
 set start [clock seconds]
 proc elapsed {step} {
