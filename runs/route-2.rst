@@ -29,7 +29,7 @@ centre crosses that line, south of the vertex row on M2, M4 and M6 and over the 
 Two trials of the same stage on this database, with the script's adjustments changed by one line:
 keeping nothing back on M5 to M7 left 274 (M4 149, M6 117); keeping back a fifth instead of a
 quarter on M2 to M4 left 894, and both together routed without overflow in 1,371 s (trial L2, at
-4 threads). The global-route stage takes both settings since the commit after this record; the
+4 threads). The global-route stage takes both settings since commit 790bc0e; the
 placement keeps its own. On that trial's global-route parasitics, before its repair, setup at SS
 is -206.6 ps over 1,437 endpoints, hold at FF -129.0 ps over 4,706 endpoints, 804 transition
 violations, and the worst clock pin 215.7 ps: the tree was built on estimates, and the routed
