@@ -97,7 +97,7 @@ close $constraints
 set abc_target_ps [expr {round(0.8 * $period_ps)}]
 abc -D $abc_target_ps -constr $build/abc.constr {*}$liberty_args {*}$dont_use_args
 
-splitnets -ports
+# Bus ports stay buses, as in the RTL, so that the gate-level bench binds both netlists.
 opt_clean -purge
 hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
 insbuf -buf BUFx2_ASAP7_75t_L A Y
