@@ -91,10 +91,9 @@ Open:
   clock-tree stage has to hold port registers at the mean arrival (the plan's rule, which it does
   not enforce yet), and the enable's fan-out from the port has to get shorter; every output stays
   on a flip-flop next to its pin.
-- Synthesis splits the bus ports into bits (`splitnets -ports` in `flow/scripts/synth.tcl`), so
-  neither netlist has the RTL's bus ports and sign-off's gate-level simulation cannot bind them.
-  Synthesis keeps the bus ports from the next pass; the change reruns the whole flow, so it waits
-  for the RTL changes above.
+- Synthesis split the bus ports into bits (`splitnets -ports`), so neither netlist of route-1 and
+  route-2 has the RTL's bus ports and sign-off's gate-level simulation cannot bind them. Synthesis
+  keeps the bus ports since commit 91bf380; the next run of the flow starts from it.
 - The predicted ECO size is 7.66% against the 3% bar, on the clock-tree database with placement
   parasitics; it is measured again on the routed database.
 - The size: 83,149 synthesised cells against about 50,000 planned (see Size).
@@ -104,7 +103,7 @@ Open:
   triangle-buffer beat gate's enable, which no run shows, since the beat registers have no reset;
   the term keeps the plan's rule that each gate is open while its domain's reset is asserted.
 - RTL freeze is not declared: the compaction gate enables (commit 1360079) and the synthesis of bus
-  ports go through the flow first.
+  ports (commit 91bf380) go through the flow first.
 
 ## Size
 
