@@ -33,7 +33,12 @@ quarter on M2 to M4 left 894, and both together routed without overflow in 1,371
 placement keeps its own. On that trial's global-route parasitics, before its repair, setup at SS
 is -206.6 ps over 1,437 endpoints, hold at FF -129.0 ps over 4,706 endpoints, 804 transition
 violations, and the worst clock pin 215.7 ps: the tree was built on estimates, and the routed
-clock wires take more.
+clock wires take more. The trial's repair then stopped: repair_design put in 946 buffers, and in
+the setup repair that followed, the incremental global route failed with GRT-0229 ("Vertical edge
+usage exceeds the maximum allowed ... usage=65535 limit=3400"), so the stage's repair inside
+-start_incremental and -end_incremental does not run on this design as it stands; the next run has
+to repair on the global route's parasitics without the incremental router and route again, or
+carry the repair to the routed database.
 
 The cause is not found yet. Counted on the clock-tree database by the places of each net's pins,
 2,171 nets cross x = 330 um and 2,295 cross its mirror line on the west side, x = 110 um, where the

@@ -73,8 +73,9 @@ Open:
   nothing back on M5 to M7 and a fifth on M2 to M4 routed route-2's clock-tree database without
   overflow, and the global-route stage takes those settings since commit 790bc0e; on that route's
   parasitics, before repair, setup is -206.6 ps and hold at FF -129.0 ps, and the worst clock pin
-  reads 215.7 ps (`runs/route-2.rst`). Detailed routing, fill, GDS, the final figures, the scan flush
-  of the final netlist and the whole sign-off run in both modes have not run.
+  reads 215.7 ps, and the repair inside the incremental global route stopped with GRT-0229
+  (`runs/route-2.rst`). Detailed routing, fill, GDS, the final figures, the scan flush of the final
+  netlist and the whole sign-off run in both modes have not run.
 - Setup after the clock tree: the clock gates of the compaction triangle buffer take their enable
   (`write_enable` and the beat decode in `mow_compact_buffer`) from the packer's state through
   logic and a fan-out to 24 gates. Where the tree builder clocks those gates, the enable already
