@@ -202,7 +202,7 @@ Yosys with `read_slang`, OpenROAD, KLayout, Python 3 and GNU make, with the ASAP
 The flow runs with `FLOW_THREADS = 8` and detailed routing, which runs alone, with
 `FLOW_DRT_THREADS = 14`; results repeat at a fixed thread count. Run times of route-1 on this machine
 (15 cores, with other runs sharing it): synthesis 73 s, floorplan 18 s, power grid 66 s, placement
-692 s (1.7 GB at most), clock tree about 1,450 s (two parts, see `runs/route-1.rst`), global route 3,656 s before it stopped on overflow (3.5 GB). `.ci/run` on a clean checkout of c03cc02 (CI=true, empty HOME) passed in about 33 minutes. `make signoff` has not run from a clean
+692 s (1.7 GB at most), clock tree about 1,450 s (two parts, see `runs/route-1.rst`), global route 3,656 s before it stopped on overflow (3.5 GB). `.ci/run` on a clean checkout of 4e4a921 (CI=true, empty HOME; the RTL and synthesis after route-2) passed in about 29 minutes. `make signoff` has not run from a clean
 checkout yet, so its time is not known.
 
 ## Layout of the repository
