@@ -211,3 +211,21 @@ These came up while the RTL and the flow were built, and are kept here with the 
      - The ``limits`` run uses rectangles of 18 and 20 bins for the miss path.
      - ``limits`` run
      - shown
+
+Second review
+-------------
+
+A second reading of the plan against the requirements worked five more cases through it, again
+without running anything. Each case gets a directed test, assertion or timing check on the design as
+it stands; the design is changed only where that test fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 27 23 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - shown by
+     - state

@@ -15,7 +15,7 @@ cells in grey. The picture is drawn by `make picture` (`flow/scripts/layout_boxe
 
 The specification is [doc/plan.rst](doc/plan.rst) (structure, floorplan, clocking, budgets) with
 [doc/interface.rst](doc/interface.rst) (ports, formats, the outcome wherever requests meet, resets),
-[doc/ring-map.rst](doc/ring-map.rst) (register map) and [doc/review.rst](doc/review.rst) (review
+[doc/ring-map.rst](doc/ring-map.rst) (register map) and [doc/design_review.rst](doc/design_review.rst) (review
 findings and what shows each fix).
 
 ## State
