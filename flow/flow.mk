@@ -32,7 +32,8 @@ FLOW_PLACE_INPUTS = $(FLOW_BUILD)/3_pdn.odb $(FLOW_BUILD)/2_floorplan.regions $(
 FLOW_CTS_INPUTS = $(FLOW_BUILD)/4_place.odb $(FLOW_SDC) flow/scripts/cts.tcl flow/scripts/libraries.tcl \
   flow/scripts/clock_arrival.tcl flow/scripts/scan_reorder.tcl flow/scripts/stage_reports.tcl \
   flow/scripts/flow_constraints.tcl
-FLOW_GRT_INPUTS = $(FLOW_BUILD)/5_cts.odb $(FLOW_SDC) flow/scripts/grt.tcl flow/scripts/libraries.tcl \
+FLOW_GRT_INPUTS = $(FLOW_BUILD)/5_cts.odb $(FLOW_SDC) flow/scripts/grt.tcl flow/scripts/grt_reroute.tcl \
+  flow/scripts/libraries.tcl \
   flow/scripts/routing_layers.tcl flow/scripts/stage_reports.tcl flow/scripts/flow_constraints.tcl
 FLOW_ROUTE_INPUTS = $(FLOW_BUILD)/6_grt.odb flow/scripts/drt.tcl flow/scripts/routing_layers.tcl
 FLOW_FINAL_INPUTS = $(FLOW_BUILD)/6_route.odb $(FLOW_SDC) flow/scripts/final.tcl flow/scripts/fill.tcl \
@@ -94,10 +95,19 @@ $(FLOW_BUILD)/5_cts.odb: $(FLOW_BUILD)/stamps/cts
 	  $(OPENROAD) flow/scripts/cts.tcl > $(FLOW_BUILD)/logs/5_cts.log 2>&1 \
 	  || (tail -20 $(FLOW_BUILD)/logs/5_cts.log; exit 1)
 
+# When a repair stops inside the incremental router, grt.tcl leaves 6_grt-partial.odb and
+# grt_reroute.tcl routes it again from the start.
 $(FLOW_BUILD)/6_grt.odb: $(FLOW_BUILD)/stamps/grt
+	rm -f $(FLOW_BUILD)/6_grt-partial.odb
 	$(FLOW_ENV) $(FLOW_TIME) $(FLOW_BUILD)/logs/6_grt.time \
 	  $(OPENROAD) flow/scripts/grt.tcl > $(FLOW_BUILD)/logs/6_grt.log 2>&1 \
+	  || test -f $(FLOW_BUILD)/6_grt-partial.odb \
 	  || (tail -20 $(FLOW_BUILD)/logs/6_grt.log; exit 1)
+	if test -f $(FLOW_BUILD)/6_grt-partial.odb; then \
+	  $(FLOW_ENV) $(FLOW_TIME) $(FLOW_BUILD)/logs/6_grt_reroute.time \
+	    $(OPENROAD) flow/scripts/grt_reroute.tcl > $(FLOW_BUILD)/logs/6_grt_reroute.log 2>&1 \
+	    || (tail -20 $(FLOW_BUILD)/logs/6_grt_reroute.log; exit 1); \
+	fi
 
 $(FLOW_BUILD)/6_route.odb: $(FLOW_BUILD)/stamps/route
 	$(FLOW_ENV) FLOW_DRT_THREADS=$(FLOW_DRT_THREADS) $(FLOW_TIME) $(FLOW_BUILD)/logs/6_route.time \

@@ -34,6 +34,35 @@ foreach inst [$block getInsts] {
   }
 }
 
+# CLOCK TRUNK
+# One buffer at the middle of the core's width, on top of the south strip, takes over every sink
+# of the clk pin, so that the register tree and the gate trees start from one point and share the
+# wire from the west pin, which repair_clock_nets buffers after the tree. Without it the tree
+# builder started the register tree and the gate tree from two points 30 um apart, reached over
+# two different buffer chains from the pin, and their delays parted by some 80 ps once routed.
+set trunk_port_net [[$block findBTerm clk] getNet]
+set trunk_net [odb::dbNet_create $block clk_trunk]
+$trunk_net setSigType CLOCK
+foreach iterm [$trunk_port_net getITerms] {
+  $iterm disconnect
+  $iterm connect $trunk_net
+}
+set trunk_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] clock_trunk]
+set core_area [$block getCoreArea]
+set lowest_macro [$core_area yMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set lowest_macro [expr {min($lowest_macro, [[$inst getBBox] yMin])}]
+  }
+}
+set trunk_x [expr {([$core_area xMin] + [$core_area xMax]) / 2}]
+set trunk_y [expr {$lowest_macro - 4 * $dbu}]
+$trunk_buffer setLocation $trunk_x $trunk_y
+$trunk_buffer setPlacementStatus PLACED
+[$trunk_buffer findITerm A] connect $trunk_port_net
+[$trunk_buffer findITerm Y] connect $trunk_net
+utl::info FLW 43 "clock trunk buffer at ([expr {$trunk_x / double($dbu)}], [expr {$trunk_y / double($dbu)}]) um."
+
 # CLOCK TREE
 # LVT buffers; sinks clustered by 20 within 40 um. No non-default rule, which leaves the routing
 # tracks to the buses.

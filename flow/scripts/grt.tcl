@@ -40,17 +40,38 @@ source flow/scripts/stage_reports.tcl
 stage_reports grt_before_repair
 
 # REPAIR ON GLOBAL-ROUTE PARASITICS
-global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 5 -allow_setup_violations -max_buffer_percent 10
-repair_timing -setup -setup_margin 0 -repair_tns 100
-detailed_placement
+# Each repair runs inside its own incremental route. The incremental router can stop with GRT-0229
+# (an edge usage of 65535, an underflow); the repairs made so far are then kept in
+# 6_grt-partial.odb, and grt_reroute.tcl legalizes them and routes the whole design again.
+proc repair_step {name script} {
+  global_route -start_incremental
+  if {[catch {uplevel #0 $script} message]} {
+    utl::warn FLW 31 "$name stopped: $message"
+    write_db $::build/6_grt-partial.odb
+    exit 3
+  }
+  detailed_placement
+  if {[catch {global_route -end_incremental -congestion_report_file \
+    $::reports/grt_congestion_incremental.rpt} message]} {
+    utl::warn FLW 32 "incremental route after $name stopped: $message"
+    write_db $::build/6_grt-partial.odb
+    exit 3
+  }
+  estimate_parasitics -global_routing
+  elapsed $name
+}
+file delete -force $build/6_grt-partial.odb
+repair_step "slew and capacitance repair" {
+  repair_design -slew_margin 10 -cap_margin 10
+}
+repair_step "setup repair" {
+  repair_timing -setup -setup_margin 5 -repair_tns 100
+}
+repair_step "hold repair" {
+  repair_timing -hold -hold_margin 5 -allow_setup_violations -max_buffer_percent 10
+}
 check_placement -verbose
 global_connect
-route_or_stop -end_incremental -congestion_report_file $reports/grt_congestion_incremental.rpt
-estimate_parasitics -global_routing
-elapsed "repair"
 write_db $build/6_grt.odb.new
 stage_reports grt
 
