@@ -436,10 +436,13 @@ The clock-tree stage (``flow/scripts/cts.tcl``) does this, in order:
 
 1. The SRAM clock pins are taken off the clock before the tree is built, since the tree builder
    would give the macros a tree of their own.
-2. The tree builder builds the ``clk`` and ``ring_clk`` trees from LVT buffers (BUFx4 to BUFx12f,
-   BUFx16f at the root), with sinks clustered by 20 within 40 um, and no non-default rule. The
-   root sits at the west pin and the first branch point near the middle of the sinks, which is the
-   trunk to the centre.
+2. A BUFx16f at the middle of the core's width, on top of the south strip, takes over every sink
+   of the ``clk`` pin. The tree builder then builds the ``clk`` and ``ring_clk`` trees from LVT
+   buffers (BUFx4 to BUFx12f, BUFx16f at the root), with sinks clustered by 20 within 40 um, and no
+   non-default rule, and ``repair_clock_nets`` buffers the wire from the pin to that trunk buffer.
+   Without the trunk buffer the register tree and the gate trees started from two points 30 um
+   apart, reached over two different buffer chains from the pin, and the global route parted
+   their delays by some 80 ps.
 3. The tree builder hangs each clock gate where a flip-flop would hang, so the flip-flops behind a
    gate arrive later than the ungated ones by the gate and its own subtree: up to 125 ps in a trial
    run, which cost 5,527 hold buffers. Each gate whose flip-flops arrive more than 10 ps after the
