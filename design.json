@@ -84,7 +84,8 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=ring_access",
-      "+test=axi_error"
+      "+test=axi_error",
+      "+test=frame_edge"
     ]
   },
   "spec": "doc/interface.rst",

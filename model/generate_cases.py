@@ -94,7 +94,7 @@ class Case:
         self.vertex_lookup = {}
         self.settings = {
             "latency_min": 64, "latency_max": 64, "aw_stall": 0, "w_stall": 0, "ingress_gap": 0,
-            "figure": 0, "measure_from": 0, "measure_to": 0, "watchdog": 150000,
+            "figure": 0, "measure_from": 0, "measure_to": 0, "watchdog": 150000, "guard_from": 0,
         }
         self.next_meshlet = 0
         self.retired_by_slot = {}
@@ -197,6 +197,10 @@ class Case:
     def wait_cycles(self, cycles):
         self.commands.append(command(WAIT_CYCLES, 0, cycles))
 
+    def guard(self):
+        """Arm the bench's frame guard from the next command on."""
+        self.settings["guard_from"] = len(self.commands) + 1
+
     def wait_credits(self, count):
         self.commands.append(command(WAIT_CREDITS, 0, count))
 
@@ -262,6 +266,7 @@ class Case:
         os.makedirs(directory, exist_ok=True)
         self.commands.append(command(END))
         aw_lines = [write.address | write.length << 40 | write.size << 48 | write.response << 52
+                    | (1 if write.kind == "record" and write.first else 0) << 54
                     for write in self.model.writes]
         credit_lines = [slot | ((0 if last is None else last + 1) << 4) for slot, last in self.model.credits]
         w_lines = self.w_lines()
@@ -279,7 +284,7 @@ class Case:
                   len(aw_lines), len(w_lines), len(credit_lines), RING_ID,
                   settings["latency_min"], settings["latency_max"], settings["aw_stall"], settings["w_stall"],
                   settings["ingress_gap"], settings["figure"], settings["measure_from"], settings["measure_to"],
-                  settings["watchdog"], self.model.w_count]
+                  settings["watchdog"], self.model.w_count, settings["guard_from"]]
         tables["counts"] = counts
         for name, values in tables.items():
             with open(os.path.join(directory, name + ".hex"), "w") as handle:
@@ -964,8 +969,86 @@ def run_axi_error():
     return case
 
 
+def run_frame_edge():
+    case = Case("frame_edge", 110)
+    rng = case.rng
+    case.settings.update(latency_min=4, latency_max=40, aw_stall=10, w_stall=10, ingress_gap=5)
+
+    def in_bins(x0, y0, x1, y1, vertex_count=4, triangle_count=2):
+        return box_meshlet(rng, vertex_count, triangle_count, *bin_box(rng, x1 - x0 + 1, y1 - y0 + 1, 3, x0, y0))
+
+    def somewhere(x_low, y_low, x_high, y_high):
+        x0 = rng.randrange(x_low, x_high + 1)
+        y0 = rng.randrange(y_low, y_high + 1)
+        return in_bins(x0, y0, rng.randrange(x0, x_high + 1), rng.randrange(y0, y_high + 1))
+
+    def frame_end_last(before, last, after, after_last):
+        """The frame's last workgroup arrives after the next frame's workgroups fill the other slots."""
+        meshlets = before + [last] + after + [after_last]
+        count = len(before)
+        order = list(range(count)) + list(range(count + 1, count + 1 + len(after))) + [count, len(meshlets) - 1]
+        send_in_order(case, meshlets, order, case.next_slot(), end_of_frame={count, len(meshlets) - 1})
+
+    # BUFFERS AT 2^37
+    configure(case, [(mow.BIN_SIZE, 0x33), (mow.PB_BASE_HI, 0x20), (mow.PB_BASE_LO, 0),
+                     (mow.BIN_BASE_HI, 0x50), (mow.FRAME_ADDR_HI, 0x60)])
+
+    # NEXT FRAME COMPLETE BEHIND THE FRAME END
+    # Bins 5 and 9 reach tails 40 and 12, and rows 2 and 3 then evict them to the SRAM. Workgroup 47
+    # in slot 7 ends the frame with an append to bin 5 and arrives after workgroups 48 to 54 of the
+    # next frame, whose first covers bins 5 to 9.
+    before = [in_bins(5, 0, 9, 0) for _ in range(12)]
+    before += [in_bins(5, 0, 5, 0) for _ in range(28)]
+    before += [in_bins(0, 2, 15, 2), in_bins(0, 3, 15, 3)]
+    before += [somewhere(0, 8, 15, 15) for _ in range(5)]
+    after = [in_bins(5, 0, 9, 0)] + [somewhere(0, 0, 15, 1) for _ in range(6)]
+    frame_end_last(before, in_bins(4, 0, 5, 0), after, in_bins(5, 0, 9, 1))
+    case.quiet()
+    for address in (mow.STATUS, mow.FRAME_COUNT, mow.REC_PTR_LO, mow.REC_PTR_HI):
+        case.read(address)
+
+    # THE SAME WITH A RECTANGLE OF 20 BINS AT THE FRAME END
+    before = [somewhere(2, 3, 8, 8) for _ in range(6)] + [in_bins(0, 0, 15, 15), in_bins(3, 4, 7, 7)]
+    after = [in_bins(3, 4, 7, 7), in_bins(0, 0, 15, 15)] + [somewhere(2, 3, 8, 8) for _ in range(5)]
+    frame_end_last(before, in_bins(3, 4, 7, 7), after, in_bins(6, 6, 7, 7))
+    case.quiet()
+    case.read_all()
+
+    # FRAMES KEPT UNTIL CONSUMED OR SWITCHED
+    # From here the dispatcher sends a frame only after the one before it is acknowledged or the
+    # buffers are switched, and the guard fails any write over a frame not yet acknowledged.
+    case.guard()
+    case.write(mow.STATUS, 1 << 16)
+    meshlets = [somewhere(3, 0, 10, 6) for _ in range(10)]
+    send_in_order(case, meshlets, window_order(rng, 10), case.next_slot(), end_of_frame={9})
+    case.quiet()
+    for address in (mow.STATUS, mow.REC_PTR_LO, mow.REC_PTR_HI):
+        case.read(address)
+
+    # switched to buffers whose records cross 2^38, the frame before still kept
+    configure(case, [(mow.PB_BASE_HI, 0x3F), (mow.PB_BASE_LO, 0xFFFF_FF00), (mow.BIN_BASE_HI, 0x51),
+                     (mow.FRAME_ADDR_HI, 0x61)])
+    for address in (mow.REC_PTR_LO, mow.REC_PTR_HI):
+        case.read(address)
+    meshlets = [somewhere(3, 0, 10, 6) for _ in range(6)] + [in_bins(4, 1, 8, 4, 64, 128)]
+    meshlets += [somewhere(0, 0, 15, 15) for _ in range(5)]
+    send_in_order(case, meshlets, window_order(rng, 12), case.next_slot(), end_of_frame={11})
+    case.quiet()
+    case.read_all()
+
+    # both acknowledged, records across 2^37
+    case.write(mow.STATUS, 1 << 16)
+    configure(case, [(mow.PB_BASE_HI, 0x1F), (mow.PB_BASE_LO, 0xFFFF_FF40), (mow.BIN_BASE_HI, 0x50),
+                     (mow.FRAME_ADDR_HI, 0x60)])
+    meshlets = [somewhere(3, 0, 10, 6) for _ in range(8)]
+    send_in_order(case, meshlets, window_order(rng, 8), case.next_slot(), end_of_frame={7})
+    case.quiet()
+    case.read_all()
+    return case
+
+
 RUNS = [run_workload, run_mixed, run_slots_full, run_random, run_limits, run_core_reset, run_ring_reset,
-        run_ring_access, run_axi_error]
+        run_ring_access, run_axi_error, run_frame_edge]
 
 
 def main():

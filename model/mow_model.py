@@ -146,12 +146,13 @@ def triangle_beats(triangles, filler=0):
 class Write:
     """One AXI burst: AW fields and its W beats (data, strb, last)."""
 
-    def __init__(self, address, size, beats, kind):
+    def __init__(self, address, size, beats, kind, first=True):
         self.address = address & MASK40
         self.size = size
         self.length = len(beats) - 1
         self.beats = beats
         self.kind = kind
+        self.first = first
         self.response = 0
 
     def __repr__(self):
@@ -392,7 +393,7 @@ class Model:
             chunk = beats[position:position + count]
             write = Write(address, size,
                           [(data, strb, number == count - 1) for number, (data, strb) in enumerate(chunk)],
-                          kind)
+                          kind, position == 0)
             write.response = self.response_policy(len(self.writes)) & 3
             if write.response != 0:
                 self._count("axi_error", "axi_error")

@@ -132,7 +132,7 @@ module bodhran_mow_tb;
   logic [255:0] headers [MAX_HEADERS];
   logic [255:0] triangles [MAX_TRIANGLES];
   logic [63:0]  vertices [MAX_VERTICES];
-  logic [53:0]  aw_expected [MAX_WRITES];
+  logic [55:0]  aw_expected [MAX_WRITES];
   logic [271:0] w_lines [MAX_W_LINES];
   logic [35:0]  credit_expected [MAX_CREDITS];
   logic [31:0]  counts [32];
@@ -150,6 +150,7 @@ module bodhran_mow_tb;
   int measure_from;
   int measure_to;
   longint watchdog_cycles;
+  int guard_from;
   string test_name;
 
   // RUN STATE
@@ -181,6 +182,12 @@ module bodhran_mow_tb;
   longint b_due [MAX_WRITES];
   longint w_cycle [MAX_BEATS];
   bit     w_seen [MAX_BEATS];
+
+  // tiler view: record of each append, and the words written since the last frame was acknowledged
+  logic [39:0] entry_base;
+  logic [39:0] record_address;
+  bit          guard_on;
+  bit          guard_words [longint];
 
   // dispatcher
   logic [7:0] credit_held;
@@ -334,6 +341,7 @@ module bodhran_mow_tb;
     measure_from = counts[14];
     measure_to = counts[15];
     watchdog_cycles = counts[16];
+    guard_from = counts[18];
     if (command_count > MAX_COMMANDS || counts[1] > MAX_HEADERS || counts[2] > MAX_TRIANGLES
         || counts[3] > MAX_VERTICES || write_count > MAX_WRITES || counts[5] > MAX_W_LINES
         || credit_total > MAX_CREDITS || counts[17] > MAX_BEATS) begin
@@ -437,6 +445,7 @@ module bodhran_mow_tb;
       if (axi_wlast != (w_burst_beat == int'(aw_expected[w_burst][47:40]))) begin
         fail($sformatf("W beat %0d: wlast %b at beat %0d of burst %0d", w_position, axi_wlast, w_burst_beat, w_burst));
       end
+      tiler_check_beat();
       w_cycle[w_position] = cycle;
       w_seen[w_position] = 1'b1;
       w_position++;
@@ -476,6 +485,40 @@ module bodhran_mow_tb;
 
     axi_awready <= !random_percent(1, aw_stall);
     axi_wready <= !random_percent(2, w_stall);
+  endtask
+
+  // An append's entry, read as the tiler reads it, must give the address of its record's header
+  // beat. Once armed, the guard fails a write to any word written since the last write of 1 to
+  // STATUS.frame_done, by which the case acknowledges that a frame has been consumed.
+  task automatic tiler_check_beat();
+    logic [55:0] burst;
+    logic [39:0] beat_address;
+    logic [31:0] entry;
+    burst = aw_expected[w_burst];
+    beat_address = burst[39:0] + (40'(w_burst_beat) << burst[50:48]);
+    if (burst[54] && w_burst_beat == 0) begin
+      record_address = burst[39:0];
+    end
+    if (burst[50:48] == 3'd2) begin
+      entry = axi_wdata[32*burst[4:2] +: 32];
+      if (entry_base + {3'b0, entry, 5'b0} != record_address) begin
+        fail($sformatf("append at %h: entry %h read from PB_BASE %h gives %h, not its record at %h", burst[39:0],
+                       entry, entry_base, entry_base + {3'b0, entry, 5'b0}, record_address));
+      end
+    end
+    if (guard_on) begin
+      for (int word = 0; word < 8; word++) begin
+        longint key;
+        key = longint'({beat_address[39:5], 3'(word)});
+        if (axi_wstrb[4*word +: 4] != 4'b0) begin
+          if (guard_words.exists(key)) begin
+            fail($sformatf("write at %h overwrites a word written before the last frame was acknowledged",
+                           {key[37:0], 2'b0}));
+          end
+          guard_words[key] = 1'b1;
+        end
+      end
+    end
   endtask
 
   task automatic credit_edge();
@@ -685,6 +728,8 @@ module bodhran_mow_tb;
     b_scheduled = aw_position;
     outstanding = 0;
     credit_held = 8'hFF;
+    entry_base = '0;
+    guard_words.delete();
 
     // ring requests see the core in reset; other words still pass
     if (flags[1] || flags[3]) begin
@@ -910,9 +955,22 @@ module bodhran_mow_tb;
     item.check_data = flags[1];
     item.data = word[103:72];
     item.error = word[104];
+    ring_track_write(flags[0] && !word[104], word[23:16], word[71:40]);
     ring_transmit.push_back(item);
     if (!flags[4]) begin
       ring_wait(item.tag);
+    end
+  endtask
+
+  // the writes that the case expects to be applied, for the tiler view
+  task automatic ring_track_write(input bit applied, input logic [7:0] address, input logic [31:0] data);
+    if (applied) begin
+      case (address)
+        8'h01: if (data[16]) guard_words.delete();
+        8'h02: entry_base[31:5] = data[31:5];
+        8'h03: entry_base[39:32] = data[7:0];
+        default: ;
+      endcase
     end
   endtask
 
@@ -970,6 +1028,9 @@ module bodhran_mow_tb;
         abort_segment = 1'b0;
         arm_next_reset(program_counter);
         continue;
+      end
+      if (guard_from != 0 && program_counter == guard_from - 1) begin
+        guard_on = 1'b1;
       end
       word = commands[program_counter];
       case (int'(word[3:0]))
@@ -1048,6 +1109,9 @@ module bodhran_mow_tb;
     outstanding = 0;
     credit_held = 8'hFF;
     credit_position = 0;
+    entry_base = '0;
+    record_address = '0;
+    guard_on = 1'b0;
     abort_segment = 1'b0;
     first_after_reset = 1'b0;
     reset_done_command = -1;
