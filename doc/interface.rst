@@ -451,6 +451,11 @@ Otherwise the append is one single-beat write:
 Then tail[b] becomes t + 1. The record address is the address of the record's header beat. After a
 core reset every tail is 0 before the first append.
 
+The tiler finds the record at ``PB_BASE`` + 32 x entry, with the ``PB_BASE`` of the record's frame.
+A 32-bit entry reaches 2\ :sup:`37` bytes (128 GB) past ``PB_BASE``, so ``PB_LIMIT`` must be at most
+``PB_BASE`` + 2\ :sup:`37`. Where the limit is set higher, a record that starts 2\ :sup:`37` bytes or
+more past ``PB_BASE`` is still written, but its entry holds only the low 32 bits of the offset.
+
 .. _interface-frame:
 
 Frame write-out
@@ -469,6 +474,14 @@ set to 0, and the block waits until every outstanding write has its response. It
 ``STATUS.frame_done``, increments ``FRAME_COUNT`` and sets P to ``PB_BASE``. Only then does the
 next slot write anything or retire, so its record starts at ``PB_BASE`` and its appends start from
 tails of 0.
+
+The next frame therefore writes over the records and bin lists of the frame before it. To keep a
+frame until the tiler has read it, the dispatcher sends no workgroup of the next frame until
+``STATUS.frame_done`` has been read and the frame has been consumed, or the buffers have been
+switched. No slot is occupied at that point and ``STATUS.idle`` is 1, so new values of ``PB_BASE``,
+``BIN_BASE`` and ``FRAME_ADDR`` are applied, and the write of ``PB_BASE`` sets P to the new base. The
+driver then clears ``STATUS.frame_done``. A workgroup of the next frame that is sent earlier is
+served as this section states, and the frame before it is overwritten from its first record on.
 
 .. _interface-credits:
 

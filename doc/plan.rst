@@ -36,7 +36,9 @@ A meshlet flows through the block in this order:
    buffer and the surviving vertices, which the gather unit streams from the vertex SRAM. It then
    appends the record to each covered bin, with the bin tails in a 256 x 32 SRAM behind a
    16-entry cache, and sends the slot's credit.
-#. After a slot that ends a frame, the commit unit writes the 256 tails out and zeroes them.
+#. After a slot that ends a frame, the commit unit writes the 256 tails out and zeroes them. The
+   next frame starts again at ``PB_BASE`` and at entry 0 of each list, so the dispatcher holds it
+   back until the frame has been consumed or the buffers switched (:ref:`interface-frame`).
 
 The sizing parameter ``TRI_PER_CYCLE`` was planned at 4, and 2 to 4 are legal (Bodhran-MOW
 implementation requirements, Function item 6). Only compaction's time and size depend on it. After
@@ -158,6 +160,11 @@ port, which fill, write-back, frame write-out and zeroing share by a fixed prior
 compares its bin with the 16 tags and stalls only when its tail has not arrived, so a rectangle
 of up to 16 bins appends one bin a cycle, and a larger one takes longer but still gets every
 append.
+
+No slot after one that ends a frame is decided before ``frame_done``, so the look-ahead never
+reads a tail of the next frame before the write-out. The write-out first writes back every dirty
+entry and then invalidates the cache, and zeroing keeps the port until it has finished, so the
+next frame's fills read zeros.
 
 Memories
 --------
@@ -667,8 +674,9 @@ rate for this pattern, which has no target of its own.
 
 The frame write-out is outside this budget. It reads the 256 tails and zeroes them over the one
 tail SRAM port, with one tail an access, and then waits for the last write response. So a frame
-end holds the next slot back for about 600 cycles at most, once a frame. The throughput figure is
-taken over full meshlets within one frame.
+end holds the next slot back for about 600 cycles at most, once a frame. The dispatcher also holds
+the next frame back until the frame has been consumed or the buffers switched, so the block drains
+at every frame end. The throughput figure is taken over full meshlets within one frame.
 
 .. _plan-verification:
 
@@ -707,10 +715,16 @@ every port and checks every write, credit and register read. Its runs are:
      - every register, access type and error case, busy answers and forwarding
    * - ``axi_error``
      - error responses mixed into traffic
+   * - ``frame_edge``
+     - the next frame complete in the other seven slots before the frame's last workgroup, with
+       dirty and evicted tails at the frame end; frames kept until acknowledged or switched to other
+       buffers; buffers at and across 2\ :sup:`37`
 
 The assertions check the credit latency at the dispatcher's capture edge, AXI ordering and the
 4 KB rule, no handshake while a domain is in reset, bank and SRAM port exclusion, and tail-cache
-forwarding. The ``TRI_PER_CYCLE`` value that the bench does not build is run by the project's own
+forwarding. The bench also reads every append's entry as the tiler does and checks that it gives
+the address of its record, and in ``frame_edge`` it fails any write over a frame that has not been
+acknowledged. The ``TRI_PER_CYCLE`` value that the bench does not build is run by the project's own
 parameter test. A scan shift simulation through every chain of the gate-level netlist, and a short
 four-state simulation in which no control output is unknown after reset, are the project's own
 scripts.

@@ -1013,6 +1013,8 @@ def run_frame_edge():
     frame_end_last(before, in_bins(3, 4, 7, 7), after, in_bins(6, 6, 7, 7))
     case.quiet()
     case.read_all()
+    early = case.model.early_workgroups
+    assert early > 0
 
     # FRAMES KEPT UNTIL CONSUMED OR SWITCHED
     # From here the dispatcher sends a frame only after the one before it is acknowledged or the
@@ -1044,6 +1046,7 @@ def run_frame_edge():
     send_in_order(case, meshlets, window_order(rng, 8), case.next_slot(), end_of_frame={7})
     case.quiet()
     case.read_all()
+    assert case.model.early_workgroups == early
     return case
 
 

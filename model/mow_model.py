@@ -161,6 +161,7 @@ class Write:
 
 class SlotContent:
     def __init__(self):
+        self.released_frames = 0
         self.malformed = False
         self.meshlet = 0
         self.end_of_frame = False
@@ -196,6 +197,9 @@ class Model:
         self.slots = [None] * SLOTS
         self.retire_pointer = 0
         self.busy = False
+        # frames whose buffers the driver has released, and slots of a later frame sent before that
+        self.released_frames = 0
+        self.early_workgroups = 0
 
     # INGRESS
 
@@ -222,6 +226,7 @@ class Model:
             return "dropped"
         content = SlotContent()
         content.meshlet = meshlet
+        content.released_frames = self.released_frames
         legal_header = vertex_count <= 64 and triangle_count <= 128
         # beats past the expected last beat are ignored; an early ing_last delivers fewer
         triangle_beats = beats[1:1 + triangle_beat_count]
@@ -301,6 +306,8 @@ class Model:
         while self.slots[self.retire_pointer] is not None:
             slot = self.retire_pointer
             content = self.slots[slot]
+            if content.released_frames < self.counters["frame"]:
+                self.early_workgroups += 1
             last_beat = self._commit(content)
             self.counters["meshlet"] += 1
             self.credits.append((slot, last_beat))
@@ -457,6 +464,8 @@ class Model:
             for name, bit in FLAG_BITS.items():
                 if (data >> bit) & 1:
                     self.flags[name] = False
+            if (data >> FLAG_BITS["frame_done"]) & 1:
+                self.released_frames = self.counters["frame"]
             return 0, 0
         steering = (PB_BASE_LO, PB_BASE_HI, PB_LIMIT_LO, PB_LIMIT_HI, BIN_BASE_LO, BIN_BASE_HI,
                     BIN_STRIDE, BIN_SIZE, FRAME_ADDR_LO, FRAME_ADDR_HI)
@@ -471,9 +480,11 @@ class Model:
         elif address == PB_BASE_LO:
             self.pb_base = (self.pb_base & ~MASK32) | (data & 0xFFFFFFE0)
             self.pointer = self.pb_base
+            self.released_frames = self.counters["frame"]
         elif address == PB_BASE_HI:
             self.pb_base = (self.pb_base & MASK32) | ((data & 0xFF) << 32)
             self.pointer = self.pb_base
+            self.released_frames = self.counters["frame"]
         elif address == PB_LIMIT_LO:
             self.pb_limit = (self.pb_limit & ~MASK32) | (data & 0xFFFFFFE0)
         elif address == PB_LIMIT_HI:

@@ -381,6 +381,46 @@ class FrameTest(unittest.TestCase):
         self.assertFalse(model.status() >> 16 & 1)
 
 
+    def test_next_frame_held_until_released(self):
+        model = mow.Model()
+        model.packet(1, small_packet(0x11))
+        model.packet(0, small_packet(0x10, end_of_frame=True))
+        self.assertEqual(model.early_workgroups, 1)
+        records = [write for write in model.writes if write.kind == "record"]
+        self.assertEqual([write.address for write in records], [0, 0])
+        self.assertEqual(model.ring_access(True, mow.STATUS, 1 << 16), (0, 0))
+        model.packet(2, small_packet(0x12, end_of_frame=True))
+        self.assertEqual(model.early_workgroups, 1)
+        self.assertEqual(model.ring_access(True, mow.PB_BASE_LO, 0x10000), (0, 0))
+        self.assertEqual(model.read_register(mow.REC_PTR_LO), 0x10000)
+        model.packet(3, small_packet(0x13))
+        self.assertEqual(model.early_workgroups, 1)
+        self.assertEqual(model.writes[-10].address, 0x10000)
+        self.assertEqual(model.writes[-9].beats, [(0, 0xF, True)])
+
+
+class EntryTest(unittest.TestCase):
+
+    def test_entry_across_2_37(self):
+        model = mow.Model()
+        model.ring_access(True, mow.PB_BASE_HI, 0x1F)
+        model.ring_access(True, mow.PB_BASE_LO, 0xFFFFFFE0)
+        model.packet(0, small_packet())
+        model.packet(1, small_packet(0x1235))
+        records = [(write.address, write.length, write.first) for write in model.writes if write.kind == "record"]
+        self.assertEqual(records, [(0x1FFFFFFFE0, 0, True), (0x2000000000, 4, False), (0x20000000A0, 5, True)])
+        self.assertEqual(model.writes[2].beats, [(0, 0xF, True)])
+        self.assertEqual(model.writes[12].beats, [(6 << 32, 0xF0, True)])
+        self.assertEqual(0x1FFFFFFFE0 + 32 * 6, 0x20000000A0)
+
+    def test_entry_past_2_37_of_the_base(self):
+        model = mow.Model()
+        model.ring_access(True, mow.PB_BASE_HI, 0x10)
+        model.pointer = 0x10_0000_0000 + (1 << 37) + 0x40
+        model.packet(0, small_packet())
+        self.assertEqual(model.writes[1].beats, [(2, 0xF, True)])
+
+
 class RegisterTest(unittest.TestCase):
 
     def test_reset_values(self):
