@@ -229,3 +229,35 @@ it stands; the design is changed only where that test fails.
      - fix
      - shown by
      - state
+   * - R2-1
+     - With the next frame complete behind a frame end, a dirty tail left in the cache and a tail
+       read ahead for the next frame would give a wrong write-out and stale tails in the next frame.
+     - serious
+     - None needed. No slot after the frame end is decided before ``frame_done``, the write-out
+       writes back every dirty entry and invalidates the cache first, and zeroing keeps the tail
+       SRAM port until it is done (Plan, :ref:`plan-units`).
+     - ``frame_edge`` run with bins at tails 40 and 12 and a 20-bin rectangle at the frame end; it
+       fails with the write-back, the invalidation or the decide hold taken out
+     - shown
+   * - R2-2
+     - The next frame's records and appends start again at ``PB_BASE`` and entry 0, so they
+       overwrite the frame before it within about 100 cycles of ``frame_done``, before the tiler
+       can read it.
+     - serious
+     - The dispatcher sends no workgroup of the next frame until ``frame_done`` has been read and
+       the frame consumed or the buffers switched, and a write of ``PB_BASE`` sets the record
+       pointer (Interface, :ref:`interface-frame`). The RTL is unchanged.
+     - ``frame_edge`` with the bench's guard over frames not yet acknowledged, which fails on
+       overlapping frames and passes on frames sent by the rule, one of them to switched buffers
+     - specified
+   * - R2-3
+     - A bin entry that holds the record's address in 32-byte units needs 35 bits, so a parameter
+       buffer at or above 2\ :sup:`37` gets wrong entries.
+     - serious
+     - None needed. The entry is the record's offset from ``PB_BASE`` in 32-byte units, and the
+       limit of 2\ :sup:`37` bytes past ``PB_BASE`` is now stated (Interface,
+       :ref:`interface-appends`).
+     - ``frame_edge`` with buffers at 2\ :sup:`37` and across 2\ :sup:`37` and 2\ :sup:`38`, and
+       the bench's entry check in every run, which fails on absolute entries even when the model
+       makes the same mistake
+     - shown
