@@ -480,7 +480,7 @@ frame until the tiler has read it, the dispatcher sends no workgroup of the next
 ``STATUS.frame_done`` has been read and the frame has been consumed, or the buffers have been
 switched. No slot is occupied at that point and ``STATUS.idle`` is 1, so new values of ``PB_BASE``,
 ``BIN_BASE`` and ``FRAME_ADDR`` are applied, and the write of ``PB_BASE`` sets P to the new base. The
-driver then clears ``STATUS.frame_done``. A workgroup of the next frame that is sent earlier is
+ring master then clears ``STATUS.frame_done``. A workgroup of the next frame that is sent earlier is
 served as this section states, and the frame before it is overwritten from its first record on.
 
 .. _interface-credits:

@@ -197,7 +197,7 @@ class Model:
         self.slots = [None] * SLOTS
         self.retire_pointer = 0
         self.busy = False
-        # frames whose buffers the driver has released, and slots of a later frame sent before that
+        # frames whose buffers the ring master has released, and slots of a later frame sent before that
         self.released_frames = 0
         self.early_workgroups = 0
 
