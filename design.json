@@ -84,7 +84,8 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=ring_access",
-      "+test=axi_error"
+      "+test=axi_error",
+      "+test=reset_phase"
     ]
   },
   "spec": "doc/interface.rst",

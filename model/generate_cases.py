@@ -1,4 +1,5 @@
 import argparse
+import copy
 import os
 import random
 
@@ -38,6 +39,12 @@ RESET_MID = 1
 RESET_RING_DURING = 2
 RESET_RING_AFTER = 4
 RESET_FORWARD_DURING = 8
+
+# reset sweeps, from the top of the command codes
+CORE_RESET_SWEEP = 15
+RING_RESET_SWEEP = 14
+SWEEP_ANSWER_ERROR = 1
+SWEEP_FORWARD_DURING = 1
 
 NAN_X = 0x7FC00000
 
@@ -214,6 +221,29 @@ class Case:
     def ring_reset(self, mid_address=None, delay=2, ring_after=True):
         flags = (1 if mid_address is not None else 0) | (2 if ring_after else 0)
         self.commands.append(command(RING_RESET, flags, mid_address or 0, delay))
+
+    def sweep(self, op, flags, address, steps, first_ps, step_ps, first_data, second_data):
+        word = op | (flags & 0xFFF) << 4 | (address & 0xFF) << 16 | (steps & 0xFF) << 24
+        word |= (step_ps // 100 & 0xFF) << 32 | (first_ps // 100 & 0xFFFF) << 40
+        word |= (first_data & mow.MASK32) << 56 | (second_data & mow.MASK32) << 88
+        self.commands.append(word)
+
+    def core_reset_sweep(self, address, steps, first_ps, step_ps):
+        """Read address once a step, with a core reset asserted first_ps + step * step_ps after the node takes
+        the request. Each answer is an error or the read's own answer."""
+        error, value = self.model.access_cut_by_core_reset(False, address)[0]
+        self.sweep(CORE_RESET_SWEEP, SWEEP_ANSWER_ERROR if error else 0, address, steps, first_ps, step_ps, 0, value)
+
+    def ring_reset_sweep(self, address, base, value, steps, first_ps, step_ps, forward_during=True):
+        """Write base, then value with a ring reset asserted first_ps + step * step_ps after the node takes it,
+        and read back base or value, once a step. The register is left at base."""
+        applied = copy.deepcopy(self.model)
+        assert applied.ring_access(True, address, value) == (0, 0)
+        assert self.model.ring_access(True, address, base) == (0, 0)
+        assert applied.read_register(address) == value and self.model.read_register(address) == base
+        flags = SWEEP_FORWARD_DURING if forward_during else 0
+        self.sweep(RING_RESET_SWEEP, flags, address, steps, first_ps, step_ps, base, value)
+        self.write(address, base)
 
     # OUTPUT FILES
 
@@ -964,8 +994,33 @@ def run_axi_error():
     return case
 
 
+def run_reset_phase():
+    case = Case("reset_phase", 110)
+    rng = case.rng
+    case.settings.update(latency_min=4, latency_max=20)
+
+    # CORE RESET ACROSS A REGISTER READ
+    # The acknowledge reaches the node about two ring cycles after it takes the request, so steps of
+    # 1 ns over 5 ring cycles put the reset in every phase of the read.
+    case.core_reset_sweep(mow.ID, steps=50, first_ps=500, step_ps=1000)
+    case.read_all()
+
+    # RING RESET ACROSS A REGISTER WRITE
+    case.ring_reset_sweep(mow.FRAME_ADDR_LO, 0x5A5A_5A40, 0xA5A5_A5A0, steps=60, first_ps=500, step_ps=700)
+    case.read(mow.FRAME_ADDR_LO)
+    case.ring_reset_sweep(mow.BIN_SIZE, 0x5A, 0xA5, steps=25, first_ps=30300, step_ps=1300, forward_during=False)
+    case.read(mow.BIN_SIZE)
+
+    # TRAFFIC AFTERWARDS
+    for number in range(4):
+        case.packet(number, small_meshlet(rng), end_of_frame=(number == 3))
+    case.quiet()
+    case.read_all()
+    return case
+
+
 RUNS = [run_workload, run_mixed, run_slots_full, run_random, run_limits, run_core_reset, run_ring_reset,
-        run_ring_access, run_axi_error]
+        run_ring_access, run_axi_error, run_reset_phase]
 
 
 def main():

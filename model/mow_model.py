@@ -490,6 +490,15 @@ class Model:
             self.frame_addr = (self.frame_addr & MASK32) | ((data & 0xFF) << 32)
         return 0, 0
 
+    def access_cut_by_core_reset(self, write, address, data=0):
+        """Answers that an access can get when a core reset asserts during it, then the reset.
+
+        The node answers with an error, unless it sees the acknowledge before the reset status.
+        The access then answers as it would have without the reset, from the state before it."""
+        answers = sorted({(1, 0), self.ring_access(write, address, data)})
+        self.reset_core()
+        return answers
+
     # OUTPUT VIEWS
 
     def w_beats(self):

@@ -416,5 +416,26 @@ class RegisterTest(unittest.TestCase):
         self.assertEqual(model.ring_access(True, mow.PB_BASE_LO, 0x1000), (0, 0))
 
 
+class CoreResetAccessTest(unittest.TestCase):
+
+    def test_read_cut_by_core_reset(self):
+        model = mow.Model()
+        self.assertEqual(model.access_cut_by_core_reset(False, mow.ID), [(0, 0x4D4F0001), (1, 0)])
+        self.assertEqual(model.ring_access(True, mow.BIN_SIZE, 0x66), (0, 0))
+        self.assertEqual(model.access_cut_by_core_reset(False, mow.BIN_SIZE), [(0, 0x66), (1, 0)])
+        self.assertEqual(model.read_register(mow.BIN_SIZE), 0x55)
+
+    def test_write_cut_by_core_reset(self):
+        model = mow.Model()
+        self.assertEqual(model.access_cut_by_core_reset(True, mow.PB_BASE_LO, 0x1000), [(0, 0), (1, 0)])
+        self.assertEqual(model.read_register(mow.PB_BASE_LO), 0)
+        self.assertEqual(model.read_register(mow.REC_PTR_LO), 0)
+
+    def test_error_access_cut_by_core_reset(self):
+        model = mow.Model()
+        self.assertEqual(model.access_cut_by_core_reset(False, 0x0E), [(1, 0)])
+        self.assertEqual(model.access_cut_by_core_reset(True, mow.ID, 5), [(1, 0)])
+
+
 if __name__ == "__main__":
     unittest.main()

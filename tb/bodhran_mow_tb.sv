@@ -32,6 +32,8 @@ module bodhran_mow_tb;
   localparam int RING_IMMEDIATE = 2;
   localparam int RING_EITHER = 3;
   localparam int RING_MAY_BE_LOST = 4;
+  localparam int RING_VALUE_OR_ERROR = 5;
+  localparam int RING_ONE_OF = 6;
 
   // Forwarded words and at-once answers leave the node one ring cycle after it takes them.
   localparam int RING_LATENCY = 1;
@@ -41,6 +43,14 @@ module bodhran_mow_tb;
   localparam int QUIET_TIMEOUT = 60000;
   localparam realtime RESET_HOLD_NS = 40.0;
   localparam realtime RING_PERIOD_NS = 10.0;
+
+  // RESET SWEEPS
+  localparam int OP_RING_RESET_SWEEP = 14;
+  localparam int OP_CORE_RESET_SWEEP = 15;
+
+  // The ring reset reaches the node at the second ring_clk edge after ring_rst_n falls, and the
+  // output register is clear from the third, so a word can still leave in the first three cycles.
+  localparam int RING_RESET_EDGES = 3;
 
   // Ingress inputs change this long after a clock edge: Verilator applies a resumed initial process's
   // non-blocking writes before the clocked logic of the same edge, so they are not written at the edge.
@@ -200,6 +210,7 @@ module bodhran_mow_tb;
     bit          check_data;
     bit          error;
     logic [31:0] data;
+    logic [31:0] other_data;
     int          tag;
     longint      due;
   } ring_item_t;
@@ -210,6 +221,8 @@ module bodhran_mow_tb;
   int         ring_next_tag;
   bit         ring_lost [int];
   bit         ring_done [int];
+  int         ring_reset_edges;
+  int         sweep_outcomes [2];
 
   // FAILURE
 
@@ -518,15 +531,26 @@ module bodhran_mow_tb;
     ring_cycle = ring_cycle + 1;
     if (started && !failed) begin
       if (!ring_rst_n) begin
-        if (ring_out_valid) begin
-          fail("ring_out_valid high during ring reset");
+        ring_reset_edges++;
+        if (ring_out_valid && ring_reset_edges > RING_RESET_EDGES) begin
+          fail($sformatf("ring_out_valid high at ring edge %0d of the ring reset", ring_reset_edges));
         end
         ring_in_valid <= 1'b0;
         ring_in_data <= 50'({random_next(5), random_next(5)});
       end else begin
+        ring_reset_edges = 0;
         ring_monitor_edge();
         ring_driver_edge();
       end
+    end
+  end
+
+  // The ring outputs change only at a rising edge of ring_clk, also when ring_rst_n falls between
+  // edges, because the next node samples them with that clock whether or not it is in reset.
+  always @(ring_out_valid or ring_out_data) begin
+    if (started && !failed && $realtime != last_ring_rise) begin
+      fail($sformatf("ring output changed %0.3f ns after a ring_clk edge (valid %b)", $realtime - last_ring_rise,
+                     ring_out_valid));
     end
   end
 
@@ -540,6 +564,23 @@ module bodhran_mow_tb;
   task automatic ring_check_response(input ring_item_t item, input logic [49:0] word);
     logic [49:0] request;
     request = item.word;
+
+    // an access cut by a reset ends either way
+    if (item.kind == RING_VALUE_OR_ERROR) begin
+      if (word[43]) begin
+        item.error = 1'b1;
+        item.data = 32'b0;
+      end
+      sweep_outcomes[word[43]]++;
+    end
+    if (item.kind == RING_ONE_OF) begin
+      if (word[31:0] == item.other_data) begin
+        item.data = item.other_data;
+        sweep_outcomes[1]++;
+      end else begin
+        sweep_outcomes[0]++;
+      end
+    end
     if (word[49:46] != ring_id || !word[45] || word[44] != request[44] || word[42:40] != 3'b000
         || word[39:32] != request[39:32] || word[43] != item.error
         || (item.check_data && word[31:0] != item.data) || (request[44] && word[31:0] != 32'b0)) begin
@@ -630,6 +671,7 @@ module bodhran_mow_tb;
     item.check_data = 1'b1;
     item.error = 1'b0;
     item.data = 32'b0;
+    item.other_data = 32'b0;
     item.tag = ring_next_tag;
     item.due = 0;
     ring_next_tag++;
@@ -757,6 +799,109 @@ module bodhran_mow_tb;
         ring_wait(tag);
       end
     end
+  endtask
+
+  // RESET SWEEPS
+
+  task automatic pulse_core_reset();
+    rst_n = 1'b0;
+    credit_held = 8'hFF;
+    #(RESET_HOLD_NS);
+    move_clear_of_edges();
+    rst_n = 1'b1;
+  endtask
+
+  task automatic sweep_report(input string name, input string first, input string second);
+    $display("%s: %0d with %s, %0d with %s", name, sweep_outcomes[0], first, sweep_outcomes[1], second);
+    if (sweep_outcomes[0] == 0 || sweep_outcomes[1] == 0) begin
+      fail($sformatf("%s did not reach both outcomes", name));
+    end
+  endtask
+
+  // A read of one register a step, with the core reset asserted a step later each time after the
+  // node takes the request; each answer is the read's own or an error.
+  task automatic core_reset_sweep(input logic [127:0] word);
+    int      steps;
+    realtime step;
+    realtime first;
+    steps = int'(word[31:24]);
+    step = real'(word[39:32]) / 10.0;
+    first = real'(word[55:40]) / 10.0;
+    sweep_outcomes[0] = 0;
+    sweep_outcomes[1] = 0;
+    for (int index = 0; index < steps && !failed; index++) begin
+      ring_item_t request;
+      ring_wait_all();
+      @(posedge ring_clk);
+      #(RING_PERIOD_NS / 2.0);
+      request = ring_request(1'b0, word[23:16], 32'b0, 3'b0, RING_VALUE_OR_ERROR);
+      request.error = word[4];
+      request.data = word[119:88];
+      ring_present_now(request);
+      @(posedge ring_clk);
+      #(first + step * index);
+      move_clear_of_edges();
+      pulse_core_reset();
+      ring_wait(request.tag);
+      repeat (4) @(posedge ring_clk);
+    end
+    sweep_report("core reset sweep", "the read's data", "an error");
+  endtask
+
+  // A write of a base value, then a write of another value with the ring reset asserted a step later
+  // each time after the node takes it, and a read that must return one of the two values.
+  task automatic ring_reset_sweep(input logic [127:0] word);
+    int      steps;
+    realtime step;
+    realtime first;
+    steps = int'(word[31:24]);
+    step = real'(word[39:32]) / 10.0;
+    first = real'(word[55:40]) / 10.0;
+    sweep_outcomes[0] = 0;
+    sweep_outcomes[1] = 0;
+    for (int index = 0; index < steps && !failed; index++) begin
+      ring_item_t base;
+      ring_item_t cut;
+      ring_item_t check;
+      base = ring_request(1'b1, word[23:16], word[87:56], 3'b0, RING_NORMAL);
+      ring_transmit.push_back(base);
+      ring_wait(base.tag);
+      ring_wait_all();
+      @(posedge ring_clk);
+      #(RING_PERIOD_NS / 2.0);
+      cut = ring_request(1'b1, word[23:16], word[119:88], 3'b0, RING_NORMAL);
+      ring_present_now(cut);
+      @(posedge ring_clk);
+
+      // words for another node keep the output busy
+      if (word[4]) begin
+        for (int count = 0; count < 6; count++) begin
+          ring_item_t foreign;
+          foreign = ring_request(1'b0, 8'h00, 32'b0, 3'b0, RING_FOREIGN);
+          foreign.word = {4'h3, 46'({random_next(5), random_next(5)})};
+          foreign.tag = -1;
+          ring_transmit.push_back(foreign);
+        end
+      end
+      #(first + step * index);
+      move_clear_of_edges();
+      ring_rst_n = 1'b0;
+      ring_in_valid <= 1'b0;
+      ring_exact.delete();
+      ring_pending.delete();
+      ring_transmit.delete();
+      #(RESET_HOLD_NS);
+      move_clear_of_edges();
+      ring_rst_n = 1'b1;
+      repeat (4) @(posedge ring_clk);
+
+      check = ring_request(1'b0, word[23:16], 32'b0, 3'b0, RING_ONE_OF);
+      check.data = word[87:56];
+      check.other_data = word[119:88];
+      ring_transmit.push_back(check);
+      ring_wait(check.tag);
+    end
+    sweep_report("ring reset sweep", "the write not applied", "the write applied");
   endtask
 
   // mid-traffic core reset, when the W beat count reaches the trigger
@@ -1002,6 +1147,8 @@ module bodhran_mow_tb;
             @(posedge clk);
           end
         end
+        OP_CORE_RESET_SWEEP: core_reset_sweep(word);
+        OP_RING_RESET_SWEEP: ring_reset_sweep(word);
         OP_SET_STALLS: begin
           aw_stall = int'(word[39:16]);
           w_stall = int'(word[63:40]);
@@ -1053,6 +1200,7 @@ module bodhran_mow_tb;
     reset_done_command = -1;
     reset_armed = 1'b0;
     ring_next_tag = 0;
+    ring_reset_edges = 0;
     program_counter = 0;
     for (int index = 0; index < MAX_BEATS; index++) begin
       w_seen[index] = 1'b0;
