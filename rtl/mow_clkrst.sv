@@ -19,7 +19,11 @@ module mow_clkrst (
   );
 
   // RING DOMAIN
-  mow_reset_sync u_ring_reset_sync (
+  // The ring reset asserts at a ring_clk edge, since the ring node's registers have synchronous
+  // resets and the next node on the ring samples ring_out_valid whether or not it is in reset.
+  mow_reset_sync #(
+    .CLOCKED_ASSERTION (1'b1)
+  ) u_ring_reset_sync (
     .clk        (ring_clk),
     .rst_n      (ring_rst_n),
     .scan_mode  (scan_mode),

@@ -150,8 +150,7 @@ module mow_ring_node (
     end
   end
 
-  // no word leaves while the ring domain is in reset
-  assign ring_out_valid = out_valid & rst_ring_n;
+  assign ring_out_valid = out_valid;
   assign ring_out_data = out_data;
 
 endmodule

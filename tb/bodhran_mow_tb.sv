@@ -849,16 +849,19 @@ module bodhran_mow_tb;
   endtask
 
   // A write of a base value, then a write of another value with the ring reset asserted a step later
-  // each time after the node takes it, and a read that must return one of the two values.
+  // each time after the node takes it, and a read that must return one of the two values. The
+  // sweep counts the steps in which the reset falls while ring_out_valid is high.
   task automatic ring_reset_sweep(input logic [127:0] word);
     int      steps;
     realtime step;
     realtime first;
+    int      valid_falls;
     steps = int'(word[31:24]);
     step = real'(word[39:32]) / 10.0;
     first = real'(word[55:40]) / 10.0;
     sweep_outcomes[0] = 0;
     sweep_outcomes[1] = 0;
+    valid_falls = 0;
     for (int index = 0; index < steps && !failed; index++) begin
       ring_item_t base;
       ring_item_t cut;
@@ -885,6 +888,7 @@ module bodhran_mow_tb;
       end
       #(first + step * index);
       move_clear_of_edges();
+      valid_falls += int'(ring_out_valid);
       ring_rst_n = 1'b0;
       ring_in_valid <= 1'b0;
       ring_exact.delete();
@@ -901,7 +905,11 @@ module bodhran_mow_tb;
       ring_transmit.push_back(check);
       ring_wait(check.tag);
     end
-    sweep_report("ring reset sweep", "the write not applied", "the write applied");
+    $display("ring reset sweep: %0d with the write not applied, %0d with the write applied, %0d falls with ring_out_valid high",
+             sweep_outcomes[0], sweep_outcomes[1], valid_falls);
+    if (valid_falls == 0) begin
+      fail("ring reset sweep never fell while ring_out_valid was high");
+    end
   endtask
 
   // mid-traffic core reset, when the W beat count reaches the trigger
