@@ -229,3 +229,27 @@ it stands; the design is changed only where that test fails.
      - fix
      - shown by
      - state
+   * - R2-4
+     - A core reset that asserts after the core has raised ack can reach the ring node later than
+       ack, so the node takes the held read data after the reset, and a reset of that register
+       would return zero without the error bit.
+     - serious
+     - None needed: the held read data and error bit have no reset and load only when an access
+       completes. Such an access is answered with an error or with its own answer (Interface,
+       :ref:`interface-ring`), and the model gives both.
+     - ``reset_phase``, a core reset in 50 steps of 1 ns across a read (30 answers with data, 20
+       errors); it fails with a reset planted on the held read data, which ``core_reset`` misses
+     - shown, specified
+   * - R2-5
+     - ``ring_rst_n`` acted at once on the ring node's synchronous resets, so near an edge some
+       registers could take it at that edge and others at the next, and ``ring_out_valid``, ANDed
+       with it, fell between edges into a next node that may be out of reset.
+     - serious
+     - The ring reset synchronizer takes ``ring_rst_n`` through both stages, so the ring reset
+       asserts at a ``ring_clk`` edge, and ``ring_out_valid`` leaves its flip-flop without the AND
+       (Interface, :ref:`interface-resets`).
+     - The bench assertion that the ring outputs change only at ``ring_clk`` edges, which failed
+       in ``ring_reset`` and ``reset_phase`` before the fix. In the elaborated RTL with
+       ``scan_mode`` at 0, ``ring_rst_n`` reached eight ring-domain registers and ``ring_out_valid``
+       without a clock edge before, and reaches only the synchronizer's first stage after.
+     - shown

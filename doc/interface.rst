@@ -205,9 +205,10 @@ Ports
 
 Every output comes from a flip-flop next to its pin. The inputs that have a ready (``ing_*`` and
 ``axi_b*``) go into a two-entry skid buffer next to their pins, and the AW and W outputs come from
-output register slices. The ready and valid outputs (``ing_ready``, ``crd_valid``, ``axi_awvalid``,
-``axi_wvalid``, ``axi_bready`` and ``ring_out_valid``) are ANDed with their domain's synchronized
-reset after the flip-flop. That AND is the only logic between a flip-flop and an output pin.
+output register slices. The ready and valid outputs of the core domain (``ing_ready``,
+``crd_valid``, ``axi_awvalid``, ``axi_wvalid`` and ``axi_bready``) are ANDed with the synchronized
+core reset after the flip-flop. That AND is the only logic between a flip-flop and an output pin.
+``ring_out_valid`` comes straight from its flip-flop, which the synchronized ring reset clears.
 
 The dispatcher on the ingress and credit ports and the AXI slave are reset with ``rst_n``. The
 dispatcher sends workgroup n to slot n mod 8, and only to a slot whose credit it holds.
@@ -571,6 +572,15 @@ The core-in-reset status is synchronized into ``ring_clk`` with two flip-flops. 
 node answers every request with an error. An access in progress when it is set is abandoned, and
 the node drops req and answers that access with error = 1 and data 0.
 
+ack and the core-in-reset status cross in separate synchronizers, so a core reset that asserts after
+the core side has raised ack can reach the node after ack does. The node then completes the access
+as usual. A read returns the data that it read before the reset, and a write has been applied before
+the reset returned the register to its reset value. The core side holds the read data and the error
+bit in registers that have no reset and load only when an access completes, so they stay stable
+through the reset until the node has taken them. An access during which the core reset asserts is
+therefore answered either with error = 1 and data 0 or with its own answer, and the ring master
+cannot choose which.
+
 Register access
 ---------------
 
@@ -640,12 +650,18 @@ width lets the ring side see a core reset through its two-flop synchronizer, so 
 flight ends with an error, and it lets the core side see req low during a ring reset, so ack has
 dropped before the node leaves reset. The two resets can be asserted together.
 
-Each reset goes through its own synchronizer, which asserts at once and releases after two edges of
-its clock. The ready and valid outputs of a domain fall as soon as its reset is asserted, without
-waiting for a clock edge, and stay low until the synchronizer releases. So no port accepts or
-offers a transfer while the logic behind it is in reset (DR-14). After ``rst_n`` rises,
-``ing_ready`` and ``axi_bready`` rise within 4 cycles. After ``ring_rst_n`` rises, the node takes
-and forwards words again within 4 ring cycles, and a word that arrives before then is lost.
+Each reset goes through its own synchronizer, which releases after two edges of its clock. The
+core synchronizer asserts at once, and the ready and valid outputs of the core domain fall as soon
+as ``rst_n`` is asserted, without waiting for a clock edge. The ring synchronizer asserts after two
+edges of ``ring_clk`` as well, because the next node samples ``ring_out_valid`` with ``ring_clk``
+whether or not it is in reset, and because a reset that reached the node's registers between two
+edges could act on some of them at one edge and on others at the next. The node works normally up
+to the second rising edge of ``ring_clk`` after ``ring_rst_n`` falls and is in reset from that
+edge on, and ``ring_out_valid`` is low from the third edge. So no port accepts or offers a transfer
+while the logic behind it is in reset (DR-14), and the ring outputs change only at rising edges
+of ``ring_clk``. After ``rst_n`` rises, ``ing_ready`` and ``axi_bready`` rise within 4 cycles.
+After ``ring_rst_n`` rises, the node takes and forwards words again within 4 ring cycles, and a
+word that arrives before then is lost.
 
 A core reset alone does the following:
 
@@ -656,12 +672,14 @@ A core reset alone does the following:
 - Every register field and counter returns to its reset value, P is set to ``PB_BASE``, and every
   tail is 0 before the first append.
 - The ring node answers every request with an error while the core is in reset, and ends an access
-  in progress with an error. This lasts until at most 4 ring cycles after ``rst_n`` rises.
+  in progress with an error, or with its own answer if the core side acknowledged it before the
+  reset (see `Register ring`_). This lasts until at most 4 ring cycles after ``rst_n`` rises.
 - The ring words of other nodes are forwarded as usual.
 
 A ring reset alone does the following:
 
-- The ring node takes and forwards nothing, so words on ``ring_in`` are lost while it lasts.
+- From the second ``ring_clk`` edge after ``ring_rst_n`` falls, the ring node takes and forwards
+  nothing, so words on ``ring_in`` are lost while the reset lasts.
 - An access in flight is abandoned and its response is lost. The ring master times out. The core
   side completes the access, so a write can have been applied, and drops ack when it sees req low.
 - The core domain, its registers and its traffic are not affected.

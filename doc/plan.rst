@@ -227,9 +227,12 @@ buses held stable while req or ack qualifies them. The constraints give each cro
 ``set_max_delay -ignore_clock_latency`` of one ``clk_core`` period and a ``set_false_path -hold``
 on the qualified buses.
 
-Each domain has one reset synchronizer of two flip-flops with an asynchronous reset, which are not
-on a scan chain. All other flip-flops have a synchronous reset from the synchronizer output, or no
-reset where they hold only data, because ASAP7 has no scan flip-flop with an asynchronous reset.
+Each domain has one reset synchronizer of two flip-flops. The core's flip-flops have an
+asynchronous reset, so the core reset asserts at once, and they are not on a scan chain. The ring's
+take ``ring_rst_n`` through both stages, so the ring reset asserts and releases at ``ring_clk``
+edges, and they are scan flip-flops, kept together on chain 15 like the other synchronizers. All
+other flip-flops have a synchronous reset from the synchronizer output, or no reset where they hold
+only data, because ASAP7 has no scan flip-flop with an asynchronous reset.
 In ``scan_mode`` the synchronizer output follows the reset pin. The reset behaviour at the ports is
 specified in the interface specification.
 
@@ -243,7 +246,7 @@ There are two modes:
 Scan
 ----
 
-Every flip-flop except those of the two reset synchronizers is a scan flip-flop. There are 16
+Every flip-flop except those of the core reset synchronizer is a scan flip-flop. There are 16
 chains. Chain 15 holds the ``clk_ring`` flip-flops and chains 0 to 14 the ``clk_core``
 flip-flops, so no chain mixes clocks. ``scan_in`` is unread and ``scan_out`` tied low in the RTL.
 The scan step stitches the chains and puts an AND with ``scan_en`` on each ``scan_out``, so the
@@ -707,6 +710,10 @@ every port and checks every write, credit and register read. Its runs are:
      - every register, access type and error case, busy answers and forwarding
    * - ``axi_error``
      - error responses mixed into traffic
+   * - ``reset_phase``
+     - a core reset swept in 1 ns steps across a register read, and a ring reset swept across a
+       register write, with words for other nodes on the ring. Every run also checks that the ring
+       outputs change only at ``ring_clk`` edges.
 
 The assertions check the credit latency at the dispatcher's capture edge, AXI ordering and the
 4 KB rule, no handshake while a domain is in reset, bank and SRAM port exclusion, and tail-cache
