@@ -85,7 +85,8 @@
       "+test=ring_reset",
       "+test=ring_access",
       "+test=axi_error",
-      "+test=frame_edge"
+      "+test=frame_edge",
+      "+test=reset_phase"
     ]
   },
   "spec": "doc/interface.rst",
