@@ -76,8 +76,8 @@ set_output_delay {*}$ring_clock -max 5000 [get_ports {scan_out[15]}]
 set_output_delay {*}$ring_clock -min 0 [get_ports {scan_out[15]}]
 
 # ASYNCHRONOUS INPUTS
-# The resets assert asynchronously and reach only their synchronizer's clear pins here, so they are
-# bounded to one clk_core period instead of being timed against a clock.
+# The resets reach only their synchronizers: rst_n the clear pins, ring_rst_n the first stage's D
+# pin. Neither is timed against a clock, so each is bounded to one clk_core period.
 set_max_delay 943 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 # Hold is not defined for an asynchronous reset; its release is synchronized.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
