@@ -5,11 +5,12 @@ patience = 4
 
 [vars]
 variant = "base"
+build = "build/flow"
 
 [files]
-synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+synth = "$build/1_synth.v"
+odb = "$build/6_final.odb"
+gds = "$build/6_final.gds"
 
 # MACROS
 [[macro]]
