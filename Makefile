@@ -49,12 +49,12 @@ signoff: $(FLOW_BUILD)/6_final.gds
 	status=0; \
 	$(MAKE) scan-flush scan-flush-fault || status=1; \
 	$(MAKE) figures || status=1; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(FLOW_BUILD) || status=1; \
 	exit $$status
 
 # Renews runs/signoff.csv from a whole run; not for CI.
 signoff-record: $(FLOW_BUILD)/6_final.gds
-	signoff run $(SIGNOFF_CONFIG) --record
+	signoff run $(SIGNOFF_CONFIG) -D build=$(FLOW_BUILD) --record
 
 .PHONY: clean
 clean:
