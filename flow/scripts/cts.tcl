@@ -71,6 +71,85 @@ clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
   -apply_ndr none -dont_use_dummy_load
 repair_clock_nets
+
+# LEAF SPLIT
+# Some leaf clusters straddle a vertex SRAM, with flip-flops in two channels 90 um apart, and their
+# leaf buffer reached them at 165 ps of transition. Such a leaf is split at the widest gap between
+# its sinks, and the far group gets a copy of the leaf buffer at its middle, fed from the same net,
+# so both groups stay one buffer below the branch.
+set split_limit [expr {60 * $dbu}]
+set split_count 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  set buffer_loads [llength [lsearch -all -glob [lmap iterm $sinks {[[$iterm getInst] getMaster] getName}] BUF*]]
+  if {$driver eq "" || [llength $sinks] < 4 || $buffer_loads > 0} {
+    continue
+  }
+  set leaf [$driver getInst]
+  if {![string match BUF* [[$leaf getMaster] getName]]} {
+    continue
+  }
+  set points {}
+  foreach iterm $sinks {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend points [list $x $y $iterm]
+  }
+  set xs [lsort -integer [lmap point $points {lindex $point 0}]]
+  set ys [lsort -integer [lmap point $points {lindex $point 1}]]
+  set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+  set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+  if {$width + $height <= $split_limit} {
+    continue
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set points [lsort -integer -index $axis $points]
+  set gap 0
+  set cut 0
+  for {set i 1} {$i < [llength $points]} {incr i} {
+    set step [expr {[lindex $points $i $axis] - [lindex $points [expr {$i - 1}] $axis]}]
+    if {$step > $gap} {
+      set gap $step
+      set cut $i
+    }
+  }
+  set low [lrange $points 0 [expr {$cut - 1}]]
+  set high [lrange $points $cut end]
+  set driver_position [lindex [$leaf getLocation] $axis]
+  set far [expr {abs([lindex $high 0 $axis] - $driver_position) > abs([lindex $low end $axis] - $driver_position) \
+    ? $high : $low}]
+  set sum_x 0
+  set sum_y 0
+  foreach point $far {
+    incr sum_x [lindex $point 0]
+    incr sum_y [lindex $point 1]
+  }
+  set input_net [[$leaf findITerm A] getNet]
+  set copy [odb::dbInst_create $block [$leaf getMaster] [$leaf getName]_split]
+  $copy setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+  $copy setPlacementStatus PLACED
+  set copy_net [odb::dbNet_create $block [$net getName]_split]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect $input_net
+  [$copy findITerm Y] connect $copy_net
+  foreach point $far {
+    set iterm [lindex $point 2]
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  incr split_count
+}
+utl::info FLW 44 "$split_count clock leaves split."
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 elapsed "clock tree"
