@@ -452,7 +452,10 @@ The clock-tree stage (``flow/scripts/cts.tcl``) does this, in order:
    non-default rule, and ``repair_clock_nets`` buffers the wire from the pin to that trunk buffer.
    Without the trunk buffer the register tree and the gate trees started from two points 30 um
    apart, reached over two different buffer chains from the pin, and the global route parted
-   their delays by some 80 ps.
+   their delays by some 80 ps. A leaf whose sinks span more than 60 um (width plus height) is then
+   split at the widest gap between them, and the far group gets a copy of the leaf buffer at its
+   middle, fed from the same net: some clusters straddled a vertex SRAM, with flip-flops in two
+   channels 90 um apart, at up to 165 ps of clock-pin transition.
 3. The tree builder hangs each clock gate where a flip-flop would hang, so the flip-flops behind a
    gate arrive later than the ungated ones by the gate and its own subtree: up to 125 ps in a trial
    run, which cost 5,527 hold buffers. Each gate whose flip-flops arrive more than 10 ps after the
