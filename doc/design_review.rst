@@ -152,8 +152,9 @@ fix lies in the specification alone, and the state names that section.
      - ``ing_ready`` falls only at the first edge after reset asserts, so that edge completes a
        transfer into a skid buffer that is being reset.
      - minor
-     - The ready and valid outputs ANDed with their domain's synchronized reset, which asserts at
-       once (Interface, :ref:`interface-ports`).
+     - The core domain's ready and valid outputs ANDed with the synchronized core reset, which
+       asserts at once (Interface, :ref:`interface-ports`). ``ring_out_valid`` is cleared in its
+       flip-flop by the ring reset, which asserts at a ``ring_clk`` edge since R2-5.
      - ``core_reset`` and ``ring_reset`` runs, with the assertion that no handshake completes
        while a domain is in reset
      - shown: ``core_reset`` and ``ring_reset`` pass
