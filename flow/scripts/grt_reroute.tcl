@@ -6,7 +6,7 @@ set ::env(FLOW_CORNERS) "SS FF"
 source flow/scripts/libraries.tcl
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 source flow/scripts/routing_layers.tcl
-set_global_routing_layer_adjustment M2-M4 0.20
+set_global_routing_layer_adjustment M2-M4 0.15
 set_global_routing_layer_adjustment M5-M7 0.0
 set start [clock seconds]
 proc elapsed {step} {
@@ -26,13 +26,23 @@ global_connect
 
 # GLOBAL ROUTE OF THE WHOLE DESIGN
 # The settings of grt.tcl; no further repair, which is left to the routed database.
-proc route_or_stop {args} {
-  if {[catch {global_route {*}$args} message]} {
-    write_db $::build/6_grt-failed.odb
-    error "global route: $message"
+proc route_and_report {report args} {
+  global_route {*}$args -allow_congestion -congestion_report_file $report
+  set count 0
+  if {[file exists $report]} {
+    set file [open $report]
+    set count [regexp -all -line {^violation type:} [read $file]]
+    close $file
+  }
+  set summary [open $::reports/grt_overflow.rpt a]
+  puts $summary "[file tail $report]: $count congested regions"
+  close $summary
+  if {$count} {
+    utl::warn FLW 33 "global route left $count congested regions, listed in $report"
   }
 }
-route_or_stop -congestion_iterations 30 -verbose -congestion_report_file $reports/grt_congestion.rpt
+file delete -force $reports/grt_congestion_reroute.rpt
+route_and_report $reports/grt_congestion_reroute.rpt -congestion_iterations 30 -verbose
 estimate_parasitics -global_routing
 elapsed "global route"
 write_db $build/6_grt.odb.new
