@@ -11,6 +11,6 @@ route-1,4d04f2e,clock tree,-104.1,-3758.7,183,-33.0,,,93035,14735,gate moves bou
 route-1,4d04f2e,global route,,,,,1319,,,,30 congestion iterations on the clock-tree database did not clear the overflow; stage stopped before repair and detailed routing
 route-2,ee30167,clock tree,-93.5,-8780.2,339,-12.4,,,90618,14559,SRAM clocks 70 ps ahead of their input registers; 3325 hold buffers against 5745
 route-2,ee30167,global route,,,,,1229,,,,30 congestion iterations did not clear the overflow; mostly at x = 320-340 um across the die's height; stage stopped before repair
-route-3,2688984,placement,-0.1,,,,,,,,new RTL and bus ports through placement
+route-3,2688984,placement,-0.1,-0.1,1,,,,,,new RTL and bus ports through placement
 route-3,2688984,clock tree,-62.6,-9817.4,661,-14.2,,,,,one trunk buffer at the core's middle for both trees; worst clock pin 165.6 ps on two straddling leaves
 route-3,2688984,global route,,,,,372,,,,30 iterations with a fifth kept back on M2-M4: M4 218 and M6 154 at the fifth vertex SRAM's pin edge; stopped
