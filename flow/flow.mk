@@ -33,7 +33,7 @@ FLOW_CTS_INPUTS = $(FLOW_BUILD)/4_place.odb $(FLOW_SDC) flow/scripts/cts.tcl flo
   flow/scripts/clock_arrival.tcl flow/scripts/scan_reorder.tcl flow/scripts/stage_reports.tcl \
   flow/scripts/flow_constraints.tcl
 FLOW_GRT_INPUTS = $(FLOW_BUILD)/5_cts.odb $(FLOW_SDC) flow/scripts/grt.tcl flow/scripts/grt_reroute.tcl \
-  flow/scripts/libraries.tcl \
+  flow/scripts/legalize.tcl flow/scripts/libraries.tcl \
   flow/scripts/routing_layers.tcl flow/scripts/stage_reports.tcl flow/scripts/flow_constraints.tcl
 FLOW_ROUTE_INPUTS = $(FLOW_BUILD)/6_grt.odb flow/scripts/drt.tcl flow/scripts/routing_layers.tcl
 FLOW_FINAL_INPUTS = $(FLOW_BUILD)/6_route.odb $(FLOW_SDC) flow/scripts/final.tcl flow/scripts/fill.tcl \

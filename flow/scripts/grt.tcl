@@ -6,6 +6,7 @@ set ::env(FLOW_CORNERS) "SS FF"
 source flow/scripts/libraries.tcl
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 source flow/scripts/routing_layers.tcl
+source flow/scripts/legalize.tcl
 # For the global route after the tree, 15% kept back on M2 to M4 and nothing on M5 to M7: with the
 # placement's quarter and 5% the route of the clock-tree database overflowed by 1,229 after 30
 # iterations (runs/route-2.rst), and with a fifth on M2 to M4 by 372, all at the west pin edge of the
@@ -62,7 +63,12 @@ proc repair_step {name script} {
     write_db $::build/6_grt-partial.odb
     exit 3
   }
-  detailed_placement
+  move_into_free_rows
+  if {[catch {detailed_placement} message]} {
+    utl::warn FLW 34 "legalization after $name stopped: $message"
+    write_db $::build/6_grt-partial.odb
+    exit 3
+  }
   if {[catch {route_and_report $::reports/grt_congestion_incremental.rpt -end_incremental} message]} {
     utl::warn FLW 32 "incremental route after $name stopped: $message"
     write_db $::build/6_grt-partial.odb

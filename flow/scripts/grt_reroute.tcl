@@ -6,6 +6,7 @@ set ::env(FLOW_CORNERS) "SS FF"
 source flow/scripts/libraries.tcl
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 source flow/scripts/routing_layers.tcl
+source flow/scripts/legalize.tcl
 set_global_routing_layer_adjustment M2-M4 0.15
 set_global_routing_layer_adjustment M5-M7 0.0
 set start [clock seconds]
@@ -20,6 +21,7 @@ source flow/scripts/flow_constraints.tcl
 set_propagated_clock [all_clocks]
 
 # LEGALIZATION OF THE REPAIRS SO FAR
+move_into_free_rows
 detailed_placement
 check_placement -verbose
 global_connect
