@@ -11,8 +11,7 @@ proc elapsed {step} {
 }
 
 # DETAILED ROUTE
-# On the global route's guides, M2 to M7. ASAP7 has no antenna rules, so no antenna repair follows.
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
-  -output_drc $reports/drt_violations.rpt -droute_end_iter 64 -verbose 1
+# On the global route's guides, in the layers that routing_layers.tcl sets (M2 to M7). ASAP7 has no antenna rules, so no antenna repair follows.
+detailed_route -output_drc $reports/drt_violations.rpt -droute_end_iter 64 -verbose 1
 elapsed "detailed route"
 write_db $build/6_route.odb
