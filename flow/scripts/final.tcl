@@ -1,7 +1,7 @@
 set build $::env(FLOW_BUILD)
 set reports $build/reports
 set_thread_count $::env(FLOW_THREADS)
-read_db $build/6_route.odb
+read_db $build/6_repair.odb
 source flow/scripts/libraries.tcl
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set start [clock seconds]
@@ -23,8 +23,11 @@ write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $build/6_final.v
 elapsed "views"
 
 # REPORTS AT SS, EXTRACTED
+# The timer takes the extraction only from a SPEF read back.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+write_spef $build/6_final.spef
+read_spef $build/6_final.spef
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
