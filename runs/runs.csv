@@ -14,3 +14,7 @@ route-2,ee30167,global route,,,,,1229,,,,30 congestion iterations did not clear 
 route-3,2688984,placement,-0.1,-0.1,1,,,,,,new RTL and bus ports through placement
 route-3,2688984,clock tree,-62.6,-9817.4,661,-14.2,,,,,one trunk buffer at the core's middle for both trees; worst clock pin 165.6 ps on two straddling leaves
 route-3,2688984,global route,,,,,372,,,,30 iterations with a fifth kept back on M2-M4: M4 218 and M6 154 at the fifth vertex SRAM's pin edge; stopped
+route-4,59a9454,placement,2.5,0.0,0,,,,,,RTL after the second review's cases
+route-4,59a9454,clock tree,-76.8,-16724.5,568,-12.6,,,,,44 leaves split; worst clock pin 76.5 ps
+route-4,59a9454,global route,3.9,0.0,0,4.4,0,,,,15% kept back on M2-M4; repair each in its own incremental route
+route-4,59a9454,detailed route,-98.2,,273,-15.0,,0,89633,14451,sign-off's figures on the final database (SS setup; FF hold); 0 router violations
