@@ -34,22 +34,6 @@ source flow/scripts/stage_reports.tcl
 stage_reports route_before_repair
 elapsed "extraction"
 
-# NETS AND PLACES BEFORE REPAIR
-proc net_pins {net} {
-  return [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
-}
-set places {}
-foreach inst [$block getInsts] {
-  dict set places [$inst getName] [$inst getLocation]
-}
-set pins {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  dict set pins [$net getName] [net_pins $net]
-}
-
 # REPAIR
 # Transition, then setup, then hold with 5 ps of margin and at most 5% of the cells as buffers;
 # clock cells are not touched. New and changed nets take the incremental global route's estimates.
@@ -63,31 +47,19 @@ check_placement -verbose
 global_connect
 elapsed "repair"
 
-# WIRES OF CHANGED NETS
-# A net whose pins changed or moved loses its wires, so that the router connects it again.
-set changed 0
+# WIRES
+# Every signal and clock wire is taken out, and the router works from the guides. With only the
+# changed nets' wires taken out, the router stopped at DRT-1231 on a scan-enable pin that no repair
+# had touched, next to cells that legalization had moved (route-5's first try).
+set cleared 0
 foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
     continue
   }
-  set name [$net getName]
-  set touched [expr {![dict exists $pins $name] || [dict get $pins $name] ne [net_pins $net]}]
-  if {!$touched} {
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set inst_name [$inst getName]
-      if {![dict exists $places $inst_name] || [dict get $places $inst_name] ne [$inst getLocation]} {
-        set touched 1
-        break
-      }
-    }
-  }
-  if {$touched && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr changed
-  }
+  odb::dbWire_destroy [$net getWire]
+  incr cleared
 }
-utl::info FLW 50 "$changed nets lose their wires for the router."
+utl::info FLW 50 "$cleared nets lose their wires for the router."
 
 # ROUTE AGAIN
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/repair_congestion.rpt
