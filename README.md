@@ -7,11 +7,11 @@ in API order, writes each meshlet record over a 256-bit AXI4 write master and ap
 covered bin's list. Configuration and status ride a daisy-chained register ring. It is one flat ASAP7
 level, `bodhran_mow`, with 13 SRAM macros, at 1.06 GHz (0.943 ns).
 
-![layout](doc/images/cts.png)
+![layout](doc/images/layout.png)
 
-The layout after the clock tree of run route-1: SRAM macros in blue, flip-flops in green, other
-cells in grey. The picture is drawn by `make picture` (`flow/scripts/layout_boxes.tcl` and
-`flow/scripts/layout_image.py`) from the database of the clock-tree stage.
+The routed database of run route-4 (441.3 x 88.3 um): SRAM macros in blue, flip-flops in green,
+other cells in grey. The picture is drawn by `make picture` (`flow/scripts/layout_boxes.tcl` and
+`flow/scripts/layout_image.py`).
 
 The specification is [doc/plan.rst](doc/plan.rst) (structure, floorplan, clocking, budgets) with
 [doc/interface.rst](doc/interface.rst) (ports, formats, the outcome wherever requests meet, resets),
@@ -20,91 +20,96 @@ findings and what shows each fix).
 
 ## State
 
-First full pass of the `base` revision, in progress. The flow has every stage from synthesis to GDS
-(`make final gds`), with the project's own scan flush test and figure scripts; detailed routing has
-not run on this design yet, and the fill and GDS stream scripts were tried on the placed database
-only. Run route-1 (commit 4d04f2e, `runs/route-1.rst`) passed
-placement and the clock tree, and its global route did not converge (overflow 1,319 after 30
-congestion iterations), so detailed routing did not start. Run route-2 (commit ee30167,
-`runs/route-2.rst`) repeats the clock tree with the SRAM clocks aimed ahead of their input
-registers, which moved most hold buffers out of the east channels, but its global route still
-overflowed (1,229), so the congestion is the buses', not the hold buffers'. The whole sign-off run of a routed database has not run yet.
-Figures from earlier runs name their run.
+The `base` revision has a routed database and GDS, and the whole sign-off run has run on it in both
+modes (`func` and `shift`, corners SS, TT and FF); it is **not signed off**. Run route-4 (commit
+59a9454, `runs/route-4.rst`) is the first to go from synthesis to GDS: no global-route overflow, no
+detailed-route violation, and sign-off passes equivalence, RTL and gate-level simulation,
+structure, crossings, placement, macros, power grid, routing, DRC, LVS, power and the constraint
+checks. It fails on timing (setup at SS, hold at SS and FF, output budgets), transition, port-register
+skew, clock-pin transition at TT and static IR drop; each is listed in `signoff/pending` with its
+cause.
+
+**RTL freeze** is declared at commit 3e93165, the RTL that route-4 synthesised. A later RTL
+change needs a reason from a report, a review or a failing test, named in its commit.
+
+The figures below come from run route-4 (`make gds FLOW_BUILD=build/flowB` at commit 59a9454,
+then `signoff run signoff/bodhran_mow.toml -D build=build/flowB`, `make figures` and
+`make scan-flush scan-flush-fault` on its final database, on this machine), and the function
+figures from `make function` at commit 3e93165.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | clock `clk_core` | 0.943 ns | 0.943 ns in every run | all |
-| throughput, full meshlets | at most 100 cycles per meshlet | 97 (`bench_cycles_per_meshlet`) | place-7 (`make function`) |
-| mixed full and small meshlets | no target | 66 cycles per meshlet | place-7 |
-| bench | all runs pass | 10 of 10 runs pass | place-7 |
-| coverage | 90% of lines and branches | 99.8% of lines, 99.6% of branches | place-7 |
-| mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 | place-7 |
-| `TRI_PER_CYCLE` = 4 (the value the bench does not build) | at most 100 cycles | 97, mixed 58 | `make bench-tpc` at 622a3d9 |
-| cells | about 50,000 (ceiling 100,000; sign-off's size bar 1.5 times) | 83,149 synthesised (sign-off `size` passes); 93,035 after the clock tree and repair, taps and macros aside | route-1 |
-| starting utilization | 52% (Plan, Floorplan) | 52.0% | route-1 (`figure_utilization.tcl`) |
-| utilization after the clock tree | no target | 62.5% by the plan's definition (repair, tree and hold buffers in); 76.9% by sign-off's, which counts the macros | route-1, clock-tree database |
-| outline | 5:1 | die 441.3 x 88.3 um, 4.999:1 | route-1 (`make check-targets`) |
-| setup at placement, SS, ideal clocks | WNS no worse than -47 ps | +5.7 ps, no failing endpoint | route-1 |
-| setup after the clock tree, SS, placement parasitics | met at sign-off | -104.1 ps, 183 endpoints (see Timing); route-2 -93.5 ps, 339 endpoints, worst from `axi_wready` | route-1, route-2 |
-| hold after the clock tree, FF | met at sign-off | -33.0 ps, 1,986 endpoints, before the global-route repair | route-1 |
-| global-route overflow | none before detailed routing | 1,319 on the clock-tree database after 30 iterations (M6 650, M4 530, M2 116); 1,229 in route-2; none on the placement alone in a trial with M6 at 10.8 um | route-1, route-2 (`grt_congestion_summary.txt`) |
-| clock skew, `clk_core`, gated groups | balanced (DR-9, DR-10) | ungated flip-flops' mean 507.8 ps (SS); 26 of 53 gate groups within 13 ps of it; the 24 compaction-buffer gates 22 to 101 ps late, the tail cache's 68 ps and a copy of the remap table's gate 35 ps, each held back by its enable's setup slack (see Open); one vertex slot 18 ps early | route-1, `cts_gate_balance.rpt` |
-| SRAM clock advance (DR-9) | 50 to 60 ps ahead of the pin registers | route-1, against all pin registers: 10 of 13 SRAMs at 52.7 to 56.9 ps, the others 19.6, 64.7 and 71.4 ps, and 3,400 hold buffers on the east SRAMs' inputs; route-2, against the input registers, aimed at 70 ps at SS (about 45 at FF): 52.6 to 86.4 ps | route-1 and route-2, `cts_sram_clock.rpt` |
-| clock-pin transition, SS (DR-13) | built to about 90 ps, at most 110 ps | mean 30.5 ps, worst 131.1 ps over 20,423 register clock pins (placement parasitics) | route-1, `cts_metrics.rpt` |
-| scan chains after the tree (DR-10) | neighbours share a clock leaf | 19,112 of 20,390 links share a leaf net; 16 chains of 132 to 1,352 | route-1 |
-| scan flush, own test | every chain shifts its length | 16 of 16 chains on the netlist of the clock-tree database, chains formed again (`runs/route-1/scan_flush_cts.txt`); 16 of 16 on the placed netlist; fails on a broken chain as it must | route-1 (`make scan-flush` on the clock-tree netlist), `make scan-flush-place` |
-| hold-buffer area | at most 10% of cell area | 2.84% after the clock tree (5,745 buffers); route-2 has 3,325 | route-1, clock-tree database; route-2 |
-| SLVT share | at most 28% of cells | 0% | route-1 |
-| predicted ECO size (DR-10) | under 3% of instances | 7.66% on the clock-tree database (placement parasitics, before the global-route hold repair): 6,612 endpoints under 5 ps of eco hold slack, most at FF, and 516 nets over 110 ps | route-1, clock-tree database |
-| logic checks on the clock-tree netlist | pass | size, equiv, rtl, structure, crossings pass; gatesim cannot bind the netlists' split bus ports | `signoff run --only` on the clock-tree database |
-| layout checks on the clock-tree database | pass | placement, macros, grid pass | `signoff run --only` on the clock-tree database |
+| throughput, full meshlets | at most 100 cycles per meshlet | 97 (`bench_cycles_per_meshlet`) | `make function` at 3e93165 |
+| mixed full and small meshlets | no target | 66 cycles per meshlet | `make function` at 3e93165 |
+| bench | all runs pass | 12 of 12 runs pass, RTL and both netlists | `make function` at 3e93165; route-4 sign-off (gatesim) |
+| coverage | 90% of lines and branches | 100% of lines, 99.71% of branches | `make function` at 3e93165 |
+| mutants | 26 of 30, 14 of 20 control | 29 of 30, 19 of 20 | `make function` at 3e93165 |
+| cells | about 50,000 (ceiling 100,000) | 83,169 synthesised (sign-off `size` passes); 89,633 standard cells routed, taps and fill aside | route-4 |
+| starting utilization | 52% (Plan, Floorplan) | 52.0% | route-4 (`figure_utilization.tcl`) |
+| final utilization | no target | 61.3% by the plan's definition; 76.2% by sign-off's, which counts the macros | route-4 |
+| outline | 5:1 | die 441.3 x 88.3 um, 4.999:1 | route-4 |
+| global-route overflow | none before detailed routing | none (8 congestion iterations) | route-4 |
+| detailed-route violations | none | none | route-4 |
+| setup, SS, extracted | met | -98.2 ps over 273 endpoints | route-4 sign-off |
+| hold, 5 ps uncertainty | met at SS and FF | -8.0 ps at SS (23 endpoints), -15.0 ps at FF (420) | route-4 sign-off |
+| port budgets | met | output setup -38.3 ps on `axi_awaddr` (func, SS); -527 ps from `rst_n` to `ing_ready` (shift) | route-4 sign-off |
+| max transition | 150 ps | 528 pins over at SS, worst `axi_awaddr[6]` 315 ps | route-4 sign-off |
+| clock-pin transition | 110 ps (sign-off: 60 ps at TT) | 77.6 ps at TT, 15 of 20,434 pins over 60 | route-4 sign-off |
+| port registers at the mean arrival | within 47 ps (sign-off) | up to 107 ps off, 20 of 887 | route-4 sign-off |
+| clock skew and insertion, `clk_core` flip-flops | balanced | insertion 528.7 to 772.0 ps (mean 665.1), skew 243.2 ps at SS | route-4 (`figure_clocks.tcl`) |
+| clock skew and insertion, `clk_ring` | balanced | insertion 71.7 to 80.4 ps, skew 8.6 ps | route-4 |
+| SRAM clock advance (DR-9) | 50 to 60 ps ahead of the pin registers | 16.2 to 136.9 ps; 12 of 13 outside | route-4 |
+| SLVT share | at most 28% of cells | 0% | route-4 |
+| hold-buffer area | at most 10% of cell area | 1.59% | route-4 |
+| static IR drop | at most 3% per rail | VDD 3.20%, VSS 3.34% (at the tail SRAM) | route-4 sign-off |
+| power | no target | 82.6 mW on the workload at SS | route-4 sign-off |
+| region density | south strip at most 65% | 67.2%; the others 31.3 to 57.0% | route-4 (`figure_regions.tcl`) |
+| predicted ECO size (DR-10) | under 3% of instances | 3.48% (1,171 endpoints, 1,951 nets of 89,719 instances) | route-4 (`figure_eco_size.tcl`) |
+| DRC, LVS | pass | pass | route-4 sign-off |
+| scan flush, own test | every chain shifts its length | 16 of 16 chains of the final netlist; fails on a broken chain as it must | route-4 (`make scan-flush scan-flush-fault`) |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass; slack, electrical, clocks and ir fail and are pending | route-4 |
 
-Closed: the function checks (place-7), the floorplan and target check, the power grid with M6 at
-10.8 um, global placement and setup timing at placement, the clock tree with its gate balance and
-SRAM drivers, the scan reorder, and the project's own checks, each seen to fail on a planted input
-(`check-targets-fault`, `scan-flush-fault`, `figures-fault`).
+Closed: the function checks, equivalence, the floorplan and target check, placement, the clock tree
+with its trunk, gate balance, leaf split and SRAM drivers, the scan chains and their flush test, the
+global route without overflow, detailed routing without violations, fill, GDS, DRC and LVS, and the
+project's own checks, each seen to fail on a planted input (`check-targets-fault`,
+`scan-flush-fault`, `figures-fault`).
 
-Open:
-- Routing: the global route of the clock-tree database overflows by 1,319 (route-1) and 1,229
-  (route-2), mostly at x = 320 to 340 um, the pin edge of the fifth vertex SRAM and the strip below
-  it, across the die's height: every net between the east end and the centre crosses that line,
-  south of the vertex row on M2, M4 and M6 and over the macros on M6 alone. The tree and the repair
-  buffers raised the demand by a fifth over the placement, whose route was clean. A trial that kept
-  nothing back on M5 to M7 and a fifth on M2 to M4 routed route-2's clock-tree database without
-  overflow, and the global-route stage takes those settings since commit 790bc0e; on that route's
-  parasitics, before repair, setup is -206.6 ps and hold at FF -129.0 ps, and the worst clock pin
-  reads 215.7 ps, and the repair inside the incremental global route stopped with GRT-0229
-  (`runs/route-2.rst`). Detailed routing, fill, GDS, the final figures, the scan flush of the final
-  netlist and the whole sign-off run in both modes have not run.
-- Setup after the clock tree: the clock gates of the compaction triangle buffer take their enable
-  (`write_enable` and the beat decode in `mow_compact_buffer`) from the packer's state through
-  logic and a fan-out to 24 gates. Where the tree builder clocks those gates, the enable already
-  misses its setup by 116 to 190 ps (placement parasitics), so the gates cannot move earlier to
-  balance their flip-flops: they stay 22 to 101 ps late, the hold repair pays for it, and setup
-  repair has to win the enables back. Since commit 1360079 each gate's enable comes from a flip-flop of
-  its own (24 flip-flops; writes land in the same cycles, throughput unchanged at 97 and 66 cycles;
-  bench 10 of 10, coverage 99.82% and 99.57%, mutants 29 of 30 and 19 of 20), which has not been
-  through the flow yet: route-1 and route-2 ran the RTL before it.
-- Setup from `axi_wready`: the W output slice loads its 290 data registers with an enable made from
-  the port (`out_free` in `mow_commit_slice`). The port's 470 ps budget counts from the mean clock
-  arrival, the slice's registers are clocked some 50 to 70 ps before it, and the enable's fan-out
-  takes about 415 ps, so the path misses by 56 to 104 ps after the tree (`runs/route-1/`). The
-  clock-tree stage has to hold port registers at the mean arrival (the plan's rule, which it does
-  not enforce yet), and the enable's fan-out from the port has to get shorter; every output stays
-  on a flip-flop next to its pin.
-- Synthesis split the bus ports into bits (`splitnets -ports`), so neither netlist of route-1 and
-  route-2 has the RTL's bus ports and sign-off's gate-level simulation cannot bind them. Synthesis
-  keeps the bus ports since commit 91bf380; the next run of the flow starts from it.
-- The predicted ECO size is 7.66% against the 3% bar, on the clock-tree database with placement
-  parasitics; it is measured again on the routed database.
-- The size: 83,149 synthesised cells against about 50,000 planned (see Size).
-- One mutant survivor: `plan_vertices` in the commit writer is loaded in every cycle by the mutant
-  instead of in one planning state, which no input sequence shows, since the slot table holds the
-  field while the slot is planned. Since commit 1360079 a second one: `core_in_reset` stuck at 0 in a
-  triangle-buffer beat gate's enable, which no run shows, since the beat registers have no reset;
-  the term keeps the plan's rule that each gate is open while its domain's reset is asserted.
-- RTL freeze is not declared: the compaction gate enables (commit 1360079) and the synthesis of bus
-  ports (commit 91bf380) go through the flow first.
+Open (each with its row in `signoff/pending` or its figure above):
+- Timing after routing. The flow's global-route estimates and the extraction disagree: route-4 met
+  setup and hold with margin on the global route's parasitics, and sign-off's extraction found
+  setup 98 ps short at SS (`gr_valid` back to itself through two chains of long-wire buffers) and
+  hold 8 ps short at SS and 15 ps at FF (vertex SRAM inputs and read data). Since route-4 the
+  flow has a repair stage on the routed database's own extraction (`flow/scripts/route_repair.tcl`,
+  `make repair`), which reads the extraction back as a SPEF. On route-4's database it put in 312 buffers
+  against transition and 947 against hold and resized 159 cells, by its own timing closing setup
+  and hold; that database was being routed again when these figures were taken, and is not yet
+  signed off.
+- Clock tree on estimates. The tree is built and balanced on placement estimates: the register
+  tree's root carries ten delay buffers (about 200 ps) that balance it against the clock-gate
+  trees, and once extracted the gated trees come out earlier, so `clk_core` flip-flops spread over
+  243 ps at SS, the SRAM clocks stand 16 to 137 ps ahead of their pin registers instead of 50 to 60
+  (DR-9), and 20 port registers stand up to 107 ps from the mean arrival, where sign-off allows
+  47 ps (the stage does not hold port registers at the mean yet). The next step is to balance the
+  tree on the extraction's wire values and to pin port registers to the mean.
+- Transition: 528 pins over 150 ps at SS in route-4, the worst the AXI address outputs (315 ps);
+  15 clock pins over sign-off's 60 ps at TT (77.6 ps).
+- Static IR drop: 3.20% on VDD and 3.34% on VSS against 3%, at the tail SRAM. The supply enters over
+  six M8 pin shapes a net (M8 straps at a 16 um pitch across the 88 um height); the grid needs more
+  or wider M8 straps, which reruns the flow from the power grid.
+- Shift mode: in scan mode the core reset synchronizer is bypassed, so `rst_n` reaches `ing_ready`
+  through the reset AND gate, and the 5 ns input and output budgets of the shift mode leave no time
+  for that path (-527 ps at SS).
+- The south strip is at 67.2% against 65%, and the predicted ECO size is 3.48% against 3%.
+- Two mutant survivors, both unobservable: `plan_vertices` in the commit writer loaded in every cycle
+  (the slot table holds the field while the slot is planned), and `core_in_reset` stuck at 0 in a
+  triangle-buffer beat gate's enable (the beat registers have no reset; the term keeps the plan's
+  rule that each gate is open while its domain's reset is asserted).
+- `make signoff` has not run from a clean checkout; its time is estimated below from the stage
+  times of route-4.
+- The clock-tree stage keeps its own copy of the legalization helper that `flow/scripts/legalize.tcl`
+  now holds for the later stages; it sources that file at its next change.
 
 ## Size
 
@@ -142,35 +147,37 @@ slot table), and nothing was cut or padded to reach a size.
 
 ## Timing
 
-At placement (SS, 0.63 V, 100 C; scan flip-flops, clock gates, 5% derates and 10% on the macros'
-typical-only views, 28 ps setup uncertainty, placement parasitics, ideal clocks) run route-1 has
-+5.7 ps of setup slack and no failing endpoint (place-7, the run of the previous outline and grid,
-had +2.7 ps).
-
-After the clock tree, with propagated clocks and the port budgets counted from the mean arrival,
-setup at SS is -104.1 ps over 183 endpoints (`build/flow/reports/cts_setup.rpt`). The worst path
-runs in the commit writer, from `plan_slot[2]` through a fan-out tree to `staged[190]`, and the
-hold repair at FF put six delay buffers (180 ps) into its last gates; its capture register is
-clocked 57 ps before its launch register. The next, at -56.1 ps, starts at the `axi_wready` port
-(see Open):
+Sign-off times the routed database afresh (extracted parasitics, 5% derates early and late, 10% on
+the macros' typical-only views, port budgets from the mean clock arrival). On route-4 setup at SS
+is 98.2 ps short over 273 endpoints, the worst a loop through `gr_valid` whose wires run far enough
+to need two chains of buffers (excerpt of `timing/func/SS/setup.rpt`, times in ns):
 
 ```
-Startpoint: u_commit.u_writer.plan_slot[2] (rising edge-triggered flip-flop clocked by clk_core)
-Endpoint: u_commit.u_writer.staged[190] (rising edge-triggered flip-flop clocked by clk_core)
-  553.3 ^ plan_slot[2]/CLK        launch clock
-  ...   a seven-buffer fan-out tree, five AND-OR gates and six hold buffers (hold47526 to 47531)
- 1539.9 ^ staged[190]/D           data arrival
- 1439.1 ^ staged[190]/CLK         capture clock, 943 ps later
- 1435.8   required (28 ps uncertainty, 22.3 ps setup)
- -104.1   slack (VIOLATED)
+Startpoint: gr_valid (rising edge-triggered flip-flop clocked by clk_core)
+Endpoint: gr_valid (rising edge-triggered flip-flop clocked by clk_core)
+  0.7187 ^ gr_valid/CLK               launch clock, after ten root delay buffers
+  0.8019 v gr_valid/QN
+  ...      INVx4, four buffers (place32619 to place32616), AND2, OAI21, five buffers (place27716 to place27712)
+  1.7147 v gr_valid/D                 data arrival
+          slack -0.098 (VIOLATED)
 ```
 
-The global-route stage repairs setup again on its own parasitics, setup first, then hold, then
-setup.
+Hold at FF is 15 ps short over 420 endpoints, mostly vertex SRAM inputs, where the SRAM clock
+should lead its input registers by 50 to 60 ps and, once extracted, trails them
+(`timing/func/FF/hold.rpt`):
 
-The clock tree itself spends about 200 ps of its 500 ps insertion in a chain of delay buffers that
-the tree builder put at the root of the register tree to balance it against the clock-gate tree
-(`cts_setup.rpt`, `delaybuf_34_clk_core` to `delaybuf_40_clk_core`).
+```
+Startpoint: g_vslot[5].u_vslot.request_addr[4]   clocked at 0.3153 behind the slot's clock gate
+Endpoint:   g_vslot[5].u_vslot.u_sram.u_macro    clock pin at 0.3446 (sram_clock_gate_9/GCLK)
+  0.3680   data arrival at addr_in[4]
+  0.3831   required (5 ps uncertainty, 50 ps macro hold)
+  -0.0150  slack (VIOLATED)
+```
+
+The global-route stage had ended at +3.9 ps setup at SS and +4.4 ps hold at FF with no failing
+endpoint, on the global route's estimates (`runs/route-4/grt_metrics.rpt`). The final stage's own
+report of route-4 read hold 75 ps short at SS, because it never read its extraction back into the
+timer; it does since commit 28835db, and the repair stage uses the same extraction.
 
 The way there, run by run, is in `runs/runs.csv` and the records beside it.
 
@@ -188,7 +195,7 @@ Yosys with `read_slang`, OpenROAD, KLayout, Python 3 and GNU make, with the ASAP
 | `make bench` | build the bench with Verilator and run every run |
 | `make bench-tpc` | the bench with the other `TRI_PER_CYCLE` value (workload and mixed) |
 | `make function` | `signoff run --only lock,design,bench,coverage,mutants` |
-| `make synth floorplan pdn place cts grt route final gds` | the flow stages; each reruns when its inputs' content changes |
+| `make synth floorplan pdn place cts grt route repair final gds` | the flow stages; each reruns when its inputs' content changes (`FLOW_BUILD` names the build folder, `build/flow` by default) |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-targets` | the project's own check of the placed design against the floorplan and scan targets (utilization, keep-outs, macro pairs, pin sides, chains, routing and supply layers) |
 | `make check-targets-fault` | the same check on a copy with a turned SRAM and a misplaced pin, which must fail |
@@ -199,11 +206,13 @@ Yosys with `read_slang`, OpenROAD, KLayout, Python 3 and GNU make, with the ASAP
 | `make picture` | the layout picture of a database (`PICTURE_ODB`) |
 | `make signoff` | everything of the `base` revision from a clean checkout: the flow to GDS, the scan flush, the figures and the whole `signoff run` in both modes |
 
-The flow runs with `FLOW_THREADS = 8` and detailed routing, which runs alone, with
-`FLOW_DRT_THREADS = 14`; results repeat at a fixed thread count. Run times of route-1 on this machine
-(15 cores, with other runs sharing it): synthesis 73 s, floorplan 18 s, power grid 66 s, placement
-692 s (1.7 GB at most), clock tree about 1,450 s (two parts, see `runs/route-1.rst`), global route 3,656 s before it stopped on overflow (3.5 GB). `.ci/run` on a clean checkout of 4e4a921 (CI=true, empty HOME; the RTL and synthesis after route-2) passed in about 29 minutes. `make signoff` has not run from a clean
-checkout yet, so its time is not known.
+The flow runs with `FLOW_THREADS = 8`, and detailed routing and the repair stage with
+`FLOW_DRT_THREADS = 14`; results repeat at a fixed thread count. Stage times of route-4 on this
+machine (15 cores, shared with other runs): synthesis 110 s, floorplan 28 s, power grid 96 s,
+placement 574 s, clock tree 1,261 s, global route with repair 1,122 s (3.5 GB), detailed route
+3,339 s (18 GB at most), final stage 160 s, GDS 57 s, and the whole sign-off run 1,789 s. `make
+signoff` has not run from a clean checkout; from these stage times, and with the repair stage, it
+takes about three hours. `.ci/run` on a clean checkout of 4e4a921 passed in about 29 minutes.
 
 ## Layout of the repository
 
