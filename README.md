@@ -35,7 +35,8 @@ change needs a reason from a report, a review or a failing test, named in its co
 The figures below come from run route-4 (`make gds FLOW_BUILD=build/flowB` at commit 59a9454,
 then `signoff run signoff/bodhran_mow.toml -D build=build/flowB`, `make figures` and
 `make scan-flush scan-flush-fault` on its final database, on this machine), and the function
-figures from `make function` at commit 3e93165.
+figures from `make function` at commit 3e93165. `runs/signoff.csv` is the record of a second whole
+run on the same database with `--record` (2,030 s), which found the same failures.
 
 | target | specification | measured | run |
 |---|---|---|---|
