@@ -36,13 +36,10 @@ FLOW_GRT_INPUTS = $(FLOW_BUILD)/5_cts.odb $(FLOW_SDC) flow/scripts/grt.tcl flow/
   flow/scripts/legalize.tcl flow/scripts/libraries.tcl \
   flow/scripts/routing_layers.tcl flow/scripts/stage_reports.tcl flow/scripts/flow_constraints.tcl
 FLOW_ROUTE_INPUTS = $(FLOW_BUILD)/6_grt.odb flow/scripts/drt.tcl flow/scripts/routing_layers.tcl
-FLOW_REPAIR_INPUTS = $(FLOW_BUILD)/6_route.odb $(FLOW_SDC) flow/scripts/route_repair.tcl flow/scripts/libraries.tcl \
-  flow/scripts/routing_layers.tcl flow/scripts/legalize.tcl flow/scripts/stage_reports.tcl \
-  flow/scripts/flow_constraints.tcl
-FLOW_FINAL_INPUTS = $(FLOW_BUILD)/6_repair.odb $(FLOW_SDC) flow/scripts/final.tcl flow/scripts/fill.tcl \
+FLOW_FINAL_INPUTS = $(FLOW_BUILD)/6_route.odb $(FLOW_SDC) flow/scripts/final.tcl flow/scripts/fill.tcl \
   flow/scripts/stage_reports.tcl
 
-.PHONY: synth floorplan pdn place cts grt route repair final early flow-clean FORCE
+.PHONY: synth floorplan pdn place cts grt route final early flow-clean FORCE
 
 synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
@@ -51,7 +48,6 @@ place: $(FLOW_BUILD)/4_place.odb
 cts: $(FLOW_BUILD)/5_cts.odb
 grt: $(FLOW_BUILD)/6_grt.odb
 route: $(FLOW_BUILD)/6_route.odb
-repair: $(FLOW_BUILD)/6_repair.odb
 final: $(FLOW_BUILD)/6_final.odb
 
 $(FLOW_BUILD)/stamps/synth: FORCE
@@ -68,9 +64,7 @@ $(FLOW_BUILD)/stamps/grt: $(FLOW_BUILD)/5_cts.odb FORCE
 	$(call flow_stamp,$(FLOW_GRT_INPUTS))
 $(FLOW_BUILD)/stamps/route: $(FLOW_BUILD)/6_grt.odb FORCE
 	$(call flow_stamp,$(FLOW_ROUTE_INPUTS))
-$(FLOW_BUILD)/stamps/repair: $(FLOW_BUILD)/6_route.odb FORCE
-	$(call flow_stamp,$(FLOW_REPAIR_INPUTS))
-$(FLOW_BUILD)/stamps/final: $(FLOW_BUILD)/6_repair.odb FORCE
+$(FLOW_BUILD)/stamps/final: $(FLOW_BUILD)/6_route.odb FORCE
 	$(call flow_stamp,$(FLOW_FINAL_INPUTS))
 
 $(FLOW_BUILD)/1_synth.v: $(FLOW_BUILD)/stamps/synth
@@ -119,12 +113,6 @@ $(FLOW_BUILD)/6_route.odb: $(FLOW_BUILD)/stamps/route
 	$(FLOW_ENV) FLOW_DRT_THREADS=$(FLOW_DRT_THREADS) $(FLOW_TIME) $(FLOW_BUILD)/logs/6_route.time \
 	  $(OPENROAD) flow/scripts/drt.tcl > $(FLOW_BUILD)/logs/6_route.log 2>&1 \
 	  || (tail -20 $(FLOW_BUILD)/logs/6_route.log; exit 1)
-
-# Repair on the routed database's extraction, then routing of what changed.
-$(FLOW_BUILD)/6_repair.odb: $(FLOW_BUILD)/stamps/repair
-	$(FLOW_ENV) FLOW_DRT_THREADS=$(FLOW_DRT_THREADS) $(FLOW_TIME) $(FLOW_BUILD)/logs/6_repair.time \
-	  $(OPENROAD) flow/scripts/route_repair.tcl > $(FLOW_BUILD)/logs/6_repair.log 2>&1 \
-	  || (tail -20 $(FLOW_BUILD)/logs/6_repair.log; exit 1)
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/stamps/final
 	$(FLOW_ENV) $(FLOW_TIME) $(FLOW_BUILD)/logs/6_final.time \
