@@ -81,12 +81,11 @@ Open (each with its row in `signoff/pending` or its figure above):
 - Timing after routing. The flow's global-route estimates and the extraction disagree: route-4 met
   setup and hold with margin on the global route's parasitics, and sign-off's extraction found
   setup 98 ps short at SS (`gr_valid` back to itself through two chains of long-wire buffers) and
-  hold 8 ps short at SS and 15 ps at FF (vertex SRAM inputs and read data). Since route-4 the
-  flow has a repair stage on the routed database's own extraction (`flow/scripts/route_repair.tcl`,
-  `make repair`), which reads the extraction back as a SPEF. On route-4's database it put in 312 buffers
-  against transition and 947 against hold and resized 159 cells, by its own timing closing setup
-  and hold; that database was being routed again when these figures were taken, and is not yet
-  signed off.
+  hold 8 ps short at SS and 15 ps at FF (vertex SRAM inputs and read data). A trial repair stage on
+  the routed database's own extraction (run route-5, `runs/route-5.rst`) closed hold but, with
+  every wire taken out and routed again, left setup at -190.6 ps and 772 transition violations,
+  so the flow does not run it; the next attempt keeps the routed wires and reroutes only the
+  changed nets and their neighbours.
 - Clock tree on estimates. The tree is built and balanced on placement estimates: the register
   tree's root carries ten delay buffers (about 200 ps) that balance it against the clock-gate
   trees, and once extracted the gated trees come out earlier, so `clk_core` flip-flops spread over
@@ -178,7 +177,7 @@ Endpoint:   g_vslot[5].u_vslot.u_sram.u_macro    clock pin at 0.3446 (sram_clock
 The global-route stage had ended at +3.9 ps setup at SS and +4.4 ps hold at FF with no failing
 endpoint, on the global route's estimates (`runs/route-4/grt_metrics.rpt`). The final stage's own
 report of route-4 read hold 75 ps short at SS, because it never read its extraction back into the
-timer; it does since commit 28835db, and the repair stage uses the same extraction.
+timer; it does since commit 28835db.
 
 The way there, run by run, is in `runs/runs.csv` and the records beside it.
 
@@ -196,7 +195,7 @@ Yosys with `read_slang`, OpenROAD, KLayout, Python 3 and GNU make, with the ASAP
 | `make bench` | build the bench with Verilator and run every run |
 | `make bench-tpc` | the bench with the other `TRI_PER_CYCLE` value (workload and mixed) |
 | `make function` | `signoff run --only lock,design,bench,coverage,mutants` |
-| `make synth floorplan pdn place cts grt route repair final gds` | the flow stages; each reruns when its inputs' content changes (`FLOW_BUILD` names the build folder, `build/flow` by default) |
+| `make synth floorplan pdn place cts grt route final gds` | the flow stages; each reruns when its inputs' content changes (`FLOW_BUILD` names the build folder, `build/flow` by default) |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-targets` | the project's own check of the placed design against the floorplan and scan targets (utilization, keep-outs, macro pairs, pin sides, chains, routing and supply layers) |
 | `make check-targets-fault` | the same check on a copy with a turned SRAM and a misplaced pin, which must fail |
@@ -207,13 +206,13 @@ Yosys with `read_slang`, OpenROAD, KLayout, Python 3 and GNU make, with the ASAP
 | `make picture` | the layout picture of a database (`PICTURE_ODB`) |
 | `make signoff` | everything of the `base` revision from a clean checkout: the flow to GDS, the scan flush, the figures and the whole `signoff run` in both modes |
 
-The flow runs with `FLOW_THREADS = 8`, and detailed routing and the repair stage with
-`FLOW_DRT_THREADS = 14`; results repeat at a fixed thread count. Stage times of route-4 on this
+The flow runs with `FLOW_THREADS = 8`, and detailed routing with `FLOW_DRT_THREADS = 14`; results repeat at a fixed thread count. Stage times of route-4 on this
 machine (15 cores, shared with other runs): synthesis 110 s, floorplan 28 s, power grid 96 s,
 placement 574 s, clock tree 1,261 s, global route with repair 1,122 s (3.5 GB), detailed route
 3,339 s (18 GB at most), final stage 160 s, GDS 57 s, and the whole sign-off run 1,789 s. `make
-signoff` has not run from a clean checkout; from these stage times, and with the repair stage, it
-takes about three hours. `.ci/run` on a clean checkout of 4e4a921 passed in about 29 minutes.
+signoff` has not run from a clean checkout; from these stage times, with the scan flush (about 10
+minutes) and the figures (about 20) run one after the other before sign-off, it takes about three
+hours. `.ci/run` on a clean checkout of 4e4a921 passed in about 29 minutes.
 
 ## Layout of the repository
 
