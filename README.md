@@ -73,7 +73,8 @@ run on the same database with `--record` (2,030 s), which found the same failure
 
 Closed: the function checks, equivalence, the floorplan and target check, placement, the clock tree
 with its trunk, gate balance, leaf split and SRAM drivers, the scan chains and their flush test, the
-global route without overflow, detailed routing without violations, fill, GDS, DRC and LVS, and the
+global route without overflow, detailed routing without violations, fill, GDS, DRC and LVS (on ASAP7
+sign-off traces the GDS's metal and vias to the cells' pins and extracts no device), and the
 project's own checks, each seen to fail on a planted input (`check-targets-fault`,
 `scan-flush-fault`, `figures-fault`).
 
