@@ -28,7 +28,7 @@ Detailed route: no violation left after 3,322 s (58,774 after the first pass, 53
 The final stage's own report read hold at SS 75 ps short, because the extraction was never read
 back into the timer as a SPEF, so it timed the clock nets with almost no wire (0.9 fF on the
 trunk's first net, where sign-off reads 16.2 fF). That report is not used; since commit 28835db the
-final stage and the new repair stage read their extraction back.
+final stage reads its extraction back.
 
 Sign-off (``signoff run signoff/bodhran_mow.toml -D build=build/flowB``, 1,789 s; whole run, both
 modes, ``signoff_summary.txt``): 23 checks pass, among them equiv, rtl, structure, crossings,
@@ -57,4 +57,4 @@ area, predicted ECO size 3.48% (over the 3% bar: 1,171 endpoints under 5 ps of e
 registers instead of 50 to 60. The scan flush passed on all 16 chains of the final netlist and
 failed on the planted broken chain.
 
-What followed: a repair stage on the routed database's extraction (route-5).
+What followed: a trial repair stage on the routed database's extraction (route-5), taken out again.
