@@ -404,10 +404,14 @@ The pins sit by edge (Bodhran-MOW implementation requirements, Implementation it
      - ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``, ``ring_id``, the ring input and output,
        ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
 
-The north pins stay within the centre column's width, on the vertical layers. At one pin every
-third M5 track (0.144 um) the 266 north pins need 38 um and the 365 south pins 53 um. The west pins
-use the horizontal layers, and at the same pitch they need 21 um, so they sit by the strip next to
-the ring node.
+The north pins stay within the centre column's width, on the vertical layers, spread evenly
+over the ingress port row west of the tail SRAM (171.1 to 261.9 um, 0.341 um apart, in name order
+with bus bits by index), and the south pins over the AXI port row (68 um, 0.186 um apart), each on
+the nearest M5 track. Packed at every second M5 track, route-8's north pins took 26 um of the row,
+and their input registers with their hold buffers crowded the part of the row below them, where
+the detailed route of each repair after routing stalled (runs route-8t and eco-2). The west pins
+use the horizontal layers at every second track, 21 um of the edge, so they sit by the strip next
+to the ring node.
 
 Port registers stand in the port rows at their pins, because a port budget leaves only 395 to
 505 ps for the wire and an output register placed by the logic behind it ends up far from its pin
@@ -670,8 +674,8 @@ opens every gate (DR-5) comes from each unit's own reset copy (F-3).
 
 The trunk, from the ``clk`` pin to ``clock_trunk``, takes a non-default rule of double width and
 spacing on M5 to M7, since its wire is long and shared by every sink. The tree levels above the
-leaf nets take the same rule if global routing shows no overflow with it, and the leaf nets take
-the default rule. Clock nets route on M4 to M7. The tree is built and balanced on the calibrated
+leaf nets take double width and spacing on M4 to M7 if global routing shows no overflow with it,
+and the leaf nets take the default rule. Clock nets route on M4 to M7. The tree is built and balanced on the calibrated
 wire values of the flow (see `Parasitic estimates`_), not on the platform's.
 
 Each SRAM's clock pin is taken 50 to 60 ps ahead of its input registers (DR-9). The macros' input
@@ -810,7 +814,10 @@ The clock-tree stage (``flow/scripts/cts.tcl``) does this, in order:
    from the mean moves back (``cts_port_registers.rpt``). The transition check of step 5 then
    runs again on the leaves that took them.
 8. The nets from the ``clk`` pin to ``clock_trunk`` take a rule of double width and spacing on
-   M5 to M7.
+   M5 to M7, and every other tree net that drives tree buffers or gate copies takes one of
+   double width and spacing on M4 to M7 (``clock_upper_rule``): route-8r's net into the branch
+   buffers ``clkbuf_6_47__f_clk_trunk`` ran 225 um at 225 ps at SS once extracted, and its wire,
+   not its driver, set that (run clock-3).
 9. The scan chains are formed again (see `Scan`_), the SDC is read again with
    ``::clock_tree_built`` set, and transition (to 110 ps), setup and hold (at FF, with 5 ps of
    margin) are repaired. Cells inside a macro or outside the core are moved to free rows

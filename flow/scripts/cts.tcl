@@ -892,6 +892,45 @@ while {$net ne "NULL"} {
 }
 utl::info FLW 50 "$trunk_nets trunk nets take the double width and spacing rule."
 
+# UPPER TREE RULE
+# Route-8r's net into the branch buffers clkbuf_6_47__f_clk_trunk and its copies ran 225 um at
+# 225 ps at SS once extracted; its wire dominates, so a larger driver reached only 209 ps
+# (runs/clock-3.rst). Every tree net that drives tree buffers or gate copies, 247 nets of about
+# 7.9 mm on route-8, takes double width and spacing on M4 to M7, the layers of the clock's long
+# runs: half the resistance per um and less coupling. The leaf nets keep the default rule.
+set rule_widths {}
+set rule_spacings {}
+foreach layer_name {M4 M5 M6 M7} {
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  lappend rule_widths $layer_name [expr {2.0 * [$layer getWidth] / $dbu}]
+  lappend rule_spacings $layer_name [expr {2.0 * [$layer getSpacing] / $dbu}]
+}
+create_ndr -name clock_upper_rule -width $rule_widths -spacing $rule_spacings
+set upper_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] ne "NULL"} {
+    continue
+  }
+  set driver [net_driver $net]
+  if {$driver eq "" || !([is_tree_buffer $driver] || [$driver getName] eq "clock_trunk")} {
+    continue
+  }
+  set upper 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match {BUF*} [[[$iterm getInst] getMaster] getName]]} {
+      set upper 1
+    }
+    if {[$iterm isInputSignal] && [string match {ICG*} [[[$iterm getInst] getMaster] getName]]} {
+      set upper 1
+    }
+  }
+  if {$upper} {
+    assign_ndr -ndr clock_upper_rule -net [$net getName]
+    incr upper_nets
+  }
+}
+utl::info FLW 55 "$upper_nets upper tree nets take the double width and spacing rule on M4 to M7."
+
 # SCAN CHAIN ORDER (DR-10)
 source flow/scripts/scan_reorder.tcl
 elapsed "scan reorder"

@@ -256,10 +256,40 @@ close $region_report
 set north_pins [get_ports {ing_* crd_*}]
 set south_pins [get_ports axi_*]
 set west_pins [get_ports {clk rst_n ring_* scan_*}]
-set_io_pin_constraint -pin_names $north_pins \
-  -region top:[expr {$column_llx + $pin_inset}]-[expr {$column_urx - $tail_width - $pin_inset}]
-set_io_pin_constraint -pin_names $south_pins \
-  -region bottom:$axi_llx-$axi_urx
+# The north and south pins spread evenly over the width of their port row, in name order with bus
+# bits by index, each on the nearest M5 track and fixed there, so that place_pins leaves them.
+# Packed at every second track by place_pins, route-8's 266 north pins took 26 um of the 91 um row,
+# their input registers and hold buffers crowded into that part of it, and the detailed route of
+# every repair after routing stalled there (runs/route-8t.rst, runs/eco-2.rst).
+proc spread_pins {names edge llx urx} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set layer [[ord::get_db_tech] findLayer M5]
+  set grid [$block findTrackGrid $layer]
+  set track_origin [lindex [$grid getGridX] 0]
+  set track_pitch [expr {[lindex [$grid getGridX] 1] - $track_origin}]
+  set width [expr {[$layer getWidth] / double($dbu)}]
+  set length [expr {3.5 * $width}]
+  set die [$block getDieArea]
+  set y [expr {$edge eq "top" ? [$die yMax] / double($dbu) - $length / 2 : [$die yMin] / double($dbu) + $length / 2}]
+  set names [lsort -dictionary $names]
+  set count [llength $names]
+  set step [expr {($urx - $llx) / $count}]
+  if {$step * $dbu < 2 * $track_pitch} {
+    utl::error FLW 5 "$count pins on the $edge edge need [expr {2 * $count * $track_pitch / double($dbu)}] um; $llx to $urx given"
+  }
+  set index 0
+  foreach name $names {
+    set x [expr {round(($llx + ($index + 0.5) * $step) * $dbu)}]
+    set x [expr {$track_origin + round(($x - $track_origin) / double($track_pitch)) * $track_pitch}]
+    place_pin -pin_name $name -layer M5 -location [list [expr {$x / double($dbu)}] $y] -pin_size [list $width $length]
+    incr index
+  }
+  utl::info FLW 6 [format "%d pins on the %s edge from %.2f to %.2f um, %.3f um apart." $count $edge $llx $urx $step]
+}
+spread_pins [lmap port $north_pins {get_full_name $port}] top [expr {$column_llx + $pin_inset}] \
+  [expr {$column_urx - $tail_width - $pin_inset}]
+spread_pins [lmap port $south_pins {get_full_name $port}] bottom $axi_llx $axi_urx
 set_io_pin_constraint -pin_names $west_pins \
   -region left:[expr {$core_lly + $pin_inset}]-[expr {$vertex_y - $pin_inset}]
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
