@@ -46,3 +46,8 @@ route-8t,9fc4b02,clock round,-15.7,-449.0,84,-6.4,,0,,,one leaf driver raised an
 clock-3,uncommitted,clock tree,-43.1,-3567.6,304,-3.3,,,,,nets above the branch buffers cut level by level; the root buffer's net read 265 ps on estimates; not kept
 eco-2,8fb10de,eco,,,,,,120,,,eco script on route-8r with a bounded search and clean-up rounds; 120 violations at the north port row after 24 iterations and one round; stopped
 route-8t,6686deb,repair after routing,6.1,0.0,0,5.1,,34,,,timing round on the clock round's extraction (estimates); route left 20 violations after 24 iterations, 24 after one clean-up round (22 at the north port row) and 34 after two
+route-9,97643ed,placement,-1.6,-2.5,2,,,,,,north and south pins spread evenly over their port rows; ingress_pins 51.0%; axi_pins 67.5%; south_strip 66.2%
+route-9,97643ed,clock tree,-26.4,-1878.1,135,-5.3,,,,,257 upper tree nets on double width and spacing on M4 to M7; 1205 hold buffers spread over the north row; port registers within 31.0 ps
+route-9,97643ed,global route,6.2,0.0,0,5.0,0,,,,no failing endpoint on the estimates; 30 transition violations; clock pins up to 88.7 ps
+route-9,97643ed,detailed route,,,,,,722,,,235 violations after the 24-iteration search (rect-only on M4 and M5 on 40 upper tree nets); 722 after three clean-up rounds that moved clock buffers
+route-9,97643ed,route extraction,-126.5,-17201.5,451,-86.3,,722,,,the unclean routing extracted; slow clock nets on the violation list; stopped before the repair

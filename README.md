@@ -43,6 +43,18 @@ first clean-up round and 34 after the second, nearly all in the north port row a
 208 um, so route-8t has no clean route, extraction check or sign-off. The clock net at 225 ps is the
 tree stage's to fix (`runs/clock-3.rst`), and splitting it after routing moved whole subtrees.
 
+Run route-9 (`runs/route-9.rst`) is the whole flow of commit 97643ed from an empty build folder,
+and the flow as it stands in this repository does not route clean. It spreads the north and south
+pins evenly over their port rows, which ended the north port row's crowding (hold buffers in the
+north rows at most 98 per 10 um, against up to 206 on route-8), and it gives 257 upper clock tree
+nets double width and spacing on M4 to M7. Its global route read setup +6.2 ps at SS and hold
++5.0 ps at FF with no failing endpoint, but its detailed route left 235 violations after the
+24-iteration search, nearly all of the rectangle-only rule on M4 and M5 on 40 nets of the new
+clock rule, and 722 after three clean-up rounds that moved clock buffers; extracted, that routing
+read setup -126.5 ps and hold -86.3 ps through the slowed clock nets. The run was stopped there.
+The next run takes double width only on M6 and M7 for the upper tree nets and keeps clock-tree
+cells in place in the clean-up rounds.
+
 The `eco` revision (`make eco`, `eco/eco.tcl`) ran to GDS only on route-4's older base (run
 eco-dev, `runs/eco-dev.rst`), where it met hold at 10 ps but lost setup to detours of rerouted nets
 and came to 3.71% of instances. On route-8r (run eco-1, `runs/eco-1.rst`) the triage found 17 hold
@@ -121,12 +133,16 @@ Open:
   registers; no sign-off has seen either yet.
 - The clock tree spreads 142 ps at SS against the plan's 60, and the SRAM clocks lead by 54 to
   122 ps against 50 to 60; timing closes despite it, at the cost of the margin the plan wanted.
-- The south strip is at 69.0% against 65%. The north port row at x = 200 to 208 um holds the
-  ingress input registers and about 300 hold buffers in front of them (minimum input delay 0
-  against the mean clock arrival): route-8's one short after its search, 19 of route-8t's 20 after
-  its timing round's search, and all 120 that eco-2's route left lie there, and the clean-up
-  rounds cannot make room among locked neighbours. Clocking those registers early within the port
-  budget and keeping free sites in the port rows are the next changes (`runs/eco-2.rst`).
+- The upper tree rule of commit 97643ed (double width and spacing on M4 to M7) leaves
+  rectangle-only violations on M4 and M5 that the detailed router does not mend, and the base
+  flow's clean-up rounds move clock buffers (route-9). The flow as committed has no clean route.
+- The south strip is at 66.2% against 65% at route-9's placement (69.0% at route-8r's end). The
+  north port row at x = 200 to 208 um held the ingress input registers and about 300 hold buffers
+  in front of them (minimum input delay 0 against the mean clock arrival), where route-8's one
+  short, 19 of route-8t's 20 and all 120 of eco-2's violations lay; route-9's even pin spread
+  brought its hold buffers down to at most 98 per 10 um over 170 to 260 um, and only 15 of its
+  235 violations after the search lie in that row. Clocking the ingress input registers early
+  within the port budget is not done.
 - The eco revision on a base that closes, `make signoff` from a clean checkout, the hand-off views
   of both revisions from that build, and `runs/signoff.csv`.
 - `tb_rd_buf` to `tb_rd_beat` is a loop through the compaction and commit units by construction;
@@ -154,6 +170,8 @@ Open:
 | repair after routing in a clock round and a timing round; rule nets rerouted with changed nets; transition to 120 ps; gate-copy nets named apart before extraction | route-8t | clock round left timing as it was; timing round at +6.1 ps setup and +5.1 ps hold on its estimates; its route not clean at the north port row |
 | eco script: bounded search, clean-up rounds, trunk rerouted | eco-2 | 120 violations left, all at the north port row |
 | four-state reset test on a planted netlist fault (`reset-sim-netlist-fault`) | route-8r's netlist | fails on `axi_wvalid` as it should; the clean netlist passes |
+| north and south pins spread evenly over their port rows on M5 tracks | route-9 | hold buffers in the north rows at most 98 per 10 um (route-8 206); global route setup +6.2 ps, hold +5.0 ps |
+| upper clock tree nets on double width and spacing, M4 to M7 | route-9 | 235 rectangle-only violations on M4 and M5 after the search, 722 after the clean-up rounds; to be changed |
 
 ## Size
 
