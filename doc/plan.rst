@@ -819,8 +819,8 @@ The clock-tree stage (``flow/scripts/cts.tcl``) does this, in order:
    buffers ``clkbuf_6_47__f_clk_trunk`` ran 225 um at 225 ps at SS once extracted, and its wire,
    not its driver, set that (run clock-3). On M4 and M5 the double width does not route: run
    route-9 left 235 violations of the rectangle-only rule there on 40 of these nets after its
-   search, so the rule is to take double width on M6 and M7 only, with double spacing on M4 to
-   M7; that change has not been run yet.
+   search. Double width on M6 and M7 alone read setup -55.4 ps at global route (trial
+   route-10) against +6.2 ps, so the rule's layers are not settled.
 9. The scan chains are formed again (see `Scan`_), the SDC is read again with
    ``::clock_tree_built`` set, and transition (to 110 ps), setup and hold (at FF, with 5 ps of
    margin) are repaired. Cells inside a macro or outside the core are moved to free rows

@@ -114,5 +114,15 @@ Next changes
   already do, and pad only other cells beside a violation.
 - The pin spread stays.
 
+Trial route-10 (not committed): the tree stage and global route again from route-9's placement,
+with the upper tree rule at default width and double spacing on M4 and M5 and double width on M6
+and M7, and the clean-up rounds keeping every cell that drives a clock net in place. Tree stage
+figures equal route-9's (setup at SS -26.4 ps, hold at FF -5.3 ps, clock pins 73.8 ps); global
+route: setup at SS -55.4 ps over 2 endpoints (route-9 +6.2 ps), FF setup 44.8 ps (110.2), hold at
+FF +4.3 ps, 32 transition misses, clock pins up to 92.8 ps. The narrower M4 and M5 tree wires cost
+setup on the estimates, so the change was not committed; its detailed route was not run. Which
+layers the upper tree nets take, and whether the wide wire's via landings can be kept off M4 and
+M5 some other way, is the open question for the next run.
+
 Not done: the repair after routing, the final stage, GDS, sign-off, figures and scan flush of
 route-9. Route-8r stays the last signed-off run.

@@ -51,3 +51,4 @@ route-9,97643ed,clock tree,-26.4,-1878.1,135,-5.3,,,,,257 upper tree nets on dou
 route-9,97643ed,global route,6.2,0.0,0,5.0,0,,,,no failing endpoint on the estimates; 30 transition violations; clock pins up to 88.7 ps
 route-9,97643ed,detailed route,,,,,,722,,,235 violations after the 24-iteration search (rect-only on M4 and M5 on 40 upper tree nets); 722 after three clean-up rounds that moved clock buffers
 route-9,97643ed,route extraction,-126.5,-17201.5,451,-86.3,,722,,,the unclean routing extracted; slow clock nets on the violation list; stopped before the repair
+route-10,uncommitted,global route,-55.4,-61.7,2,4.3,0,,,,upper tree rule at default width on M4 and M5; setup worse than route-9 on the estimates; not kept

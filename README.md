@@ -52,8 +52,8 @@ nets double width and spacing on M4 to M7. Its global route read setup +6.2 ps a
 24-iteration search, nearly all of the rectangle-only rule on M4 and M5 on 40 nets of the new
 clock rule, and 722 after three clean-up rounds that moved clock buffers; extracted, that routing
 read setup -126.5 ps and hold -86.3 ps through the slowed clock nets. The run was stopped there.
-The next run takes double width only on M6 and M7 for the upper tree nets and keeps clock-tree
-cells in place in the clean-up rounds.
+A trial with double width only on M6 and M7 (route-10, global route only) read setup -55.4 ps
+at global route and was not kept; the upper tree rule's layers are open.
 
 The `eco` revision (`make eco`, `eco/eco.tcl`) ran to GDS only on route-4's older base (run
 eco-dev, `runs/eco-dev.rst`), where it met hold at 10 ps but lost setup to detours of rerouted nets
