@@ -895,12 +895,15 @@ utl::info FLW 50 "$trunk_nets trunk nets take the double width and spacing rule.
 # UPPER TREE RULE
 # Route-8r's net into the branch buffers clkbuf_6_47__f_clk_trunk and its copies ran 225 um at
 # 225 ps at SS once extracted; its wire dominates, so a larger driver reached only 209 ps
-# (runs/clock-3.rst). Every tree net that drives tree buffers or gate copies, 247 nets of about
-# 7.9 mm on route-8, takes double width and spacing on M4 to M7, the layers of the clock's long
-# runs: half the resistance per um and less coupling. The leaf nets keep the default rule.
+# (runs/clock-3.rst). Every tree net that drives tree buffers or gate copies takes double width and
+# spacing on M6 and M7, the layers of the clock's long runs: half the resistance per um and less
+# coupling. M4 and M5 keep the default width: on route-9 the rule's double width there left 231
+# rectangle-only violations on 40 of the rule's nets after the router's search, and a route of the
+# clock nets alone showed which layers the rule can take (runs/clock-4.rst). The leaf nets keep the
+# default rule.
 set rule_widths {}
 set rule_spacings {}
-foreach layer_name {M4 M5 M6 M7} {
+foreach layer_name {M6 M7} {
   set layer [[ord::get_db_tech] findLayer $layer_name]
   lappend rule_widths $layer_name [expr {2.0 * [$layer getWidth] / $dbu}]
   lappend rule_spacings $layer_name [expr {2.0 * [$layer getSpacing] / $dbu}]
@@ -929,7 +932,7 @@ foreach net [$block getNets] {
     incr upper_nets
   }
 }
-utl::info FLW 55 "$upper_nets upper tree nets take the double width and spacing rule on M4 to M7."
+utl::info FLW 55 "$upper_nets upper tree nets take the double width and spacing rule on M6 and M7."
 
 # SCAN CHAIN ORDER (DR-10)
 source flow/scripts/scan_reorder.tcl

@@ -271,7 +271,7 @@ if {$cleared} {
   detailed_route -output_drc $reports/${to}_drt_violations.rpt -droute_end_iter 24 -verbose 1
   elapsed "detailed route"
   # Clean-up rounds (route_wires.tcl) for what the router leaves
-  set left [route_cleanup_rounds $block $reports/${to}_drt_violations.rpt 3]
+  set left [route_cleanup_rounds $block $reports/${to}_drt_violations.rpt 3 drives_clock_net]
   if {$left} {
     utl::warn FLW 62 "$left routing violations remain ($reports/${to}_drt_violations.rpt)."
   }

@@ -17,7 +17,7 @@ proc elapsed {step} {
 # CLEAN-UP ROUNDS (route_wires.tcl)
 set rounds 3
 file copy -force $reports/drt_violations.rpt $reports/drt_violations_search.rpt
-route_cleanup_rounds $block $reports/drt_violations.rpt $rounds
+route_cleanup_rounds $block $reports/drt_violations.rpt $rounds drives_clock_net
 set found [violation_nets $block $reports/drt_violations.rpt]
 if {[dict get $found violations] > 0} {
   utl::warn FLW 62 "[dict get $found violations] routing violations remain after $rounds clean-up rounds\

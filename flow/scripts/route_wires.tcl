@@ -250,6 +250,22 @@ proc route_cleanup_rounds {block report rounds {keep {}}} {
   return [dict get [violation_nets $block $report] violations]
 }
 
+# CLOCK-TREE DRIVERS
+# Returns 1 for a cell with an output on a clock net: a tree buffer, a clock gate or a gate copy.
+# The clean-up rounds of the base flow pass it as keep. On route-9 the rounds padded and moved 34,
+# 29 and 31 clock-tree cells beside rectangle-only violations, each move rerouted whole tree nets,
+# and the violations rose from 235 to 722 (runs/route-9.rst). Flip-flops may still move: their
+# clock pin is an input.
+proc drives_clock_net {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$iterm isOutputSignal] && [$net getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # NETS WITH A NON-DEFAULT RULE
 # On route-8r the router put rerouted nets 60 nm from the clock trunk's double-width M5 wires, which
 # it had kept, and sign-off's check found four M5 spacing pairs there that the router had not
