@@ -53,8 +53,12 @@ clock wires up to M6, and there the rule takes effect.
 
 A fourth variant keeps the rule on M6 and M7 and routes the clock nets on M5 to M7 only
 (``CLOCK_LAYERS=M5-M7``, two threads): its global route puts the horizontal runs on M6 (demand
-54,820 on M6, 1,328 on M4, against 2,547 and 49,846 with M4 to M7). Its detailed route result is
-listed below when it ends.
+54,820 on M6, 1,328 on M4, against 2,547 and 49,846 with M4 to M7). Its detailed route also ends
+clean: 7,866, 464, 172, 38, 1, 1, 0 violations, in 2,141 s, with 19.2 mm on M6 and 4.7 mm on M4
+(49.6 mm in all, 102,184 vias against about 89,400). That variant puts the long tree runs on the
+rule's double width, but it moves 19 mm of clock wire onto M6, which the signal nets fill to 48%
+on route-11's global route, and it was not tried with the signal nets; it is the candidate for the
+run after route-11 if route-11's clock nets stay slow.
 
 Decision
 --------

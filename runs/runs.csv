@@ -52,3 +52,6 @@ route-9,97643ed,global route,6.2,0.0,0,5.0,0,,,,no failing endpoint on the estim
 route-9,97643ed,detailed route,,,,,,722,,,235 violations after the 24-iteration search (rect-only on M4 and M5 on 40 upper tree nets); 722 after three clean-up rounds that moved clock buffers
 route-9,97643ed,route extraction,-126.5,-17201.5,451,-86.3,,722,,,the unclean routing extracted; slow clock nets on the violation list; stopped before the repair
 route-10,uncommitted,global route,-55.4,-61.7,2,4.3,0,,,,upper tree rule at default width on M4 and M5; setup worse than route-9 on the estimates; not kept
+route-11,71dd9b5,placement,-1.6,-2.5,2,,,,,,same placement as route-9 (same files); ingress_pins 51.0%; axi_pins 67.5%; south_strip 66.2%
+route-11,71dd9b5,clock tree,-26.4,-1878.1,135,-5.3,,,,,257 upper tree nets on double width and spacing on M6 and M7 only; 1205 hold buffers; port registers within 31.0 ps
+route-11,71dd9b5,global route,-6.8,-18.8,7,3.9,0,,,,before repair -140.4 ps setup and -39.0 ps hold at FF; 41 transition violations; clock pins up to 95.0 ps
