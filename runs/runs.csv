@@ -55,3 +55,5 @@ route-10,uncommitted,global route,-55.4,-61.7,2,4.3,0,,,,upper tree rule at defa
 route-11,71dd9b5,placement,-1.6,-2.5,2,,,,,,same placement as route-9 (same files); ingress_pins 51.0%; axi_pins 67.5%; south_strip 66.2%
 route-11,71dd9b5,clock tree,-26.4,-1878.1,135,-5.3,,,,,257 upper tree nets on double width and spacing on M6 and M7 only; 1205 hold buffers; port registers within 31.0 ps
 route-11,71dd9b5,global route,-6.8,-18.8,7,3.9,0,,,,before repair -140.4 ps setup and -39.0 ps hold at FF; 41 transition violations; clock pins up to 95.0 ps
+route-11,71dd9b5,detailed route,,,,,,8,,,2 violations after the 24-iteration search (none on a clock net; route-9 235); 8 after three clean-up rounds; all at the south-east corner of the second vertex SRAM
+route-11,71dd9b5,route extraction,-17.3,-182.2,25,-7.6,,8,,,clk_core setup skew 218.0 ps; 50 transition violations; clock pins up to 92.5 ps (route-9 -126.5 and -86.3)
