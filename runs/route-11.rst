@@ -79,3 +79,75 @@ Each round padded one cell there (``_106159_``, then ``_106150_`` twice), rerout
 nets and 18 to 93 nets ending inside a pin, and left more than it found (2, 2, 5, then 8). The
 rounds do not reach this kind of spot: the crowding is of wires at a macro corner, not of two
 cells' pins. The cause to fix is the placement of that column against the SRAM's corner.
+
+Sign-off of the routing before the repair
+-----------------------------------------
+
+The repair after routing (``make repair``) started on route-11's routing at once. To read the
+routing as sign-off reads it while the repair ran, ``build/r12/6_route.odb`` went through the
+final stage and GDS into ``build/r12u`` (``final.tcl`` and ``gds.py`` called directly, four
+threads, since the make stamps name their build folder), and sign-off's physical and timing
+groups ran on it::
+
+  signoff run signoff/bodhran_mow.toml -D build=build/r12u -j 4 --only layout,decks,timing \
+    --out build/signoff/r12u
+
+This is no sign-off (``--only``), and the repair is not in it. The output with the pending rows'
+texts cut, and the routing check's list, are in ``route-11/signoff_unrepaired.txt``; the layout
+picture of that final database is ``route-11/layout_unrepaired.png``. Sign-off's timing equals the
+flow's extraction of the same routing to 0.1 ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - check
+     - result
+   * - slack
+     - setup at SS -17.3 ps, 58 endpoints (``u_commit.append_room`` into ``u_commit.u_append``);
+       hold at FF -7.6 ps, 11 endpoints (``g_vslot[0].u_vslot.wr_data[17]`` into the other slots'
+       ``request_data``), in both modes
+   * - electrical
+     - 50 pins over 150 ps at SS, worst ``_128921_/B1`` 201.3 ps and ``sram_clock_gate_4/CLK``
+       182.7 ps; 25 at FF, ``gate_copy_299/SE`` 184.5 ps
+   * - clocks
+     - one of 887 port registers (``u_compact.g_buffer[1].u_buffer.g_beat[6].beat_q[100]``) 62.2 ps
+       after the mean arrival at SS against 47.15 ps; the other items pass, clock-pin transition at
+       TT among them
+   * - routing, LVS
+     - one short on M6 and two M3 spacing pairs to VSS at the SRAM corner above; four M5 spacing
+       pairs between clock trunk nets (``net54581`` to ``net54583``, on ``clock_trunk_rule``, double
+       width on M5) and signal nets, at x = 63 and 117 um, which the router did not report
+   * - drc
+     - two ``M5.W.3`` at (57.52, 21.49) um and two ``M6.W.3`` at (403.85, 17.23) um: the kit's deck
+       forbids M5 and M6 widths of an even multiple of the minimum across the layer's direction,
+       which a double-width rule wire meets where it turns (``M5.W.3 : M5 horizontal width may not
+       be an even integer multiple of its minimum width``)
+   * - ir, power, grid, placement, macros, corners, parasitics, sdc, constrained, exceptions
+     - pass; power 84.0 mW
+
+The double width of both clock rules is the cause of the DRC misses and of the M5 spacing pairs:
+the deck rejects even multiples of the minimum width, and the router spaces signal nets from the
+wide wires by less than the deck asks. Route-8r's trunk rule, also double width on M5 to M7,
+passed DRC; why none of its shapes met the width rule was not read.
+
+Repair after routing
+--------------------
+
+The clock round repaired 25 nets and rerouted them with the 262 nets on a rule; its detailed route
+reached 2 violations, again at the SRAM corner, and its clean-up rounds went to 5 and then to more.
+The round had not ended when this record was written, so the repair, the final stage of the repaired
+database and its sign-off are not in this run.
+
+Next changes
+------------
+
+- Clock rules at a width that is not an even multiple of the minimum (1.5 or 3 times) on every
+  layer they name, or at default width with double spacing; the clock-only route of
+  ``clock-4.rst`` judges the router's side in minutes, and the deck's side needs a final database.
+- The corner of the second vertex SRAM: keep the read-data cells off the first rows beside the
+  macro's pin edge (a wider halo on the pin side, or a placement blockage at the corner), so that
+  the 256 read-data pins at 48 nm pitch have room to leave the macro.
+- The clean-up rounds gave nothing here in 1.5 hours. The flow now stops the rounds once a round
+  does not lower the count (``route_cleanup_rounds`` in ``route_wires.tcl``, committed with this
+  record); no run has used it yet.

@@ -57,3 +57,4 @@ route-11,71dd9b5,clock tree,-26.4,-1878.1,135,-5.3,,,,,257 upper tree nets on do
 route-11,71dd9b5,global route,-6.8,-18.8,7,3.9,0,,,,before repair -140.4 ps setup and -39.0 ps hold at FF; 41 transition violations; clock pins up to 95.0 ps
 route-11,71dd9b5,detailed route,,,,,,8,,,2 violations after the 24-iteration search (none on a clock net; route-9 235); 8 after three clean-up rounds; all at the south-east corner of the second vertex SRAM
 route-11,71dd9b5,route extraction,-17.3,-182.2,25,-7.6,,8,,,clk_core setup skew 218.0 ps; 50 transition violations; clock pins up to 92.5 ps (route-9 -126.5 and -86.3)
+route-11,71dd9b5,sign-off before repair,-17.3,-263.7,58,-7.6,,7,,,signoff --only layout,decks,timing on the unrepaired routing (build/r12u): routing 7 (SRAM corner; M5 trunk spacing); DRC M5.W.3 and M6.W.3 on double-width rule wires; 50 pins over 150 ps; one port register 62.2 ps; IR pass

@@ -175,10 +175,14 @@ proc cells_at_violations {report} {
 # port-row cells, 36 nm apart on M2, through two rounds). The cells beside each violation therefore
 # get a site of padding on each side and are legalized with every other cell locked, and all their
 # nets are routed again too. Used after the detailed route (route_cleanup.tcl), the repair after
-# routing and the ECO. A cell for which the command prefix keep returns 1 (the ECO's frozen clock
-# tree) stays where it is. Returns the violations left in the report.
+# routing and the ECO. A cell for which the command prefix keep returns 1 (the clock-tree drivers
+# in the base flow, the frozen clock tree in the ECO) stays where it is. The rounds stop once a
+# round leaves as many violations as it found or more: on route-11 three rounds at one SRAM corner
+# went from 2 to 2, 5 and 8 in 1.5 hours (runs/route-11.rst). Returns the violations left in the
+# report.
 proc route_cleanup_rounds {block report rounds {keep {}}} {
   set stem [file rootname $report]
+  set before -1
   for {set round 1} {$round <= $rounds} {incr round} {
     set found [violation_nets $block $report]
     set violations [dict get $found violations]
@@ -187,6 +191,11 @@ proc route_cleanup_rounds {block report rounds {keep {}}} {
     if {$violations == 0} {
       return 0
     }
+    if {$before >= 0 && $violations >= $before} {
+      utl::warn FLW 67 "clean-up round [expr {$round - 1}] left $violations violations of $before; no more rounds."
+      return $violations
+    }
+    set before $violations
     file copy -force $report ${stem}_before_round$round.rpt
     set nets [dict get $found nets]
     global_route -start_incremental

@@ -43,17 +43,32 @@ first clean-up round and 34 after the second, nearly all in the north port row a
 208 um, so route-8t has no clean route, extraction check or sign-off. The clock net at 225 ps is the
 tree stage's to fix (`runs/clock-3.rst`), and splitting it after routing moved whole subtrees.
 
-Run route-9 (`runs/route-9.rst`) is the whole flow of commit 97643ed from an empty build folder,
-and the flow as it stands in this repository does not route clean. It spreads the north and south
-pins evenly over their port rows, which ended the north port row's crowding (hold buffers in the
-north rows at most 98 per 10 um, against up to 206 on route-8), and it gives 257 upper clock tree
-nets double width and spacing on M4 to M7. Its global route read setup +6.2 ps at SS and hold
-+5.0 ps at FF with no failing endpoint, but its detailed route left 235 violations after the
-24-iteration search, nearly all of the rectangle-only rule on M4 and M5 on 40 nets of the new
-clock rule, and 722 after three clean-up rounds that moved clock buffers; extracted, that routing
-read setup -126.5 ps and hold -86.3 ps through the slowed clock nets. The run was stopped there.
-A trial with double width only on M6 and M7 (route-10, global route only) read setup -55.4 ps
-at global route and was not kept; the upper tree rule's layers are open.
+Run route-9 (`runs/route-9.rst`, commit 97643ed) spread the north and south pins evenly over
+their port rows, which ended the north port row's crowding (hold buffers in the north rows at most
+98 per 10 um, against up to 206 on route-8), but its upper clock tree rule (double width and
+spacing on M4 to M7) left 235 rectangle-only violations on M4 and M5 after the search and 722
+after clean-up rounds that moved clock buffers; that routing extracted at setup -126.5 ps and hold
+-86.3 ps, and the run was stopped. Routing the clock nets alone (`runs/clock-4.rst`) reproduced
+the failure in 20 minutes and showed the rule on M6 and M7 only routing clean.
+
+Run route-11 (`runs/route-11.rst`) is the whole flow of commit 71dd9b5 from an empty build folder,
+with that rule and with clean-up rounds that keep every clock-tree driver in place. Its global
+route read setup -6.8 ps at SS and hold +3.9 ps at FF with no overflow; its detailed search ended
+with 2 violations (none on a clock net), and its routing extracted at setup -17.3 ps over 25
+endpoints and hold at FF -7.6 ps over 11 (route-9: -126.5 and -86.3 ps). Three clean-up rounds
+took the 2 violations to 8, all in a 2 x 2 um window at the south-east corner of the second vertex
+SRAM, where a column of read-data cells of two vertex slots meets the macro's edge; the rounds do
+not reach wire crowding at a macro corner.
+Sign-off's physical and timing groups on that routing before the repair (`--only`, so no
+sign-off; `runs/route-11/signoff_unrepaired.txt`) read the same setup and hold as the flow's
+extraction, IR and power pass, one port register 62.2 ps off the mean, 50 pins over 150 ps, and
+two findings new to this run: the kit's deck rejects rule wires whose width is an even multiple of
+the minimum across the layer (`M5.W.3`, `M6.W.3`, two each), and signal nets sit closer to the
+double-width trunk on M5 than the deck allows (four pairs) without the router reporting them. The
+repair after routing of route-11 started, but its first round was still in its clean-up rounds at
+the SRAM corner when this was written; route-11 has no repaired database and no sign-off. Since
+route-11 the flow stops the clean-up rounds once a round does not lower the violation count; no
+run has used that yet.
 
 The `eco` revision (`make eco`, `eco/eco.tcl`) ran to GDS only on route-4's older base (run
 eco-dev, `runs/eco-dev.rst`), where it met hold at 10 ps but lost setup to detours of rerouted nets
@@ -118,9 +133,10 @@ predicted ECO size, and the project's own checks, each seen to fail on a planted
 `eco-clock-fault`, `handoff-check-fault`).
 
 Open:
-- Four M5 spacing pairs near x = 118 um, each between a net of the double-width clock trunk, whose
-  wires the repair kept, and a net it rerouted 60 nm away. The flow now reroutes the trunk with
-  the changed nets; no sign-off has seen the result yet.
+- The clock rules' double width: the deck rejects it where a rule wire turns (`M5.W.3`, `M6.W.3`
+  on route-11), and signal nets end up closer to the double-width trunk on M5 than the deck allows
+  (four pairs on route-8r after the repair, four on route-11 straight from the router). The rules
+  need a width that is not an even multiple of the minimum, or default width with wider spacing.
 - Transition: 32 pins at SS on route-8r. The repair now aims at 120 ps. The clock net into the
   branch buffers `clkbuf_6_47__f_clk_trunk_branch_90` to `98` (225 ps) stays: a larger driver
   reaches only 209 ps, splitting it after routing moved whole subtrees (route-8t), and cutting the
@@ -133,9 +149,13 @@ Open:
   registers; no sign-off has seen either yet.
 - The clock tree spreads 142 ps at SS against the plan's 60, and the SRAM clocks lead by 54 to
   122 ps against 50 to 60; timing closes despite it, at the cost of the margin the plan wanted.
-- The upper tree rule of commit 97643ed (double width and spacing on M4 to M7) leaves
-  rectangle-only violations on M4 and M5 that the detailed router does not mend, and the base
-  flow's clean-up rounds move clock buffers (route-9). The flow as committed has no clean route.
+- Routing: route-11's detailed route is not clean; 8 violations stay at the south-east corner of
+  the second vertex SRAM (x 118.6 to 120.3 um, y 39.4 to 41.6 um), where read-data cells of two
+  vertex slots sit in a column against the macro's halo. The placement there is to be fixed.
+- The upper tree rule now sits on M6 and M7, where the clock nets run little (0.8 mm of 49 mm when
+  routed alone): the long horizontal tree runs stay on M4 at default width. Routing the clock
+  nets on M5 to M7 puts them on the rule's M6 and also routes clean alone (`runs/clock-4.rst`),
+  and is not tried with the signal nets yet.
 - The south strip is at 66.2% against 65% at route-9's placement (69.0% at route-8r's end). The
   north port row at x = 200 to 208 um held the ingress input registers and about 300 hold buffers
   in front of them (minimum input delay 0 against the mean clock arrival), where route-8's one
@@ -172,6 +192,7 @@ Open:
 | four-state reset test on a planted netlist fault (`reset-sim-netlist-fault`) | route-8r's netlist | fails on `axi_wvalid` as it should; the clean netlist passes |
 | north and south pins spread evenly over their port rows on M5 tracks | route-9 | hold buffers in the north rows at most 98 per 10 um (route-8 206); global route setup +6.2 ps, hold +5.0 ps |
 | upper clock tree nets on double width and spacing, M4 to M7 | route-9 | 235 rectangle-only violations on M4 and M5 after the search, 722 after the clean-up rounds; to be changed |
+| upper tree rule on M6 and M7 only; clean-up rounds keep clock-tree drivers | clock-4, route-11 | clock nets routed alone: 0 violations (440 at the 7th iteration with M4 to M7); whole route: 2 after the search, extraction setup -17.3 ps, hold -7.6 ps |
 
 ## Size
 
