@@ -60,6 +60,17 @@ rule's double width, but it moves 19 mm of clock wire onto M6, which the signal 
 on route-11's global route, and it was not tried with the signal nets; it is the candidate for the
 run after route-11 if route-11's clock nets stay slow.
 
+Width 1.5 times the minimum
+---------------------------
+
+Route-11's sign-off groups (``route-11.rst``) found that the kit's DRC deck rejects rule wires
+whose width is an even multiple of the minimum across the layer (``M5.W.3``, ``M6.W.3``). A fifth
+variant (``CLOCK_RULE=w15``, three threads, the same database) gives the upper tree nets 1.5 times
+the width and double spacing on M4 to M7: 31,095 violations after the first iteration and 26,801
+after the second, against 9,712 and 2,258 for the double width, so it was stopped there. A width of
+1.5 times does not route; three times the width, or the default width with wider spacing, is
+untried.
+
 Decision
 --------
 

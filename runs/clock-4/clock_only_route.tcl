@@ -7,6 +7,7 @@
 #   CLOCK_RULE   flow   keep the rules of the database
 #                m67    upper rule: double width and spacing on M6 and M7 only
 #                m4567  upper rule: double width and spacing on M4 to M7 (route-9)
+#                w15    upper rule: 1.5 times the width and double spacing on M4 to M7
 #                none   upper tree nets on the default rule
 #   CLOCK_OUT    folder for the reports
 #   CLOCK_LAYERS clock routing layers, M4-M7 as the flow's when unset
@@ -24,12 +25,12 @@ set dbu [$block getDbUnitsPerMicron]
 set out $::env(CLOCK_OUT)
 file mkdir $out
 
-proc rule_layers {layers} {
+proc rule_layers {layers {width_factor 2.0}} {
   set widths {}
   set spacings {}
   foreach layer_name $layers {
     set layer [[ord::get_db_tech] findLayer $layer_name]
-    lappend widths $layer_name [expr {2.0 * [$layer getWidth] / $::dbu}]
+    lappend widths $layer_name [expr {$width_factor * [$layer getWidth] / $::dbu}]
     lappend spacings $layer_name [expr {2.0 * [$layer getSpacing] / $::dbu}]
   }
   return [list $widths $spacings]
@@ -49,6 +50,13 @@ switch $rule {
   m4567 {
     set layers [expr {$rule eq "m67" ? {M6 M7} : {M4 M5 M6 M7}}]
     lassign [rule_layers $layers] widths spacings
+    create_ndr -name test_rule -width $widths -spacing $spacings
+    foreach net $upper_nets {
+      assign_ndr -ndr test_rule -net [$net getName]
+    }
+  }
+  w15 {
+    lassign [rule_layers {M4 M5 M6 M7} 1.5] widths spacings
     create_ndr -name test_rule -width $widths -spacing $spacings
     foreach net $upper_nets {
       assign_ndr -ndr test_rule -net [$net getName]
