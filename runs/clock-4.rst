@@ -68,8 +68,14 @@ whose width is an even multiple of the minimum across the layer (``M5.W.3``, ``M
 variant (``CLOCK_RULE=w15``, three threads, the same database) gives the upper tree nets 1.5 times
 the width and double spacing on M4 to M7: 31,095 violations after the first iteration and 26,801
 after the second, against 9,712 and 2,258 for the double width, so it was stopped there. A width of
-1.5 times does not route; three times the width, or the default width with wider spacing, is
-untried.
+1.5 times does not route alone.
+
+Two more variants ran side by side at the end of the session, with the repair of route-11 on the
+same machine: three times the width and double spacing on M4 to M7 (``w30``): 9,127 and 1,751
+violations after two iterations, the course of the double width, stopped there; the default width
+and double spacing on M4 to M7 (``s20``): 5,100, 284, 74, 3, 3, 0, clean. Of the rules tried, only
+those that keep the default width on M4 and M5 route clean; the spacing rule keeps the upper tree
+nets' coupling down but not their resistance.
 
 Decision
 --------

@@ -8,6 +8,8 @@
 #                m67    upper rule: double width and spacing on M6 and M7 only
 #                m4567  upper rule: double width and spacing on M4 to M7 (route-9)
 #                w15    upper rule: 1.5 times the width and double spacing on M4 to M7
+#                w30    upper rule: three times the width and double spacing on M4 to M7
+#                s20    upper rule: default width and double spacing on M4 to M7
 #                none   upper tree nets on the default rule
 #   CLOCK_OUT    folder for the reports
 #   CLOCK_LAYERS clock routing layers, M4-M7 as the flow's when unset
@@ -55,8 +57,11 @@ switch $rule {
       assign_ndr -ndr test_rule -net [$net getName]
     }
   }
-  w15 {
-    lassign [rule_layers {M4 M5 M6 M7} 1.5] widths spacings
+  w15 -
+  w30 -
+  s20 {
+    set factor [dict get {w15 1.5 w30 3.0 s20 1.0} $rule]
+    lassign [rule_layers {M4 M5 M6 M7} $factor] widths spacings
     create_ndr -name test_rule -width $widths -spacing $spacings
     foreach net $upper_nets {
       assign_ndr -ndr test_rule -net [$net getName]

@@ -135,8 +135,10 @@ predicted ECO size, and the project's own checks, each seen to fail on a planted
 Open:
 - The clock rules' double width: the deck rejects it where a rule wire turns (`M5.W.3`, `M6.W.3`
   on route-11), and signal nets end up closer to the double-width trunk on M5 than the deck allows
-  (four pairs on route-8r after the repair, four on route-11 straight from the router). The rules
-  need a width that is not an even multiple of the minimum, or default width with wider spacing.
+  (four pairs on route-8r after the repair, four on route-11 straight from the router). Routed
+  alone, the upper tree nets at 1.5 or 3 times the width on M4 to M7 do not route clean, and at the
+  default width with double spacing they do (`runs/clock-4.rst`); the trunk rule's width is the
+  same question.
 - Transition: 32 pins at SS on route-8r. The repair now aims at 120 ps. The clock net into the
   branch buffers `clkbuf_6_47__f_clk_trunk_branch_90` to `98` (225 ps) stays: a larger driver
   reaches only 209 ps, splitting it after routing moved whole subtrees (route-8t), and cutting the
