@@ -136,7 +136,8 @@ Repair after routing
 
 The clock round repaired 25 nets and rerouted them with the 262 nets on a rule; its detailed route
 reached 2 violations, again at the SRAM corner, and its clean-up rounds went to 5 and then to more.
-The round had not ended when this record was written, so the repair, the final stage of the repaired
+Its clean-up rounds went 2, 5 and then more, at the same corner; the run was stopped there, in the
+first round's clean-up, at the end of the session. The repair, the final stage of a repaired
 database and its sign-off are not in this run.
 
 Next changes

@@ -65,8 +65,8 @@ extraction, IR and power pass, one port register 62.2 ps off the mean, 50 pins o
 two findings new to this run: the kit's deck rejects rule wires whose width is an even multiple of
 the minimum across the layer (`M5.W.3`, `M6.W.3`, two each), and signal nets sit closer to the
 double-width trunk on M5 than the deck allows (four pairs) without the router reporting them. The
-repair after routing of route-11 started, but its first round was still in its clean-up rounds at
-the SRAM corner when this was written; route-11 has no repaired database and no sign-off. Since
+repair after routing of route-11 started, and was stopped in its first round's clean-up rounds at
+the SRAM corner; route-11 has no repaired database and no sign-off. Since
 route-11 the flow stops the clean-up rounds once a round does not lower the violation count; no
 run has used that yet.
 
