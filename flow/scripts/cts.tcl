@@ -870,12 +870,14 @@ elapsed "port registers"
 
 # TRUNK RULE
 # The trunk from the clk pin to clock_trunk is long and carries every sink's clock, so it routes
-# with double width and spacing on M5 to M7.
+# with double spacing on M4 to M7 at the default width: less coupling, so less delay and noise on
+# it. Route-11's double M5 width broke the kit deck's width rule (M5.W.3: no even multiple of the
+# minimum width) and left four M5 spacing pairs to signal nets that the router did not report.
 set rule_widths {}
 set rule_spacings {}
-foreach layer_name {M5 M6 M7} {
+foreach layer_name {M4 M5 M6 M7} {
   set layer [[ord::get_db_tech] findLayer $layer_name]
-  lappend rule_widths $layer_name [expr {2.0 * [$layer getWidth] / $dbu}]
+  lappend rule_widths $layer_name [expr {1.0 * [$layer getWidth] / $dbu}]
   lappend rule_spacings $layer_name [expr {2.0 * [$layer getSpacing] / $dbu}]
 }
 create_ndr -name clock_trunk_rule -width $rule_widths -spacing $rule_spacings
@@ -890,22 +892,21 @@ while {$net ne "NULL"} {
   }
   set net [[$driver findITerm A] getNet]
 }
-utl::info FLW 50 "$trunk_nets trunk nets take the double width and spacing rule."
+utl::info FLW 50 "$trunk_nets trunk nets take the double spacing rule."
 
 # UPPER TREE RULE
-# Route-8r's net into the branch buffers clkbuf_6_47__f_clk_trunk and its copies ran 225 um at
-# 225 ps at SS once extracted; its wire dominates, so a larger driver reached only 209 ps
-# (runs/clock-3.rst). Every tree net that drives tree buffers or gate copies takes double width and
-# spacing on M6 and M7, the layers of the clock's long runs: half the resistance per um and less
-# coupling. M4 and M5 keep the default width: on route-9 the rule's double width there left 231
-# rectangle-only violations on 40 of the rule's nets after the router's search, and a route of the
-# clock nets alone showed which layers the rule can take (runs/clock-4.rst). The leaf nets keep the
-# default rule.
+# Every tree net that drives tree buffers or gate copies takes double spacing on M4 to M7 at the
+# default width; the leaf nets keep the default rule. Wider wires do not fit: on route-9 double
+# width on M4 and M5 left 231 rectangle-only violations on 40 of the rule's nets, a route of the
+# clock nets alone at 1.5 and 3 times the width left 26,801 and 1,751 violations after two
+# iterations, and on route-11 the double M6 width broke the kit deck's width rule (M6.W.3). The
+# same route at the default width with double spacing on M4 to M7 ended clean (runs/clock-4.rst).
+# The clock nets run mostly on M4 and M5 there, so the spacing covers those layers.
 set rule_widths {}
 set rule_spacings {}
-foreach layer_name {M6 M7} {
+foreach layer_name {M4 M5 M6 M7} {
   set layer [[ord::get_db_tech] findLayer $layer_name]
-  lappend rule_widths $layer_name [expr {2.0 * [$layer getWidth] / $dbu}]
+  lappend rule_widths $layer_name [expr {1.0 * [$layer getWidth] / $dbu}]
   lappend rule_spacings $layer_name [expr {2.0 * [$layer getSpacing] / $dbu}]
 }
 create_ndr -name clock_upper_rule -width $rule_widths -spacing $rule_spacings
@@ -932,7 +933,7 @@ foreach net [$block getNets] {
     incr upper_nets
   }
 }
-utl::info FLW 55 "$upper_nets upper tree nets take the double width and spacing rule on M6 and M7."
+utl::info FLW 55 "$upper_nets upper tree nets take the double spacing rule on M4 to M7."
 
 # SCAN CHAIN ORDER (DR-10)
 source flow/scripts/scan_reorder.tcl

@@ -199,6 +199,53 @@ foreach inst [$block getInsts] {
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
   -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y
 
+# PIN-SIDE CLEARANCE
+# Beside the signal pins of each macro in $pin_clearance_masters, past the halo, a hard placement
+# blockage keeps $pin_clearance um more free of cells over the pin span and $macro_halo_y um beyond
+# it each way, inside the core. These are the vertex SRAMs, whose 523 pins take 46.6 um of their
+# edge (one pin for every 89 nm; the bank SRAMs have one for every 152 nm). On route-11 every
+# violation that the detailed router's clean-up rounds left (2, then 5, then 8) sat at the south
+# corner of the second vertex SRAM's pin edge, where 256 read pins on M4 at 48 nm pitch met a
+# column of read-data cells placed against the halo (runs/route-11.rst).
+set clearances 0
+set core [$block getCoreArea]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $pin_clearance_masters} {
+    continue
+  }
+  set pin_llx ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set rect [$iterm getBBox]
+    if {$pin_llx eq ""} {
+      lassign [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]] pin_llx pin_lly pin_urx pin_ury
+    }
+    set pin_llx [expr {min($pin_llx, [$rect xMin])}]
+    set pin_lly [expr {min($pin_lly, [$rect yMin])}]
+    set pin_urx [expr {max($pin_urx, [$rect xMax])}]
+    set pin_ury [expr {max($pin_ury, [$rect yMax])}]
+  }
+  if {$pin_llx eq ""} {
+    continue
+  }
+  set box [$inst getBBox]
+  set lly [expr {max([$core yMin], $pin_lly - round($macro_halo_y * $dbu)) / double($dbu)}]
+  set ury [expr {min([$core yMax], $pin_ury + round($macro_halo_y * $dbu)) / double($dbu)}]
+  if {[$box xMax] - $pin_urx < $pin_llx - [$box xMin]} {
+    set llx [expr {[$box xMax] / double($dbu) + $macro_halo_x}]
+    set urx [expr {$llx + $pin_clearance}]
+  } else {
+    set urx [expr {[$box xMin] / double($dbu) - $macro_halo_x}]
+    set llx [expr {$urx - $pin_clearance}]
+  }
+  create_blockage -region [list $llx $lly $urx $ury]
+  incr clearances
+  utl::info FLW 7 [format "pin-side clearance of %s: %.2f %.2f %.2f %.2f um" [$inst getName] $llx $lly $urx $ury]
+}
+utl::info FLW 8 "$clearances macros take a pin-side clearance of $pin_clearance um."
+
 # REGIONS AND DENSITY TARGETS
 # The shared logic is T-shaped: the centre column under the ingress pins and the strip south of
 # the vertex row. Channels between pin edges and the rows by the port pins hold the registers that
