@@ -5,6 +5,7 @@ read_db $build/3_pdn.odb
 source flow/scripts/libraries.tcl
 source flow/parasitics.tcl
 source flow/scripts/routing_layers.tcl
+source flow/scripts/legalize.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_SL}
 set start [clock seconds]
 proc elapsed {step} {
@@ -384,6 +385,10 @@ estimate_parasitics -placement
 elapsed "repair_timing"
 
 # DETAILED PLACEMENT
+# Buffers that repair_design put on long wires over the macros go out of the macros first: with
+# the pin-side clearances, some lay farther from a free row than the legalizer looks (DPL-0036 on
+# eight buffers over the vertex SRAM pairs, first run of the clearances).
+move_into_free_rows
 if {[catch {detailed_placement} message]} {
   write_db $build/4_place-failed.odb
   error $message
