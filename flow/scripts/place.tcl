@@ -365,6 +365,48 @@ global_placement -timing_driven -routability_driven -density $place_density
 estimate_parasitics -placement
 elapsed "global placement"
 
+# EVENT AND STATUS COPIES AT THE COUNTERS
+# The register unit copies other units' registered events and status into registers of its own so
+# that the counters and flags start from a register beside them (the register unit's RTL says so).
+# A copy has no logic before it and a carry chain after it, but the placer pulls it towards its
+# source: on the first run of the pin-side clearances u_regs.event_nan_vertex sat at x = 366 um,
+# by the bounds unit, 240 um from its counter, and the global route read setup at SS -84.1 ps on
+# that path after the repair. Each copy goes to the mean position of the cells that it drives; the
+# long wire then lies on the path from register to register.
+set copies 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match {u_regs.event_*} [$inst getName]] && ![string match {u_regs.status_*} [$inst getName]]} {
+    continue
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  set sinks 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    foreach sink [$net getITerms] {
+      if {![$sink isInputSignal]} {
+        continue
+      }
+      set box [[$sink getInst] getBBox]
+      set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+      set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+      incr sinks
+    }
+  }
+  if {$sinks == 0} {
+    continue
+  }
+  set master [$inst getMaster]
+  $inst setLocation [expr {round($sum_x / $sinks - [$master getWidth] / 2.0)}] \
+    [expr {round($sum_y / $sinks - [$master getHeight] / 2.0)}]
+  incr copies
+}
+utl::info FLW 56 "$copies event and status copies of the register unit moved to the cells they drive."
+estimate_parasitics -placement
+
 # The detailed placer takes the floorplan's partial blockages for hard ones, so the density caps
 # end with global placement.
 foreach blockage [[ord::get_db_block] getBlockages] {
