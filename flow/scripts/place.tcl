@@ -371,16 +371,16 @@ elapsed "global placement"
 # A copy has no logic before it and a carry chain after it, but the placer pulls it towards its
 # source: on the first run of the pin-side clearances u_regs.event_nan_vertex sat at x = 366 um,
 # by the bounds unit, 240 um from its counter, and the global route read setup at SS -84.1 ps on
-# that path after the repair. Each copy goes to the mean position of the cells that it drives; the
-# long wire then lies on the path from register to register.
-set copies 0
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![string match {u_regs.event_*} [$inst getName]] && ![string match {u_regs.status_*} [$inst getName]]} {
-    continue
-  }
-  set sum_x 0.0
-  set sum_y 0.0
-  set sinks 0
+# that path after the repair. Each copy goes to the mean position of the logic cells that it
+# drives, found through the buffers and inverters that timing-driven placement put on its output,
+# and those go with it; the long wire then lies on the path from register to register.
+proc is_buffer_or_inverter {inst} {
+  set name [[$inst getMaster] getName]
+  return [expr {[string match {BUF*} $name] || [string match {HB*} $name] || [string match {INV*} $name]}]
+}
+proc driven_cells {inst depth} {
+  set repeaters {}
+  set cells {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {![$iterm isOutputSignal] || $net eq "NULL"} {
@@ -390,21 +390,48 @@ foreach inst [[ord::get_db_block] getInsts] {
       if {![$sink isInputSignal]} {
         continue
       }
-      set box [[$sink getInst] getBBox]
-      set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
-      set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
-      incr sinks
+      set cell [$sink getInst]
+      if {$depth < 4 && [is_buffer_or_inverter $cell]} {
+        lassign [driven_cells $cell [expr {$depth + 1}]] more_repeaters more_cells
+        lappend repeaters $cell {*}$more_repeaters
+        lappend cells {*}$more_cells
+      } else {
+        lappend cells $cell
+      }
     }
   }
-  if {$sinks == 0} {
+  return [list $repeaters $cells]
+}
+set copies 0
+set copy_repeaters 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match {u_regs.event_*} [$inst getName]] && ![string match {u_regs.status_*} [$inst getName]]} {
     continue
   }
-  set master [$inst getMaster]
-  $inst setLocation [expr {round($sum_x / $sinks - [$master getWidth] / 2.0)}] \
-    [expr {round($sum_y / $sinks - [$master getHeight] / 2.0)}]
+  lassign [driven_cells $inst 0] repeaters cells
+  if {[llength $cells] == 0} {
+    continue
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach cell $cells {
+    set box [$cell getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  set x [expr {$sum_x / [llength $cells]}]
+  set y [expr {$sum_y / [llength $cells]}]
+  foreach moved [list $inst {*}$repeaters] {
+    set master [$moved getMaster]
+    $moved setLocation [expr {round($x - [$master getWidth] / 2.0)}] [expr {round($y - [$master getHeight] / 2.0)}]
+  }
   incr copies
+  incr copy_repeaters [llength $repeaters]
+  utl::info FLW 57 [format "%s to (%.1f, %.1f) um with %d buffers and inverters" [$inst getName] \
+    [expr {$x / [[ord::get_db_block] getDbUnitsPerMicron]}] [expr {$y / [[ord::get_db_block] getDbUnitsPerMicron]}] \
+    [llength $repeaters]]
 }
-utl::info FLW 56 "$copies event and status copies of the register unit moved to the cells they drive."
+utl::info FLW 56 "$copies event and status copies of the register unit and $copy_repeaters buffers and inverters after them moved to the cells they drive."
 estimate_parasitics -placement
 
 # The detailed placer takes the floorplan's partial blockages for hard ones, so the density caps
