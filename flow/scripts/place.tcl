@@ -372,8 +372,8 @@ elapsed "global placement"
 # source: on the first run of the pin-side clearances u_regs.event_nan_vertex sat at x = 366 um,
 # by the bounds unit, 240 um from its counter, and the global route read setup at SS -84.1 ps on
 # that path after the repair. Each copy goes to the mean position of the logic cells that it
-# drives, found through the buffers and inverters that timing-driven placement put on its output,
-# and those go with it; the long wire then lies on the path from register to register.
+# drives, found through the buffers and inverters that timing-driven placement put on its output
+# (scan inputs aside: the chains are ordered again after the tree), and those go with it; the long wire then lies on the path from register to register.
 proc is_buffer_or_inverter {inst} {
   set name [[$inst getMaster] getName]
   return [expr {[string match {BUF*} $name] || [string match {HB*} $name] || [string match {INV*} $name]}]
@@ -387,7 +387,7 @@ proc driven_cells {inst depth} {
       continue
     }
     foreach sink [$net getITerms] {
-      if {![$sink isInputSignal]} {
+      if {![$sink isInputSignal] || [[$sink getMTerm] getName] eq "SI"} {
         continue
       }
       set cell [$sink getInst]
