@@ -391,7 +391,7 @@ proc driven_cells {inst depth} {
         continue
       }
       set cell [$sink getInst]
-      if {$depth < 4 && [is_buffer_or_inverter $cell]} {
+      if {$depth < 16 && [is_buffer_or_inverter $cell]} {
         lassign [driven_cells $cell [expr {$depth + 1}]] more_repeaters more_cells
         lappend repeaters $cell {*}$more_repeaters
         lappend cells {*}$more_cells
