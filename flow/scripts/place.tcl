@@ -371,7 +371,8 @@ elapsed "global placement"
 # A copy has no logic before it and a carry chain after it, but the placer pulls it towards its
 # source: on the first run of the pin-side clearances u_regs.event_nan_vertex sat at x = 366 um,
 # by the bounds unit, 240 um from its counter, and the global route read setup at SS -84.1 ps on
-# that path after the repair. Each copy goes to the mean position of the logic cells that it
+# that path after the repair. Synthesis names the copies of the triangle drop count
+# u_regs.count_amount[12] to [14]. Each copy goes to the mean position of the logic cells that it
 # drives, found through the buffers and inverters that timing-driven placement put on its output
 # (scan inputs aside: the chains are ordered again after the tree), and those go with it; the long wire then lies on the path from register to register.
 proc is_buffer_or_inverter {inst} {
@@ -405,7 +406,9 @@ proc driven_cells {inst depth} {
 set copies 0
 set copy_repeaters 0
 foreach inst [[ord::get_db_block] getInsts] {
-  if {![string match {u_regs.event_*} [$inst getName]] && ![string match {u_regs.status_*} [$inst getName]]} {
+  set name [$inst getName]
+  if {![string match {u_regs.event_*} $name] && ![string match {u_regs.status_*} $name] \
+    && ![string match {u_regs.count_amount*} $name]} {
     continue
   }
   lassign [driven_cells $inst 0] repeaters cells
