@@ -84,3 +84,13 @@ The tree stage gives the upper tree nets double width and spacing on M6 and M7 o
 (``flow/scripts/cts.tcl``), and the clean-up rounds of the base flow keep every cell that drives a
 clock net in place (``drives_clock_net`` in ``flow/scripts/route_wires.tcl``). Run route-11 takes
 both through the whole route.
+
+The flow's rules of commit 4efb8dd
+----------------------------------
+
+After route-11 the tree stage gives both clock rules the default width with double spacing, the
+upper tree rule on M4 to M7 (241 nets) and the trunk rule on M4 to M7 (5 nets). A clock-only route
+of that flow's tree-stage database (``CLOCK_RULE=flow``, four threads, ``build/r13/5_cts.odb`` of
+commit 4efb8dd, whose later run was stopped at the global route) ended clean: 4,846, 279, 68, 4,
+4, 0 violations, in about 15 minutes, with 26.1 mm of clock wire on M4, 14.5 mm on M5 and 0.8 mm
+on M6.

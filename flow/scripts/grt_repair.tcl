@@ -46,7 +46,22 @@ proc run_repair_steps {first} {
       stop_repair $index $message
     }
     move_into_free_rows
-    if {[catch {detailed_placement} message]} {
+    # The port registers are FIRM at their pins, and the repair resizes some of them in place.
+    # The legalizer may move them for this call, so that the placement check's padding and
+    # one-site-gap rules hold around them too (route-12's first global route ended with 49 AXI
+    # write-data registers failing the padding check); they are FIRM again afterwards.
+    set firm_cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus PLACED
+        lappend firm_cells $inst
+      }
+    }
+    set failed [catch {detailed_placement} message]
+    foreach inst $firm_cells {
+      $inst setPlacementStatus FIRM
+    }
+    if {$failed} {
       stop_repair $index "legalization: $message"
     }
     if {[catch {route_and_report $::reports/grt_congestion_incremental.rpt -end_incremental} message]} {
