@@ -330,7 +330,10 @@ The vertex SRAMs stand in one row along the north edge as four face-to-face pair
 each side of the centre. In each pair one macro is mirrored and the other R0, so their pin edges
 face each other across one shared channel of 18 um. The channel holds the request registers of
 both slots and the gather unit's first read stage (DR-8). A halo keeps cells off the macros' other
-edges.
+edges. Beside each vertex SRAM's pins a placement blockage keeps 1.5 um more free past the halo
+and the row end caps, over the pin span and 2 um beyond it: the 523 pins take one pin for every
+89 nm of the edge, and run route-11's last routing violations all sat where a column of
+read-data cells stood against the halo at one such pin edge.
 
 The shared logic is T-shaped:
 
@@ -342,7 +345,10 @@ The shared logic is T-shaped:
 - The strip south of the vertex row, 39.3 um deep, holds compaction and the triangle buffers, the
   bus register stages, bounds, and the commit unit and AXI registers over the ``axi_`` pins.
 - The ring node and its synchronizers sit at the west end by the ``ring_`` pins, with the register
-  file.
+  file. The register file's copies of other units' events and status (``u_regs.event_*``,
+  ``u_regs.status_*``) have no logic before them and a counter's carry chain after them, so after
+  global placement the flow moves each to the logic cells that it drives; the placer had left
+  ``u_regs.event_nan_vertex`` beside the bounds unit, 240 um from its counter (run route-12).
 
 The floorplan script sets a density target for each region and reports the density reached at
 placement (DR-8). A capped region is a partial placement blockage during global placement.
@@ -672,10 +678,12 @@ flip-flops, so its enable has a leaf cell's delay less setup than a flip-flop's 
 The enables are timed as clock-gating checks at every corner, and the core-in-reset term that
 opens every gate (DR-5) comes from each unit's own reset copy (F-3).
 
-The trunk, from the ``clk`` pin to ``clock_trunk``, takes a non-default rule of double width and
-spacing on M5 to M7, since its wire is long and shared by every sink. The tree levels above the
-leaf nets take double width and spacing on M4 to M7 if global routing shows no overflow with it,
-and the leaf nets take the default rule. Clock nets route on M4 to M7. The tree is built and balanced on the calibrated
+The trunk, from the ``clk`` pin to ``clock_trunk``, and the tree levels above the leaf nets take
+non-default rules of default width and double spacing on M4 to M7, and the leaf nets take the
+default rule. Double width did not hold: the kit's deck rejects a width that is an even multiple
+of the minimum where a wire turns, signal nets sat closer to the double-width trunk than the deck
+allows without the router reporting them, and 1.5 or 3 times the width did not route (runs
+route-9, route-11, clock-4). Clock nets route on M4 to M7. The tree is built and balanced on the calibrated
 wire values of the flow (see `Parasitic estimates`_), not on the platform's.
 
 Each SRAM's clock pin is taken 50 to 60 ps ahead of its input registers (DR-9). The macros' input
@@ -813,14 +821,15 @@ The clock-tree stage (``flow/scripts/cts.tcl``) does this, in order:
    them, because unbounded moves loaded some leaves with dozens, and a register that ends farther
    from the mean moves back (``cts_port_registers.rpt``). The transition check of step 5 then
    runs again on the leaves that took them.
-8. The nets from the ``clk`` pin to ``clock_trunk`` take a rule of double width and spacing on
-   M5 to M7, and every other tree net that drives tree buffers or gate copies takes one of
-   double width and spacing on M4 to M7 (``clock_upper_rule``): route-8r's net into the branch
-   buffers ``clkbuf_6_47__f_clk_trunk`` ran 225 um at 225 ps at SS once extracted, and its wire,
-   not its driver, set that (run clock-3). On M4 and M5 the double width does not route: run
-   route-9 left 235 violations of the rectangle-only rule there on 40 of these nets after its
-   search. Double width on M6 and M7 alone read setup -55.4 ps at global route (trial
-   route-10) against +6.2 ps, so the rule's layers are not settled.
+8. The nets from the ``clk`` pin to ``clock_trunk`` (``clock_trunk_rule``) and every other tree
+   net that drives tree buffers or gate copies (``clock_upper_rule``) take the default width and
+   double spacing on M4 to M7: less coupling on the long shared nets. Route-8r's net into the
+   branch buffers ``clkbuf_6_47__f_clk_trunk`` ran 225 um at 225 ps at SS once extracted, and its
+   wire, not its driver, set that (run clock-3); the spacing rule does not lower its resistance.
+   Double width failed on every layer tried: on M4 and M5 run route-9 left 235 violations of the
+   rectangle-only rule after its search, on M5 and M6 run route-11's wires broke the deck's width
+   rule (``M5.W.3``, ``M6.W.3``), and 1.5 or 3 times the width did not route the clock nets alone
+   (run clock-4).
 9. The scan chains are formed again (see `Scan`_), the SDC is read again with
    ``::clock_tree_built`` set, and transition (to 110 ps), setup and hold (at FF, with 5 ps of
    margin) are repaired. Cells inside a macro or outside the core are moved to free rows

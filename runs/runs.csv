@@ -58,3 +58,8 @@ route-11,71dd9b5,global route,-6.8,-18.8,7,3.9,0,,,,before repair -140.4 ps setu
 route-11,71dd9b5,detailed route,,,,,,8,,,2 violations after the 24-iteration search (none on a clock net; route-9 235); 8 after three clean-up rounds; all at the south-east corner of the second vertex SRAM
 route-11,71dd9b5,route extraction,-17.3,-182.2,25,-7.6,,8,,,clk_core setup skew 218.0 ps; 50 transition violations; clock pins up to 92.5 ps (route-9 -126.5 and -86.3)
 route-11,71dd9b5,sign-off before repair,-17.3,-263.7,58,-7.6,,7,,,signoff --only layout,decks,timing on the unrepaired routing (build/r12u): routing 7 (SRAM corner; M5 trunk spacing); DRC M5.W.3 and M6.W.3 on double-width rule wires; 50 pins over 150 ps; one port register 62.2 ps; IR pass
+route-12,4efb8dd,global route,-84.1,-388.4,10,4.4,0,,,,stopped run (build/r13) before the copies' move: worst path u_regs.event_nan_vertex at x = 366 um to its counter at x = 126 um; 89 transition violations
+route-12,32ad535,placement,-0.1,-0.1,1,,,,,,pin-side clearance of 1.5 um at the 8 vertex SRAMs; 14 register copies moved to their counters; vertex channels 29.6 to 33.6%; axi_pins 66.5%; south_strip 67.2%
+route-12,32ad535,clock tree,-57.6,-749.3,66,-3.4,,,,,both clock rules at default width with double spacing on M4 to M7 (246 upper and 5 trunk nets); port registers within 45.3 ps; clock pins up to 73.9 ps
+route-12,32ad535,global route,-76.8,-150.4,6,4.7,0,,,,before repair -144.2 ps setup and -27.1 ps hold at FF; worst paths scan_in ports to their chains' first flip-flops; no counter path in the three reported; 71 transition violations; clock pins up to 103.8 ps
+route-12,32ad535,detailed route,,,,,,318,,,search stopped in the 14th of 24 iterations at the end of the session (81848 ... 744 after ten; route-11 222); no report or database written

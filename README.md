@@ -70,6 +70,17 @@ the SRAM corner; route-11 has no repaired database and no sign-off. Since
 route-11 the flow stops the clean-up rounds once a round does not lower the violation count; no
 run has used that yet.
 
+Run route-12 (`runs/route-12.rst`, commit 32ad535, `build/r14`) takes route-11's findings into the
+flow: both clock rules keep the default width with double spacing on M4 to M7 (routed alone they
+are clean, `runs/clock-4.rst`), a 1.5 um placement blockage keeps cells off the vertex SRAMs' pin
+edges, and the register unit's copies of other units' events go to their counters after global
+placement (on a stopped run of the same clearance, `u_regs.event_nan_vertex` sat 240 um from its
+counter and the global route read setup -84.1 ps on that path). Its global route has no overflow,
+hold at FF +4.7 ps, and setup at SS -76.8 ps over 6 endpoints, the worst on paths from scan-in
+ports to the first flip-flop of their chain. Its detailed route converged more slowly than
+route-11's (744 violations after ten iterations against 222) and was stopped unfinished at the end
+of the session, so route-12 has no routed database, extraction or sign-off.
+
 The `eco` revision (`make eco`, `eco/eco.tcl`) ran to GDS only on route-4's older base (run
 eco-dev, `runs/eco-dev.rst`), where it met hold at 10 ps but lost setup to detours of rerouted nets
 and came to 3.71% of instances. On route-8r (run eco-1, `runs/eco-1.rst`) the triage found 17 hold
@@ -133,12 +144,11 @@ predicted ECO size, and the project's own checks, each seen to fail on a planted
 `eco-clock-fault`, `handoff-check-fault`).
 
 Open:
-- The clock rules' double width: the deck rejects it where a rule wire turns (`M5.W.3`, `M6.W.3`
-  on route-11), and signal nets end up closer to the double-width trunk on M5 than the deck allows
-  (four pairs on route-8r after the repair, four on route-11 straight from the router). Routed
-  alone, the upper tree nets at 1.5 or 3 times the width on M4 to M7 do not route clean, and at the
-  default width with double spacing they do (`runs/clock-4.rst`); the trunk rule's width is the
-  same question.
+- The clock rules: double width is gone from the flow (the deck rejected it where a rule wire
+  turns, `M5.W.3` and `M6.W.3` on route-11, and signal nets sat closer to the double-width trunk
+  on M5 than the deck allows). Both rules now take the default width with double spacing on M4 to
+  M7, which routes clean alone; with the signal nets it is untried to the end (route-12 stopped
+  in the search), and no final database has been through DRC with it.
 - Transition: 32 pins at SS on route-8r. The repair now aims at 120 ps. The clock net into the
   branch buffers `clkbuf_6_47__f_clk_trunk_branch_90` to `98` (225 ps) stays: a larger driver
   reaches only 209 ps, splitting it after routing moved whole subtrees (route-8t), and cutting the
@@ -153,12 +163,14 @@ Open:
   122 ps against 50 to 60; timing closes despite it, at the cost of the margin the plan wanted.
 - Routing: route-11's detailed route is not clean; 8 violations stay at the south-east corner of
   the second vertex SRAM (x 118.6 to 120.3 um, y 39.4 to 41.6 um), where read-data cells of two
-  vertex slots sit in a column against the macro's halo. The placement there is to be fixed.
-- The upper tree rule now sits on M6 and M7, where the clock nets run little (0.8 mm of 49 mm when
-  routed alone): the long horizontal tree runs stay on M4 at default width. Routing the clock
-  nets on M5 to M7 puts them on the rule's M6 and also routes clean alone (`runs/clock-4.rst`),
-  and is not tried with the signal nets yet.
-- The south strip is at 66.2% against 65% at route-9's placement (69.0% at route-8r's end). The
+  vertex slots sat in a column against the macro's halo. The flow now keeps 1.5 um more free
+  beside each vertex SRAM's pins; route-12's search, with that clearance and the clock rules'
+  double spacing, converged more slowly (744 after ten iterations against 222) and did not finish,
+  so whether the corner is clean and which change costs the room is not known.
+- Scan-in ports: the scan reorder cuts one west-to-east order into 15 chains, so most chains start
+  far east of their scan-in pin on the west edge; route-12's global route read setup -76.8 ps at SS
+  on `scan_in[9]` to its first flip-flop (a 174 ps slew left on one of its buffers).
+- The south strip is at 67.2% against 65% at route-12's placement (66.2% at route-9's, 69.0% at route-8r's end). The
   north port row at x = 200 to 208 um held the ingress input registers and about 300 hold buffers
   in front of them (minimum input delay 0 against the mean clock arrival), where route-8's one
   short, 19 of route-8t's 20 and all 120 of eco-2's violations lay; route-9's even pin spread
@@ -195,6 +207,7 @@ Open:
 | north and south pins spread evenly over their port rows on M5 tracks | route-9 | hold buffers in the north rows at most 98 per 10 um (route-8 206); global route setup +6.2 ps, hold +5.0 ps |
 | upper clock tree nets on double width and spacing, M4 to M7 | route-9 | 235 rectangle-only violations on M4 and M5 after the search, 722 after the clean-up rounds; to be changed |
 | upper tree rule on M6 and M7 only; clean-up rounds keep clock-tree drivers | clock-4, route-11 | clock nets routed alone: 0 violations (440 at the 7th iteration with M4 to M7); whole route: 2 after the search, extraction setup -17.3 ps, hold -7.6 ps |
+| both clock rules at default width with double spacing on M4 to M7; 1.5 um pin-side clearance at the vertex SRAMs; event copies moved to their counters | clock-4, route-12 | clock nets alone: 0 violations; global route setup -76.8 ps (scan-in paths), hold +4.7 ps, no counter path among the reported (-84.1 ps on one before the move); search not finished (744 after ten iterations) |
 
 ## Size
 
