@@ -870,12 +870,13 @@ elapsed "port registers"
 
 # TRUNK RULE
 # The trunk from the clk pin to clock_trunk is long and carries every sink's clock, so it routes
-# with double spacing on M4 to M7 at the default width: less coupling, so less delay and noise on
+# with double spacing on M5 to M7 at the default width: less coupling, so less delay and noise on
 # it. Route-11's double M5 width broke the kit deck's width rule (M5.W.3: no even multiple of the
 # minimum width) and left four M5 spacing pairs to signal nets that the router did not report.
+# Route-12's spacing on M4 as well came with a slower detailed route (see the upper tree rule).
 set rule_widths {}
 set rule_spacings {}
-foreach layer_name {M4 M5 M6 M7} {
+foreach layer_name {M5 M6 M7} {
   set layer [[ord::get_db_tech] findLayer $layer_name]
   lappend rule_widths $layer_name [expr {1.0 * [$layer getWidth] / $dbu}]
   lappend rule_spacings $layer_name [expr {2.0 * [$layer getSpacing] / $dbu}]
@@ -895,16 +896,19 @@ while {$net ne "NULL"} {
 utl::info FLW 50 "$trunk_nets trunk nets take the double spacing rule."
 
 # UPPER TREE RULE
-# Every tree net that drives tree buffers or gate copies takes double spacing on M4 to M7 at the
-# default width; the leaf nets keep the default rule. Wider wires do not fit: on route-9 double
-# width on M4 and M5 left 231 rectangle-only violations on 40 of the rule's nets, a route of the
-# clock nets alone at 1.5 and 3 times the width left 26,801 and 1,751 violations after two
-# iterations, and on route-11 the double M6 width broke the kit deck's width rule (M6.W.3). The
-# same route at the default width with double spacing on M4 to M7 ended clean (runs/clock-4.rst).
-# The clock nets run mostly on M4 and M5 there, so the spacing covers those layers.
+# Every tree net that drives tree buffers or gate copies takes double spacing on M6 and M7 at the
+# default width; M4 and M5 and the leaf nets keep the default rule. Wider wires do not fit: on
+# route-9 double width on M4 and M5 left 231 rectangle-only violations on 40 of the rule's nets, a
+# route of the clock nets alone at 1.5 and 3 times the width left 26,801 and 1,751 violations after
+# two iterations, and on route-11 the double M6 width broke the kit deck's width rule (M6.W.3).
+# Double spacing on M4 to M7 routed clean with the clock nets alone (runs/clock-4.rst), but with
+# the signal nets (route-12) the detailed route converged far more slowly than route-11's, whose
+# rule left M4 and M5 at the default: 318 violations after thirteen iterations against 51, 6%
+# more wire, and later iterations of 5 to 9 minutes against 1 to 3. M4 is the most used signal
+# layer (61% at route-12's global route) and the clock runs 26 mm on it.
 set rule_widths {}
 set rule_spacings {}
-foreach layer_name {M4 M5 M6 M7} {
+foreach layer_name {M6 M7} {
   set layer [[ord::get_db_tech] findLayer $layer_name]
   lappend rule_widths $layer_name [expr {1.0 * [$layer getWidth] / $dbu}]
   lappend rule_spacings $layer_name [expr {2.0 * [$layer getSpacing] / $dbu}]
@@ -933,7 +937,7 @@ foreach net [$block getNets] {
     incr upper_nets
   }
 }
-utl::info FLW 55 "$upper_nets upper tree nets take the double spacing rule on M4 to M7."
+utl::info FLW 55 "$upper_nets upper tree nets take the double spacing rule on M6 and M7."
 
 # SCAN CHAIN ORDER (DR-10)
 source flow/scripts/scan_reorder.tcl

@@ -79,9 +79,10 @@ for {set chain 0} {$chain < 16} {incr chain} {
 }
 
 # ORDER
-# The flip-flops of a clock domain are ordered by clock gate, then by leaf net, and cut into the
-# domain's chains of equal length: neighbours share a leaf net except where the order moves to the
-# next leaf (mostly a sibling under the same gate) or the next gate. Gates go west to east by the
+# The flip-flops of a clock domain are ordered by clock gate, then by leaf net, and cut into
+# segments that the domain's chains take in turn, so the chains have equal length: neighbours share
+# a leaf net except where the order moves to the next leaf (mostly a sibling under the same gate),
+# the next gate or the next segment. Gates go west to east by the
 # mean place of their flip-flops; a gate's leaves and a leaf's flip-flops follow by nearest
 # neighbour.
 proc flop_xy {inst} {
@@ -130,6 +131,10 @@ for {set chain 0} {$chain < 16} {incr chain} {
   }
 }
 
+# Segments a chain is dealt (see the cut below): with 8 and 15 core chains, a chain's first
+# flip-flop lies in the westmost 15 of 120 segments, and the links between its segments jump about
+# one eighth of the die.
+set scan_segments_per_chain 8
 set scan_links 0
 set scan_shared 0
 array set chain_flops {}
@@ -193,20 +198,23 @@ foreach domain {clk ring_clk} {
       }
     }
   }
-  # cut into the domain's chains by flip-flop count, never inside a unit
+  # Cut into segments of equal flip-flop count, never inside a unit, and deal the segments to the
+  # domain's chains in turn: segment s goes to chain s mod n. Every chain then starts in the
+  # westmost n segments, near the scan-in pins on the west edge, and runs east in
+  # $scan_segments_per_chain pieces. Route-12's one cut per chain started chain 9 about 60% of the
+  # way east, and its global route read setup at SS -76.8 ps from scan_in[9] to that first
+  # flip-flop. Each chain gains segments - 1 links between segments, which join different leaves.
   set total 0
   foreach unit $order {
     incr total [llength $unit]
   }
-  set chain_index 0
+  set segments [expr {[llength $chains] * $scan_segments_per_chain}]
   set taken 0
   foreach unit $order {
-    set chain [lindex $chains $chain_index]
+    set segment [expr {int(double($taken) * $segments / $total)}]
+    set chain [lindex $chains [expr {$segment % [llength $chains]}]]
     lappend chain_flops($chain) {*}$unit
     incr taken [llength $unit]
-    if {$chain_index < [llength $chains] - 1 && $taken >= double($chain_index + 1) * $total / [llength $chains]} {
-      incr chain_index
-    }
   }
 }
 set reordered {}
