@@ -456,6 +456,78 @@ repair_timing -setup -setup_margin 0 -repair_tns 100
 estimate_parasitics -placement
 elapsed "repair_timing"
 
+# PIN-SIDE CLEARANCE
+# Beside the signal pins of each macro in $pin_clearance_masters, past the halo, a hard placement
+# blockage keeps $pin_clearance um more free of cells over the pin span and $macro_halo_y um beyond
+# it each way, inside the core. It is made after global placement, so that only legalization and
+# the later stages see it: made in the floorplan (route-12), it took the routability-driven global
+# placement from 12.2% to 16.4% of cell inflation and 2.3% more wire after placement, and the
+# detailed route from 2,126 violations after four iterations to 5,962 (runs/route-13.rst). It starts past the end caps and taps that tapcell put at the ends of
+# the rows by the halo, since a blockage does not cut rows and the cells must not lie in it. These
+# are the vertex SRAMs, whose 523 pins take 46.6 um of their edge (one pin for every 89 nm; the bank
+# SRAMs have one for every 152 nm). On route-11 every
+# violation that the detailed router's clean-up rounds left (2, then 5, then 8) sat at the south
+# corner of the second vertex SRAM's pin edge, where 256 read pins on M4 at 48 nm pitch met a
+# column of read-data cells placed against the halo (runs/route-11.rst).
+set clearances 0
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set row_end_cells {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "TAPCELL_ASAP7_75t_L"} {
+    lappend row_end_cells [$inst getBBox]
+  }
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $pin_clearance_masters} {
+    continue
+  }
+  set pin_llx ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set rect [$iterm getBBox]
+    if {$pin_llx eq ""} {
+      lassign [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]] pin_llx pin_lly pin_urx pin_ury
+    }
+    set pin_llx [expr {min($pin_llx, [$rect xMin])}]
+    set pin_lly [expr {min($pin_lly, [$rect yMin])}]
+    set pin_urx [expr {max($pin_urx, [$rect xMax])}]
+    set pin_ury [expr {max($pin_ury, [$rect yMax])}]
+  }
+  if {$pin_llx eq ""} {
+    continue
+  }
+  set box [$inst getBBox]
+  set lly_dbu [expr {max([$core yMin], $pin_lly - round($macro_halo_y * $dbu))}]
+  set ury_dbu [expr {min([$core yMax], $pin_ury + round($macro_halo_y * $dbu))}]
+  set east [expr {[$box xMax] - $pin_urx < $pin_llx - [$box xMin]}]
+  set edge [expr {$east ? [$box xMax] + round($macro_halo_x * $dbu) : [$box xMin] - round($macro_halo_x * $dbu)}]
+  set reach [expr {round(($macro_halo_x + $pin_clearance) * $dbu)}]
+  foreach cell $row_end_cells {
+    if {[$cell yMax] <= $lly_dbu || [$cell yMin] >= $ury_dbu} {
+      continue
+    }
+    if {$east && [$cell xMin] < $edge + $reach && [$cell xMax] > $edge} {
+      set edge [expr {max($edge, [$cell xMax])}]
+    }
+    if {!$east && [$cell xMax] > $edge - $reach && [$cell xMin] < $edge} {
+      set edge [expr {min($edge, [$cell xMin])}]
+    }
+  }
+  set clearance [expr {round($pin_clearance * $dbu)}]
+  set llx [expr {($east ? $edge : $edge - $clearance) / double($dbu)}]
+  set urx [expr {($east ? $edge + $clearance : $edge) / double($dbu)}]
+  set lly [expr {$lly_dbu / double($dbu)}]
+  set ury [expr {$ury_dbu / double($dbu)}]
+  create_blockage -region [list $llx $lly $urx $ury]
+  incr clearances
+  utl::info FLW 7 [format "pin-side clearance of %s: %.2f %.2f %.2f %.2f um" [$inst getName] $llx $lly $urx $ury]
+}
+utl::info FLW 8 "$clearances macros take a pin-side clearance of $pin_clearance um."
+
 # DETAILED PLACEMENT
 # Buffers that repair_design put on long wires over the macros go out of the macros first: with
 # the pin-side clearances, some lay farther from a free row than the legalizer looks (DPL-0036 on
