@@ -281,8 +281,12 @@ synchronizer's first stage.
 As built: placement stitches 15 ``clk_core`` chains in horizontal bands (east along the lower
 half of a band, west along the upper half) and chain 15 for ``clk_ring``. After the tree,
 ``flow/scripts/scan_reorder.tcl`` forms the chains again: the flip-flops of a domain are ordered
-by clock gate (west to east), then by leaf net, each by nearest neighbour, and cut into the
-domain's chains by length. A synchronizer's first stage always comes right before its second
+by clock gate (west to east), then by leaf net, each by nearest neighbour, and cut into segments of
+equal length, eight for each chain, which the domain's chains take in turn. Each chain so starts in
+the west eighth of the die, near the ``scan_in`` pins on the west edge, and runs east in eight
+pieces. The functional constraints time ``scan_in`` to each chain's first flip-flop within half a
+period; cut once per chain, the chains started as far as 410 um from their pin, and run route-12's
+global route read -76.8 ps on ``scan_in[9]``. A synchronizer's first stage always comes right before its second
 stage. The result, one line a chain, is ``build/flow/reports/scan_chains.rpt``, which the scan
 flush test reads. The stage log gives the share of chain links whose two flip-flops share a leaf
 net.
@@ -333,7 +337,10 @@ both slots and the gather unit's first read stage (DR-8). A halo keeps cells off
 edges. Beside each vertex SRAM's pins a placement blockage keeps 1.5 um more free past the halo
 and the row end caps, over the pin span and 2 um beyond it: the 523 pins take one pin for every
 89 nm of the edge, and run route-11's last routing violations all sat where a column of
-read-data cells stood against the halo at one such pin edge.
+read-data cells stood against the halo at one such pin edge. The blockage is made after global
+placement, for legalization and the later stages: made with the floorplan (run route-12), global
+placement read it as congestion, inflated the cells by 16.4% instead of 12.2% and placed 2.3% more
+wire, and the detailed route converged far more slowly (run route-13).
 
 The shared logic is T-shaped:
 
@@ -679,8 +686,11 @@ The enables are timed as clock-gating checks at every corner, and the core-in-re
 opens every gate (DR-5) comes from each unit's own reset copy (F-3).
 
 The trunk, from the ``clk`` pin to ``clock_trunk``, and the tree levels above the leaf nets take
-non-default rules of default width and double spacing on M4 to M7, and the leaf nets take the
-default rule. Double width did not hold: the kit's deck rejects a width that is an even multiple
+non-default rules of default width and double spacing, the trunk on M5 to M7 and the upper levels
+on M6 and M7, and the leaf nets take the default rule. Double spacing on M4 to M7 as well routed
+clean with the clock nets alone, but with the signal nets (run route-12) the detailed route
+converged far more slowly than with M4 and M5 left at the default (route-11). Double width did not
+hold: the kit's deck rejects a width that is an even multiple
 of the minimum where a wire turns, signal nets sat closer to the double-width trunk than the deck
 allows without the router reporting them, and 1.5 or 3 times the width did not route (runs
 route-9, route-11, clock-4). Clock nets route on M4 to M7. The tree is built and balanced on the calibrated
@@ -823,7 +833,9 @@ The clock-tree stage (``flow/scripts/cts.tcl``) does this, in order:
    runs again on the leaves that took them.
 8. The nets from the ``clk`` pin to ``clock_trunk`` (``clock_trunk_rule``) and every other tree
    net that drives tree buffers or gate copies (``clock_upper_rule``) take the default width and
-   double spacing on M4 to M7: less coupling on the long shared nets. Route-8r's net into the
+   double spacing, on M5 to M7 and on M6 and M7: less coupling on the long shared nets. M4, the
+   most used signal layer, keeps the default (run route-12 spaced both rules on M4 to M7 and its
+   detailed route converged far more slowly). Route-8r's net into the
    branch buffers ``clkbuf_6_47__f_clk_trunk`` ran 225 um at 225 ps at SS once extracted, and its
    wire, not its driver, set that (run clock-3); the spacing rule does not lower its resistance.
    Double width failed on every layer tried: on M4 and M5 run route-9 left 235 violations of the

@@ -29,7 +29,7 @@ pdn-1,dee0f6b,detailed route,,,,,,,,,route-4's routed database with the new grid
 route-6,814f141,repair after routing,-24.6,-1981.8,237,5.0,,,,,repair on route-4's extraction with fitted estimates for changed nets; figures are the repair's own before routing; detailed route stopped at DRT-1231 on scan-enable pins in every attempt; no routed database
 route-6b,bb0f239,repair after routing,-131.0,-6676.5,428,3.8,,0,90965,14581,repair on route-4's extraction routed to 0 violations after kept wires ending on gcell lines inside their own pins were removed (82 nets; cause of DRT-1231); extraction of the result at SS setup and FF hold; setup worse than route-4 and 167 transition misses
 clock-2,bc010d0,clock tree,-64.5,,1119,-6.2,,,,,upper-level moves and enable trees on route-7's placement; skew 109.8 ps at SS; SRAM advance 23 to 139 ps; not taken into the flow
-ports-2,e92613a,clock tree,-25.1,,107,1.8,,,,,port registers' own input cells fixed beside them in 7 um port rows, on route-7's synthesis; axi_wready -> axi_wdata -112.4 -> +13.3 ps
+ports-2,e92613a,clock tree,-25.1,,107,1.8,,,,,"port registers' own input cells fixed beside them in 7 um port rows, on route-7's synthesis; axi_wready -> axi_wdata -112.4 -> +13.3 ps"
 route-7,7a2305f,placement,0.2,0.0,0,,,,,,calibrated estimates; gather request register; port registers at their pins; new grid
 route-7,7a2305f,clock tree,-192.3,-48194.8,1468,-7.5,,,,,one depth for all flip-flops and no delay buffers; skew 156.1 ps at SS; clock-gate copies' enables on long chains
 route-7,7a2305f,global route,-40.3,-1443.7,99,1.1,0,,,,repair to 20 ps setup margin with SLVT open; 38 transition violations
@@ -45,7 +45,7 @@ route-8t,uncommitted,clock round trial,-119.0,-50346.5,1352,-104.1,,0,,,16 tree 
 route-8t,9fc4b02,clock round,-15.7,-449.0,84,-6.4,,0,,,one leaf driver raised and two clock buffers before early port registers; extracted
 clock-3,uncommitted,clock tree,-43.1,-3567.6,304,-3.3,,,,,nets above the branch buffers cut level by level; the root buffer's net read 265 ps on estimates; not kept
 eco-2,8fb10de,eco,,,,,,120,,,eco script on route-8r with a bounded search and clean-up rounds; 120 violations at the north port row after 24 iterations and one round; stopped
-route-8t,6686deb,repair after routing,6.1,0.0,0,5.1,,34,,,timing round on the clock round's extraction (estimates); route left 20 violations after 24 iterations, 24 after one clean-up round (22 at the north port row) and 34 after two
+route-8t,6686deb,repair after routing,6.1,0.0,0,5.1,,34,,,"timing round on the clock round's extraction (estimates); route left 20 violations after 24 iterations, 24 after one clean-up round (22 at the north port row) and 34 after two"
 route-9,97643ed,placement,-1.6,-2.5,2,,,,,,north and south pins spread evenly over their port rows; ingress_pins 51.0%; axi_pins 67.5%; south_strip 66.2%
 route-9,97643ed,clock tree,-26.4,-1878.1,135,-5.3,,,,,257 upper tree nets on double width and spacing on M4 to M7; 1205 hold buffers spread over the north row; port registers within 31.0 ps
 route-9,97643ed,global route,6.2,0.0,0,5.0,0,,,,no failing endpoint on the estimates; 30 transition violations; clock pins up to 88.7 ps
@@ -57,9 +57,13 @@ route-11,71dd9b5,clock tree,-26.4,-1878.1,135,-5.3,,,,,257 upper tree nets on do
 route-11,71dd9b5,global route,-6.8,-18.8,7,3.9,0,,,,before repair -140.4 ps setup and -39.0 ps hold at FF; 41 transition violations; clock pins up to 95.0 ps
 route-11,71dd9b5,detailed route,,,,,,8,,,2 violations after the 24-iteration search (none on a clock net; route-9 235); 8 after three clean-up rounds; all at the south-east corner of the second vertex SRAM
 route-11,71dd9b5,route extraction,-17.3,-182.2,25,-7.6,,8,,,clk_core setup skew 218.0 ps; 50 transition violations; clock pins up to 92.5 ps (route-9 -126.5 and -86.3)
-route-11,71dd9b5,sign-off before repair,-17.3,-263.7,58,-7.6,,7,,,signoff --only layout,decks,timing on the unrepaired routing (build/r12u): routing 7 (SRAM corner; M5 trunk spacing); DRC M5.W.3 and M6.W.3 on double-width rule wires; 50 pins over 150 ps; one port register 62.2 ps; IR pass
+route-11,71dd9b5,sign-off before repair,-17.3,-263.7,58,-7.6,,7,,,"signoff --only layout,decks,timing on the unrepaired routing (build/r12u): routing 7 (SRAM corner; M5 trunk spacing); DRC M5.W.3 and M6.W.3 on double-width rule wires; 50 pins over 150 ps; one port register 62.2 ps; IR pass"
 route-12,4efb8dd,global route,-84.1,-388.4,10,4.4,0,,,,stopped run (build/r13) before the copies' move: worst path u_regs.event_nan_vertex at x = 366 um to its counter at x = 126 um; 89 transition violations
 route-12,32ad535,placement,-0.1,-0.1,1,,,,,,pin-side clearance of 1.5 um at the 8 vertex SRAMs; 14 register copies moved to their counters; vertex channels 29.6 to 33.6%; axi_pins 66.5%; south_strip 67.2%
 route-12,32ad535,clock tree,-57.6,-749.3,66,-3.4,,,,,both clock rules at default width with double spacing on M4 to M7 (246 upper and 5 trunk nets); port registers within 45.3 ps; clock pins up to 73.9 ps
 route-12,32ad535,global route,-76.8,-150.4,6,4.7,0,,,,before repair -144.2 ps setup and -27.1 ps hold at FF; worst paths scan_in ports to their chains' first flip-flops; no counter path in the three reported; 71 transition violations; clock pins up to 103.8 ps
 route-12,32ad535,detailed route,,,,,,318,,,search stopped in the 14th of 24 iterations at the end of the session (81848 ... 744 after ten; route-11 222); no report or database written
+route-13,fa47bcd,clock tree,-57.6,-742.7,63,-3.4,,,,,route-12's placement; upper tree rule spacing on M6 and M7 only and trunk rule on M5 to M7; scan chains of eight segments each; port registers within 45.3 ps; clock pins up to 73.9 ps
+route-13,fa47bcd,global route,-34.4,-1301.5,117,-1.1,0,,,,worst paths axi_wready into the AXI write-data registers' enables; scan_in paths at +57.4 ps or more on placement estimates (route-12 -20.0); 707 hold buffers; 131 transition violations; clock pins up to 121.9 ps
+route-13,fa47bcd,detailed route,,,,,,2015,,,search stopped in the 8th iteration (80232 ... 6279 after four; route-11 2126): the same course as route-12 without the M4 and M5 spacing; no database
+p16,fa47bcd,placement,,,,,,,,,diagnostic placement without the pin-side clearance (floorplan settings copied outside the repository): global placement inflation 12.24% and weighted congestion 1.2150 as route-11 (route-12 16.36% and 1.2477); 909004 um after detailed placement (route-12 925856)
