@@ -84,7 +84,6 @@ Next changes
 ------------
 
 Route-14: the clearance after global placement, with this run's rules and scan order. The
-global-route repair's 707 hold buffers (226 on route-12) come with more hold misses before the
-repair (495 endpoints at FF, worst -54.6 ps, against 150 and -27.1 ps), between vertex slots;
-the clock nets route differently without the spacing on M4 and M5, and the reason is not yet
-read from the paths.
+global-route repair put in 707 hold buffers (route-12 226, route-11 1,389) for more hold misses
+before the repair than route-12's (495 endpoints at FF, worst -54.6 ps between vertex slots,
+against 150 and -27.1 ps); why they moved between these two runs is not read from the paths.
