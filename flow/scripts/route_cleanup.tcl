@@ -19,10 +19,22 @@ set rounds 3
 file copy -force $reports/drt_violations.rpt $reports/drt_violations_search.rpt
 route_cleanup_rounds $block $reports/drt_violations.rpt $rounds drives_clock_net
 set found [violation_nets $block $reports/drt_violations.rpt]
-if {[dict get $found violations] > 0} {
-  utl::warn FLW 62 "[dict get $found violations] routing violations remain after $rounds clean-up rounds\
- ($reports/drt_violations.rpt)."
+# The rounds keep the routing of the last one they ran. When that leaves more violations than the
+# search did, the search's routing is the better one and goes on instead. On route-11 the rounds
+# went from the search's 2 violations to 2, 5 and 8 at one SRAM corner, and the flow kept the 8.
+set searched [violation_nets $block $reports/drt_violations_search.rpt]
+if {[dict get $found violations] > [dict get $searched violations]} {
+  utl::warn FLW 68 "the clean-up rounds left [dict get $found violations] routing violations against the\
+ search's [dict get $searched violations]; the search's routing goes on ($reports/drt_violations.rpt)."
+  file copy -force $reports/drt_violations.rpt $reports/drt_violations_rounds.rpt
+  file copy -force $reports/drt_violations_search.rpt $reports/drt_violations.rpt
+  file copy -force $build/6_route-search.odb $build/6_route.odb
 } else {
-  utl::info FLW 63 "no routing violations remain."
+  if {[dict get $found violations] > 0} {
+    utl::warn FLW 62 "[dict get $found violations] routing violations remain after $rounds clean-up rounds\
+ ($reports/drt_violations.rpt)."
+  } else {
+    utl::info FLW 63 "no routing violations remain."
+  }
+  write_db $build/6_route.odb
 }
-write_db $build/6_route.odb
