@@ -81,6 +81,26 @@ ports to the first flip-flop of their chain. Its detailed route converged more s
 route-11's (744 violations after ten iterations against 222) and was stopped unfinished at the end
 of the session, so route-12 has no routed database, extraction or sign-off.
 
+Run route-13 (`runs/route-13.rst`, commit fa47bcd, `build/r15`, on route-12's placement) took the
+clock rules' spacing off M4 (and M5 for the upper levels) and cut the scan chains into eight
+segments each, so that every chain starts near its `scan_in` pin (worst `scan_in` path on placement
+estimates +57.4 ps against route-12's -20.0). Its search ran route-12's slow course all the same
+(6,279 violations after four iterations against route-11's 2,126) and was stopped: the cause lay in
+the placement. The pin-side clearance, made as a blockage in the floorplan, was counted by global
+placement, whose routability passes inflated the cells by 16.4% instead of 12.2% and placed 2.3%
+more wire; a placement without it matched route-11's exactly. The flow now makes the clearance
+after global placement (commit 6b4d523).
+
+Run route-14 (`runs/route-14.rst`) is `make signoff` from a fresh clone of commit 352d40b with an
+empty build folder, the release run of that flow. Its global route read setup +6.6 ps at SS and
+hold +5.0 ps at FF with no failing endpoint and no overflow, and its detailed search converged as
+route-11's did (91 violations after twelve iterations against 128) and ended with 16, 14 of them
+at one vertex SRAM corner; its first clean-up round left 11. At the end of this record it was in
+its second clean-up round, with the repair after routing, final database, GDS, both sign-offs, the
+eco revision and the hand-off views still to run, so it has no sign-off yet. The flow changed
+after it started (commit 87112a9, the clean-up rounds' fallback), so a finished release run is of
+a later commit.
+
 The `eco` revision (`make eco`, `eco/eco.tcl`) ran to GDS only on route-4's older base (run
 eco-dev, `runs/eco-dev.rst`), where it met hold at 10 ps but lost setup to detours of rerouted nets
 and came to 3.71% of instances. On route-8r (run eco-1, `runs/eco-1.rst`) the triage found 17 hold
@@ -146,9 +166,9 @@ predicted ECO size, and the project's own checks, each seen to fail on a planted
 Open:
 - The clock rules: double width is gone from the flow (the deck rejected it where a rule wire
   turns, `M5.W.3` and `M6.W.3` on route-11, and signal nets sat closer to the double-width trunk
-  on M5 than the deck allows). Both rules now take the default width with double spacing on M4 to
-  M7, which routes clean alone; with the signal nets it is untried to the end (route-12 stopped
-  in the search), and no final database has been through DRC with it.
+  on M5 than the deck allows). Both rules now take the default width with double spacing, the
+  trunk on M5 to M7 and the upper levels on M6 and M7; route-14's search routed them with no
+  violation on a clock net, and no final database has been through DRC with them yet.
 - Transition: 32 pins at SS on route-8r. The repair now aims at 120 ps. The clock net into the
   branch buffers `clkbuf_6_47__f_clk_trunk_branch_90` to `98` (225 ps) stays: a larger driver
   reaches only 209 ps, splitting it after routing moved whole subtrees (route-8t), and cutting the
@@ -161,16 +181,19 @@ Open:
   registers; no sign-off has seen either yet.
 - The clock tree spreads 142 ps at SS against the plan's 60, and the SRAM clocks lead by 54 to
   122 ps against 50 to 60; timing closes despite it, at the cost of the margin the plan wanted.
-- Routing: route-11's detailed route is not clean; 8 violations stay at the south-east corner of
-  the second vertex SRAM (x 118.6 to 120.3 um, y 39.4 to 41.6 um), where read-data cells of two
-  vertex slots sat in a column against the macro's halo. The flow now keeps 1.5 um more free
-  beside each vertex SRAM's pins; route-12's search, with that clearance and the clock rules'
-  double spacing, converged more slowly (744 after ten iterations against 222) and did not finish,
-  so whether the corner is clean and which change costs the room is not known.
-- Scan-in ports: the scan reorder cuts one west-to-east order into 15 chains, so most chains start
-  far east of their scan-in pin on the west edge; route-12's global route read setup -76.8 ps at SS
-  on `scan_in[9]` to its first flip-flop (a 174 ps slew left on one of its buffers).
-- The south strip is at 67.2% against 65% at route-12's placement (66.2% at route-9's, 69.0% at route-8r's end). The
+- Routing: no detailed route of the current flow is clean. Route-14's search left 16
+  violations, 14 of them at the south end of the sixth vertex SRAM's pin edge (x 320.0 to 323.4
+  um, y 39.1 to 43.2 um), the mirror image of route-11's spot at the third vertex SRAM: the read
+  pins at the bottom of the edge escape into the tracks that the neighbouring slots' read data
+  take past the corner, and the 1.5 um pin-side clearance, which keeps cells away, does not
+  reach wires. Its first clean-up round left 11. Steering the passing read data off the corner at
+  the global route is the next change; the clean-up rounds now keep the search's routing when
+  they end worse (route-11 kept 8 where the search left 2).
+- Scan-in ports: closed on estimates. The chains are now dealt eight segments each, so every chain
+  starts in the west eighth near its pin; the worst `scan_in` path on placement estimates went
+  from -20.0 ps (route-12) to +57.4 ps (route-13), and route-14's global route has no failing
+  endpoint. No extraction has measured it yet.
+- The south strip is at 66.3% against 65% at route-14's placement (67.2% at route-12's, 66.2% at route-9's, 69.0% at route-8r's end); axi_pins 67.5% against 60%. The
   north port row at x = 200 to 208 um held the ingress input registers and about 300 hold buffers
   in front of them (minimum input delay 0 against the mean clock arrival), where route-8's one
   short, 19 of route-8t's 20 and all 120 of eco-2's violations lay; route-9's even pin spread
@@ -208,6 +231,8 @@ Open:
 | upper clock tree nets on double width and spacing, M4 to M7 | route-9 | 235 rectangle-only violations on M4 and M5 after the search, 722 after the clean-up rounds; to be changed |
 | upper tree rule on M6 and M7 only; clean-up rounds keep clock-tree drivers | clock-4, route-11 | clock nets routed alone: 0 violations (440 at the 7th iteration with M4 to M7); whole route: 2 after the search, extraction setup -17.3 ps, hold -7.6 ps |
 | both clock rules at default width with double spacing on M4 to M7; 1.5 um pin-side clearance at the vertex SRAMs; event copies moved to their counters | clock-4, route-12 | clock nets alone: 0 violations; global route setup -76.8 ps (scan-in paths), hold +4.7 ps, no counter path among the reported (-84.1 ps on one before the move); search not finished (744 after ten iterations) |
+| clock rule spacing on M6 and M7 (trunk M5 to M7); scan chains of eight segments each | route-13 | worst `scan_in` path +57.4 ps on placement estimates (-20.0); search as slow as route-12's (6,279 after four iterations): the cause was the placement |
+| pin-side clearance made after global placement | p16, route-14 | global placement as route-11's (inflation 12.2% against 16.4%); global route setup +6.6 ps, hold +5.0 ps, no failing endpoint; search 16 violations, 14 at one SRAM corner |
 
 ## Size
 
