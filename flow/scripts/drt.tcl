@@ -16,6 +16,8 @@ proc elapsed {step} {
 # The router's own search is bounded: route-4 reached 5 violations at its 11th iteration and none
 # soon after, while route-7 spent its 21st to 46th iterations (over two hours) on the last six, each
 # stubborn-tile pass growing its boxes over the whole die. route_cleanup.tcl takes what is left.
-detailed_route -output_drc $reports/drt_violations.rpt -droute_end_iter 24 -verbose 1
+# The router writes its violation report every fourth iteration too, so that a search stopped on
+# the way shows where it stood (route-12's, stopped after thirteen iterations, showed nothing).
+detailed_route -output_drc $reports/drt_violations.rpt -drc_report_iter_step 4 -droute_end_iter 24 -verbose 1
 elapsed "detailed route"
 write_db $build/6_route-search.odb
