@@ -67,3 +67,23 @@ escape into the same tracks that the neighbouring slots' read data take past the
 The clean-up rounds keep the routing of the last round they run. On route-11 that kept 8 violations
 where the search had left 2; the flow now keeps the search's routing when the rounds end worse
 (commit 87112a9, after this run started, so route-14 does not have it).
+
+Tried on the way
+----------------
+
+A global-route capacity cut of half on M2 to M6 over 6.5 x 6 um at the south end of each vertex
+SRAM's pin edge (``set_global_routing_region_adjustment``, commit aa105d2), run on this run's
+tree-stage database (``build/r17``), made the router's first congestion report read 5,478,406 of
+resource on M2 (633,271 without it), 5,239,060 on M3 and 2,298,047 on M4, with no overflow. The
+command did not cut capacity where asked but changed the whole layers' counts, so the run was
+stopped after its global route and the change taken back (commit 93b755a).
+
+Next changes
+------------
+
+- The SRAM corners: keep the passing read data of the neighbouring slots off the south end of the
+  pin edges by other means than the region adjustment (a routing obstruction on the upper layers
+  over the macro's corner, or the read-data consumers placed so that the buses do not pass the
+  corner), and judge it on a search's report at its fourth and eighth iterations, which the flow
+  now writes (commit 43bd709).
+- The clean-up rounds fall back to the search's routing when they end worse (commit 87112a9).
