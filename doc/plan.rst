@@ -84,7 +84,7 @@ Units and pipeline
      - ``mow_vertex_slot``
      - ``rtl/mow_vertex_slot.sv``
      - one 64 x 256 SRAM with its request registers; the gather unit's first read-bus stage,
-       placed beside the slot, registers the read data
+       one for each SRAM pair, placed in the pair's channel, selects and registers the read data
    * - ``u_tbank[0..1]``
      - ``mow_triangle_bank``
      - ``rtl/mow_triangle_bank.sv``
@@ -391,10 +391,15 @@ includes a vertical run of about 25 um:
 
 - The write stage of each side sits under the inner channel, about 90 um from the root and at most
   about 115 um from the outer channel.
-- The read stages sit near x = 98 and 148 um (and mirrored), giving hops of about 75, 50 and 70 um
-  from the outer channel to the centre.
+- The first read stage of each SRAM pair sits in the pair's channel and selects between its two
+  slots, so no slot's read data leaves its channel; the second stage of each side selects between
+  the side's two pairs in the strip, near x = 98 um (and mirrored), giving hops of about 55 um
+  from the outer channel, 30 um from the inner one and 125 um to the centre. One four-way first
+  stage for both channels of a side (up to commit 36c025c) let placement split its select cells
+  between the channels, so the two pairs' read data crossed each other's channel mouths, where
+  run route-14's detailed route left 14 of its 16 violations.
 
-So no register-to-register path crosses more than about 120 um.
+So no register-to-register path crosses more than about 125 um.
 
 The pins sit by edge (Bodhran-MOW implementation requirements, Implementation item 8):
 

@@ -244,8 +244,8 @@ module mow_gather (
   logic [1:0]   side_valid;
   logic [255:0] side_data [0:1];
   logic [3:0]   side_select [0:1];
-  logic [1:0]   far_valid;
-  logic [255:0] far_data [0:1];
+  logic [1:0]   pair_valid [0:1];
+  logic [511:0] pair_data [0:1];
   logic [5:0]   side_addr [0:1];
 
   for (genvar side = 0; side < 2; side++) begin : g_side
@@ -264,24 +264,32 @@ module mow_gather (
       assign rd_addr[6*(4*side+s) +: 6] = side_addr[side];
     end
 
-    mow_read_stage #(
-      .INPUTS (4)
-    ) u_far (
-      .clk        (clk),
-      .rst_core_n (rst_core_n),
-      .in_valid   (side_select[side]),
-      .in_data    (rd_data[1024*side +: 1024]),
-      .out_valid  (far_valid[side]),
-      .out_data   (far_data[side])
-    );
+    // The first stage of each SRAM pair sits in the pair's channel and selects between its two
+    // slots, so no slot's read data leaves its channel. With one four-way first stage for the
+    // two channels of a side, run route-14 placed its select cells in both channels, and the read
+    // data of the two pairs crossed each other's channel mouths; 14 of the 16 violations left by
+    // its detailed search lay at one such mouth, where the passing read data met the pin escapes
+    // of the SRAM's lowest read pins.
+    for (genvar pair = 0; pair < 2; pair++) begin : g_pair
+      mow_read_stage #(
+        .INPUTS (2)
+      ) u_pair (
+        .clk        (clk),
+        .rst_core_n (rst_core_n),
+        .in_valid   (side_select[side][2*pair +: 2]),
+        .in_data    (rd_data[1024*side + 512*pair +: 512]),
+        .out_valid  (pair_valid[side][pair]),
+        .out_data   (pair_data[side][256*pair +: 256])
+      );
+    end
 
     mow_read_stage #(
-      .INPUTS (1)
+      .INPUTS (2)
     ) u_near (
       .clk        (clk),
       .rst_core_n (rst_core_n),
-      .in_valid   (far_valid[side]),
-      .in_data    (far_data[side]),
+      .in_valid   (pair_valid[side]),
+      .in_data    (pair_data[side]),
       .out_valid  (side_valid[side]),
       .out_data   (side_data[side])
     );
@@ -294,7 +302,7 @@ module mow_gather (
 
   // OUTPUT FIFO
   // Eight entries cover the seven cycles from issue to FIFO write, so reads
-  // go at full rate while gv_ready stays high. The far stage's valid announces
+  // go at full rate while gv_ready stays high. The pair stages' valids announce
   // each fill a cycle ahead, so the FIFO registers its write enables.
   mow_gather_fifo #(
     .DEPTH_LOG2 (3)
@@ -304,7 +312,7 @@ module mow_gather (
     .reserve_ready (reserve_ready),
     .reserve_valid (issue),
     .reserve_last  (last),
-    .fill_next     (|far_valid),
+    .fill_next     (|{pair_valid[1], pair_valid[0]}),
     .fill_data     (fill_data),
     .out_valid     (gv_valid),
     .out_data      (gv_data),

@@ -45,8 +45,8 @@ Stages
    * - detailed route, clean-up rounds
      - round 1 about 45 minutes
      - round 1: 3 cells padded, 32 named nets and 81 nets ending in a pin rerouted; 1,188 violations
-       after its first iteration, 48 to 54 in the middle, 11 at its end; round 2 running at the end
-       of the session
+       after its first iteration, 48 to 54 in the middle, 11 at its end; round 2 left 15, so the
+       rounds stopped there and the flow went on with 15 (this commit's flow)
 
 Detailed route
 --------------
@@ -81,9 +81,13 @@ stopped after its global route and the change taken back (commit 93b755a).
 Next changes
 ------------
 
-- The SRAM corners: keep the passing read data of the neighbouring slots off the south end of the
-  pin edges by other means than the region adjustment (a routing obstruction on the upper layers
-  over the macro's corner, or the read-data consumers placed so that the buses do not pass the
-  corner), and judge it on a search's report at its fourth and eighth iterations, which the flow
-  now writes (commit 43bd709).
+- The SRAM corners. The nets at the sixth SRAM's corner run from the SRAMs of slots 6 and 7
+  (x = 355.8 and 407.0 um) to select cells at x = 319.4 um, in the channel of slots 4 and 5, and
+  from slot 5's SRAM to select cells at x = 391.7 um, in the channel of slots 6 and 7: the gather
+  unit's first read stage took all four slots of a side, and placement split its select cells
+  between the two channels, so the two pairs' read data crossed each other's channel mouths. The
+  stage is now one per SRAM pair (RTL change after freeze, ``rtl/mow_gather.sv``), so each
+  channel selects its own pair and only the pair's registered result leaves it. To be judged on a
+  search's report at its fourth and eighth iterations, which the flow now writes (commit
+  43bd709).
 - The clean-up rounds fall back to the search's routing when they end worse (commit 87112a9).

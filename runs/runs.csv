@@ -70,4 +70,4 @@ p16,fa47bcd,placement,,,,,,,,,diagnostic placement without the pin-side clearanc
 route-14,352d40b,placement,-1.6,-2.5,2,,,,,,make signoff from a fresh clone; pin-side clearance made after global placement: inflation 12.24% and weighted congestion 1.2150 as route-11; south_strip 66.3%; axi_pins 67.5%
 route-14,352d40b,clock tree,-27.5,-1997.8,149,-3.5,,,,,port registers within 32.1 ps; clock pins up to 73.8 ps; 5 trunk and 255 upper tree nets on their rules; 1365 hold buffers
 route-14,352d40b,global route,6.6,0.0,0,5.0,0,,,,before repair -89.0 ps setup and -24.7 ps hold at FF; 68 transition violations; clock pins up to 84.9 ps; 1129 hold buffers
-route-14,352d40b,detailed route,,,,,,16,,,search of 24 iterations (91 after twelve; route-11 128); 14 of 16 at the south end of the sixth vertex SRAM's pin edge; first clean-up round left 11
+route-14,352d40b,detailed route,,,,,,16,,,search of 24 iterations (91 after twelve; route-11 128); 14 of 16 at the south end of the sixth vertex SRAM's pin edge; clean-up rounds left 11 then 15

@@ -95,8 +95,8 @@ Run route-14 (`runs/route-14.rst`) is `make signoff` from a fresh clone of commi
 empty build folder, the release run of that flow. Its global route read setup +6.6 ps at SS and
 hold +5.0 ps at FF with no failing endpoint and no overflow, and its detailed search converged as
 route-11's did (91 violations after twelve iterations against 128) and ended with 16, 14 of them
-at one vertex SRAM corner; its first clean-up round left 11. At the end of this record it was in
-its second clean-up round, with the repair after routing, final database, GDS, both sign-offs, the
+at one vertex SRAM corner; its clean-up rounds left 11, then 15. At the end of this record it was
+in the repair after routing, with the repair after routing, final database, GDS, both sign-offs, the
 eco revision and the hand-off views still to run, so it has no sign-off yet. The flow changed
 after it started (commit 87112a9, the clean-up rounds' fallback), so a finished release run is of
 a later commit.
@@ -110,8 +110,12 @@ nearly all in the north port row at x = 200 to 208 um, and a clean-up round did 
 `make signoff` has not run from a clean checkout, so neither revision has hand-off views from one
 build, and release 1.0 is not made.
 
-**RTL freeze** is declared at commit 3e93165. One change followed, named by its report: the
-gather request register (commit 6107f5c, design review A-1). A later RTL change needs a reason
+**RTL freeze** is declared at commit 3e93165. Two changes followed, each named by its report: the
+gather request register (commit 6107f5c, design review A-1), and the gather unit's first read
+stage split into one stage per SRAM pair, placed in the pair's channel, so that no slot's read data
+crosses the other pair's channel mouth (route-14's search report: 14 of its 16 violations at one
+such mouth; `make function` after it: 16 of 16 bench items, 97 cycles per meshlet, 100% lines,
+99.71% branches, mutants 29 of 30 and 19 of 20 control, as before; `make reset-sim` passes). A later RTL change needs a reason
 from a report, a review or a failing test, named in its commit.
 
 Bodhran-MOW is one flat level with no hardened block inside it, so flat timing across a hierarchy,
@@ -186,9 +190,11 @@ Open:
   um, y 39.1 to 43.2 um), the mirror image of route-11's spot at the third vertex SRAM: the read
   pins at the bottom of the edge escape into the tracks that the neighbouring slots' read data
   take past the corner, and the 1.5 um pin-side clearance, which keeps cells away, does not
-  reach wires. Its first clean-up round left 11. Steering the passing read data off the corner at
-  the global route is the next change; the clean-up rounds now keep the search's routing when
-  they end worse (route-11 kept 8 where the search left 2).
+  reach wires. Its clean-up rounds went 16, 11, 15. The crossing read data came from the gather
+  unit's four-way first read stage, whose select cells placement split between the two channels
+  of a side; that stage is now one per SRAM pair, in the pair's channel (RTL change after freeze,
+  not yet routed). The clean-up rounds now keep the search's routing when they end worse
+  (route-11 kept 8 where the search left 2).
 - Scan-in ports: closed on estimates. The chains are now dealt eight segments each, so every chain
   starts in the west eighth near its pin; the worst `scan_in` path on placement estimates went
   from -20.0 ps (route-12) to +57.4 ps (route-13), and route-14's global route has no failing
