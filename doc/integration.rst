@@ -283,7 +283,8 @@ Hand-off views
 
 The ring map is checked against the RTL by the testbench, whose ``ring_access`` run takes every
 address, access type and reset value from the map. The scan chains are 15 ``clk_core`` chains of
-1,353 or 1,354 flip-flops and one ``clk_ring`` chain of 134 on route-7. The chain order of a build
+1,387 or 1,388 flip-flops and one ``clk_ring`` chain of 134 at the placement of commit 0dcb7c2
+(``build/r18``; 1,353 or 1,354 before the gather unit's read stage was split per SRAM pair). The chain order of a build
 is written to ``build/flow/reports/scan_chains.rpt``, which is not among the views.
 
 Figures

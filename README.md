@@ -99,7 +99,10 @@ at one vertex SRAM corner; its clean-up rounds left 11, then 15. At the end of t
 in the repair after routing, with the repair after routing, final database, GDS, both sign-offs, the
 eco revision and the hand-off views still to run, so it has no sign-off yet. The flow changed
 after it started (commit 87112a9, the clean-up rounds' fallback), so a finished release run is of
-a later commit.
+a later commit. Run route-15 is `make signoff` from a fresh clone of commit 0dcb7c2 (the read
+stage per SRAM pair), started at the end of this record; its placement run beforehand
+(`build/r18`, `make place`) read setup +3.5 ps with no failing endpoint and 838,125 um of wire
+against route-14's 909,951.
 
 The `eco` revision (`make eco`, `eco/eco.tcl`) ran to GDS only on route-4's older base (run
 eco-dev, `runs/eco-dev.rst`), where it met hold at 10 ps but lost setup to detours of rerouted nets
