@@ -47,6 +47,17 @@ Stages
      - round 1: 3 cells padded, 32 named nets and 81 nets ending in a pin rerouted; 1,188 violations
        after its first iteration, 48 to 54 in the middle, 11 at its end; round 2 left 15, so the
        rounds stopped there and the flow went on with 15 (this commit's flow)
+   * - extraction of the routing
+     - 
+     - setup at SS -14.5 ps over 12 endpoints (``u_regs.access_data[1]`` to itself), hold at FF
+       -7.2 ps over 22 (worst ``scan_in[8]`` to its chain's first flip-flop, now near the pin),
+       47 transition misses, clock pins up to 78.3 ps (``route-14/route_extracted_metrics.rpt``;
+       route-11 before its repair: -17.3 and -7.6 ps)
+   * - repair, clock round
+     - running at the end of the session
+     - 1 leaf driver raised, 5 gate copies at their largest size; port registers: no clock buffer
+       added, worst offset from the mean 57.9 ps before and after (sign-off allows 47.15); the
+       round's detailed route of its 259 rule nets and 24 others left 4 violations after 2,056 s
 
 Detailed route
 --------------

@@ -71,3 +71,4 @@ route-14,352d40b,placement,-1.6,-2.5,2,,,,,,make signoff from a fresh clone; pin
 route-14,352d40b,clock tree,-27.5,-1997.8,149,-3.5,,,,,port registers within 32.1 ps; clock pins up to 73.8 ps; 5 trunk and 255 upper tree nets on their rules; 1365 hold buffers
 route-14,352d40b,global route,6.6,0.0,0,5.0,0,,,,before repair -89.0 ps setup and -24.7 ps hold at FF; 68 transition violations; clock pins up to 84.9 ps; 1129 hold buffers
 route-14,352d40b,detailed route,,,,,,16,,,search of 24 iterations (91 after twelve; route-11 128); 14 of 16 at the south end of the sixth vertex SRAM's pin edge; clean-up rounds left 11 then 15
+route-14,352d40b,extraction before repair,-14.5,-60.9,12,-7.2,,15,,,worst hold scan_in[8] to its chain's first flip-flop near the pin; 47 transition violations; clock pins up to 78.3 ps
