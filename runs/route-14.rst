@@ -56,7 +56,9 @@ Stages
    * - repair, clock round
      - running at the end of the session
      - 1 leaf driver raised, 5 gate copies at their largest size; port registers: no clock buffer
-       added, worst offset from the mean 57.9 ps before and after (sign-off allows 47.15); the
+       added, worst offset from the mean 57.9 ps before and after (sign-off allows 47.15): the round
+       only puts clock buffers before early registers and takes one back when it makes the offset
+       worse, so this register is either late or was made worse; the
        round's detailed route of its 259 rule nets and 24 others left 4 violations after 2,056 s
 
 Detailed route
