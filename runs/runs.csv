@@ -72,3 +72,6 @@ route-14,352d40b,clock tree,-27.5,-1997.8,149,-3.5,,,,,port registers within 32.
 route-14,352d40b,global route,6.6,0.0,0,5.0,0,,,,before repair -89.0 ps setup and -24.7 ps hold at FF; 68 transition violations; clock pins up to 84.9 ps; 1129 hold buffers
 route-14,352d40b,detailed route,,,,,,16,,,search of 24 iterations (91 after twelve; route-11 128); 14 of 16 at the south end of the sixth vertex SRAM's pin edge; clean-up rounds left 11 then 15
 route-14,352d40b,extraction before repair,-14.5,-60.9,12,-7.2,,15,,,worst hold scan_in[8] to its chain's first flip-flop near the pin; 47 transition violations; clock pins up to 78.3 ps
+route-15,0dcb7c2,placement,3.5,0.0,0,,,,,,make signoff from a fresh clone; gather read stage per SRAM pair in its channel: 838125 um after detailed placement (route-14 909951); weighted congestion 1.1620
+route-15,0dcb7c2,clock tree,-14.3,-313.0,72,-7.8,,,,,port registers within 38.4 ps; clock pins up to 77.6 ps; 1242 hold buffers
+route-15,0dcb7c2,global route,19.8,0.0,0,5.0,0,,,,32.91% of the routing resource (route-14 35.75%); 5 transition violations (route-14 68); clock pins up to 88.9 ps; 814 hold buffers

@@ -100,9 +100,10 @@ in the repair after routing, with the repair after routing, final database, GDS,
 eco revision and the hand-off views still to run, so it has no sign-off yet. The flow changed
 after it started (commit 87112a9, the clean-up rounds' fallback), so a finished release run is of
 a later commit. Run route-15 is `make signoff` from a fresh clone of commit 0dcb7c2 (the read
-stage per SRAM pair), started at the end of this record; its placement run beforehand
-(`build/r18`, `make place`) read setup +3.5 ps with no failing endpoint and 838,125 um of wire
-against route-14's 909,951.
+stage per SRAM pair), started at the end of this record (`runs/route-15.rst`): placement setup +3.5 ps with 838,125 um
+of wire against route-14's 909,951, and a global route with setup +19.8 ps at SS, hold +5.0 ps at
+FF, no failing endpoint, 5 transition misses (route-14: 68) and 32.91% of the routing resource
+used (route-14: 35.75%); its detailed route had just started.
 
 The `eco` revision (`make eco`, `eco/eco.tcl`) ran to GDS only on route-4's older base (run
 eco-dev, `runs/eco-dev.rst`), where it met hold at 10 ps but lost setup to detours of rerouted nets
