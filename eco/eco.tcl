@@ -1,16 +1,28 @@
+# One round of the ECO. It reads ECO_FROM.odb with its extraction ECO_FROM.spef and writes
+# ECO_TO.odb, .def, .v and .spef (paths without extension). eco.mk runs two rounds: the first from
+# the base's final database, the second from the first's, on whose extraction it repairs what the
+# first left (route-15's single round left 128 pins over 110 ps and one hold miss at FF on its
+# extraction). A later round with nothing to repair keeps the files it read.
 set base $::env(ECO_BASE)
 set build $::env(ECO_BUILD)
+set from $::env(ECO_FROM)
+set to $::env(ECO_TO)
+set round $::env(ECO_ROUND)
+if {![string is integer -strict $round] || $round < 1} {
+  error "ECO_ROUND is '$round'; a round number from 1 expected"
+}
+set tag [expr {$round == 1 ? "eco" : "eco$round"}]
 set reports $build/reports
 file mkdir $reports
 set ::env(FLOW_BUILD) $build
 set_thread_count $::env(FLOW_THREADS)
 set start [clock seconds]
 proc elapsed {step} {
-  utl::info FLW 80 "$step done at [expr {[clock seconds] - $::start}] s."
+  utl::info FLW 80 "$::tag: $step done at [expr {[clock seconds] - $::start}] s."
 }
 
-# BASE DATABASE
-read_db $base/6_final.odb
+# DATABASE OF THE BASE OR OF THE PREVIOUS ROUND
+read_db $from.odb
 set ::env(FLOW_CORNERS) "SS FF"
 source flow/scripts/libraries.tcl
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
@@ -34,11 +46,14 @@ read_sdc $::env(FLOW_SDC)
 source flow/scripts/flow_constraints.tcl
 set_propagated_clock [all_clocks]
 
-# BASE EXTRACTION
-read_spef -corner SS $base/6_final.spef
-read_spef -corner FF $base/6_final.spef
-stage_reports eco_before
-elapsed "base timing"
+# EXTRACTION OF THE BASE OR OF THE PREVIOUS ROUND
+# Nets that the repair below leaves unchanged keep this extraction; changed and new nets take
+# placement estimates (checked on the placed database: after read_spef, repair_design and
+# repair_timing changed the parasitics of no net but those they edited).
+read_spef -corner SS $from.spef
+read_spef -corner FF $from.spef
+stage_reports ${tag}_before
+elapsed "timing of the database read"
 
 # CELLS AND NETS OF THE BASE
 remove_fillers
@@ -123,6 +138,16 @@ foreach pin [get_pins -hierarchical *] {
       dict set over [get_full_name $net] 1
     }
   }
+}
+# NOTHING TO REPAIR
+# A later round with no signal net over the limit and no hold miss keeps the files it read.
+set hold_misses [sta::endpoint_violation_count min]
+if {$round > 1 && [dict size $over] == 0 && $hold_misses == 0} {
+  utl::info FLW 99 "$tag: no signal net over $slew_limit ps and no hold miss; the files of the round before are kept."
+  foreach extension {odb def v spef} {
+    file copy -force $from.$extension $to.$extension
+  }
+  exit
 }
 set upsized 0
 set unsized 0
@@ -241,7 +266,7 @@ foreach name $endpoints {
   }
 }
 utl::info FLW 83 "$delay_cells delay cells put in front of pins that hold repair left."
-stage_reports eco_estimate
+stage_reports ${tag}_estimate
 elapsed "hold leftovers"
 
 # LEGALIZATION
@@ -315,16 +340,16 @@ set edge_nets [clear_edge_wires $block]
 utl::info FLW 87 "$edge_nets routed nets end on a gcell line inside one of their pins and lose their wires."
 
 # ROUTING
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/eco_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/${tag}_congestion.rpt
 elapsed "global route"
 set_thread_count $::env(FLOW_DRT_THREADS)
 # The search is bounded and clean-up rounds follow (route_wires.tcl), which leave the clock tree's
 # cells in place: on eco-1 the router stalled at 106 violations from its 12th to 15th iteration.
-detailed_route -output_drc $reports/eco_drt_violations.rpt -droute_end_iter 24 -verbose 1
+detailed_route -output_drc $reports/${tag}_drt_violations.rpt -droute_end_iter 24 -verbose 1
 elapsed "detailed route"
-set left [route_cleanup_rounds $block $reports/eco_drt_violations.rpt 3 on_clock_net]
+set left [route_cleanup_rounds $block $reports/${tag}_drt_violations.rpt 3 on_clock_net]
 if {$left} {
-  utl::warn FLW 92 "$left routing violations remain ($reports/eco_drt_violations.rpt)."
+  utl::warn FLW 92 "$left routing violations remain ($reports/${tag}_drt_violations.rpt)."
 }
 set_thread_count $::env(FLOW_THREADS)
 elapsed "clean-up"
@@ -332,18 +357,18 @@ elapsed "clean-up"
 # FILL AND VIEWS
 # The database and DEF are written before extraction, which drops the router's patches.
 source flow/scripts/fill.tcl
-write_db $build/6_final.odb.new
-write_def $build/6_final.def
-write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $build/6_final.v
+write_db $to.odb.new
+write_def $to.def
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $to.v
 file copy -force $base/1_synth.v $build/1_synth.v
 elapsed "fill and views"
 
 # ECO EXTRACTION
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-write_spef $build/6_final.spef
-read_spef -corner SS $build/6_final.spef
-read_spef -corner FF $build/6_final.spef
-stage_reports eco_extracted
+write_spef $to.spef
+read_spef -corner SS $to.spef
+read_spef -corner FF $to.spef
+stage_reports ${tag}_extracted
 elapsed "extraction"
-file rename -force $build/6_final.odb.new $build/6_final.odb
+file rename -force $to.odb.new $to.odb

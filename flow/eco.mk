@@ -14,15 +14,27 @@ ECO_ENV = ECO_BASE=$(ECO_BASE) ECO_BUILD=$(ECO_BUILD) FLOW_SDC=$(FLOW_SDC) FLOW_
 
 eco: $(ECO_BUILD)/6_final.gds
 
+# Two rounds (eco/eco.tcl): the first from the base's final database to eco_1, the second from
+# eco_1's extraction to 6_final. Each database is renamed into place last, so a failed round leaves
+# none.
 $(ECO_BUILD)/stamps/eco: $(ECO_BASE)/6_final.odb FORCE
 	$(call flow_stamp,$(ECO_INPUTS))
 
-# The database is renamed into place last, so a failed run leaves none.
-$(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/stamps/eco
+$(ECO_BUILD)/eco_1.odb: $(ECO_BUILD)/stamps/eco
 	@mkdir -p $(ECO_BUILD)/logs
-	$(ECO_ENV) $(FLOW_TIME) $(ECO_BUILD)/logs/eco.time \
+	$(ECO_ENV) ECO_FROM=$(ECO_BASE)/6_final ECO_TO=$(ECO_BUILD)/eco_1 ECO_ROUND=1 $(FLOW_TIME) $(ECO_BUILD)/logs/eco.time \
 	  $(OPENROAD) eco/eco.tcl > $(ECO_BUILD)/logs/eco.log 2>&1 \
 	  || (tail -20 $(ECO_BUILD)/logs/eco.log; exit 1)
+
+$(ECO_BUILD)/eco_1.spef $(ECO_BUILD)/eco_1.def $(ECO_BUILD)/eco_1.v: $(ECO_BUILD)/eco_1.odb
+
+$(ECO_BUILD)/stamps/eco_2: $(ECO_BUILD)/eco_1.odb FORCE
+	$(call flow_stamp,$(ECO_BUILD)/eco_1.odb $(ECO_BUILD)/eco_1.spef $(ECO_INPUTS))
+
+$(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/stamps/eco_2
+	$(ECO_ENV) ECO_FROM=$(ECO_BUILD)/eco_1 ECO_TO=$(ECO_BUILD)/6_final ECO_ROUND=2 $(FLOW_TIME) $(ECO_BUILD)/logs/eco_2.time \
+	  $(OPENROAD) eco/eco.tcl > $(ECO_BUILD)/logs/eco_2.log 2>&1 \
+	  || (tail -20 $(ECO_BUILD)/logs/eco_2.log; exit 1)
 
 $(ECO_BUILD)/6_final.def $(ECO_BUILD)/6_final.v $(ECO_BUILD)/6_final.spef $(ECO_BUILD)/1_synth.v: \
   $(ECO_BUILD)/6_final.odb
