@@ -160,7 +160,10 @@ if {$part eq "clock"} {
   # The slew margin of 20% (120 ps at SS) covers nets that route longer than their estimate: with
   # 5%, route-8r's repair left 32 pins over 150 ps once extracted, 8 by its own estimate.
   repair_design -max_wire_length 500 -slew_margin 20 -cap_margin 5
-  repair_timing -setup -setup_margin 5 -repair_tns 100
+  # No buffer removal: on route-17 the first move of the setup repair, removing a buffer, stopped
+  # with GRT-0703 (no segment of the merged route at a pin); without that move the same round on
+  # route-17's clock-round database finished (2 cells swapped, 9 hold buffers; runs/route-17.rst).
+  repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
   # Hold repair may not break setup, as at the global route.
   repair_timing -hold -hold_margin 5 -max_buffer_percent 5
 }
