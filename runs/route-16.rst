@@ -52,5 +52,8 @@ Stages
      - 
      - nothing to do: no leaf driver over 72 ps at SS, port registers within 27.1 ps of the mean
    * - repair timing round, final, sign-off, eco revision, hand-off views
-     - running at the end of this record
-     - the timing round swapped 16 cells R to L before its repair
+     - not finished
+     - the timing round swapped 16 cells R to L before its repair; the machine was replaced before
+       the round's end was read, with the build folder. Route-17, the same flow from a fresh
+       clone, came through every stage before this one with the same figures and stopped in this
+       round's setup repair with GRT-0703 (``runs/route-17.rst``)

@@ -89,6 +89,9 @@ section clock_net_slew {
 # SINKS AND TREES
 # Sinks are the register and macro clock pins that the constraints' clocks reach; a clock whose
 # port reaches them through no buffer has no tree, and its figures would be those of an ideal net.
+# Only a failure here stops the script: a clock net over its transition limit above must not hide
+# the tree's figures (on route-17 it did).
+set failures_before_sinks $figure_failures
 set networks [clock_ports]
 set macro_names {}
 foreach inst [$block getInsts] {
@@ -121,7 +124,7 @@ foreach clock [all_clocks] {
   }
   lappend clocks [list $name $port $flops $macros]
 }
-if {$figure_failures} {
+if {$figure_failures > $failures_before_sinks} {
   close $report
   finish
 }
