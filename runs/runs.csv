@@ -85,3 +85,11 @@ clock-5 c22,7d530a2 with uncommitted cts.tcl,clock tree,-25.9,-412.3,67,-1.4,,,,
 route-16,66a7ecc,clock tree,-34.6,-2777.5,212,-1.9,,,,,clock pins up to 65.2 ps; 2 tree nets over 80 ps on estimates (171.6 ps); 1039 hold buffers
 route-16,66a7ecc,global route,-3.3,-3.3,1,3.2,0,,,,34.11% of the routing resource; 21 transition violations; clock pins up to 67.2 ps; 140 hold buffers
 route-16,66a7ecc,detailed route,,,,,,0,,,3054 s; 0 violations after 9 iterations
+route-17,13bf2c0,placement,3.5,0.0,0,,,,,,make signoff from a fresh clone on a replaced machine; as route-16
+route-17,13bf2c0,clock tree,-34.6,-2777.5,212,-1.9,,,,,as route-16: clock pins up to 65.2 ps; 2 tree nets over 80 ps on estimates (171.6 ps)
+route-17,13bf2c0,global route,-3.3,-3.3,1,3.2,0,,,,as route-16: 34.11% of the routing resource; 21 transition violations
+route-17,13bf2c0,detailed route,-13.4,-18.2,2,0.6,,0,,,3197 s; 0 violations after 9 iterations; figures of the extraction; 33 transition violations
+route-17,13bf2c0,repair after routing,,,,,,,,,timing round stopped in its setup repair with GRT-0703 (buffer removal)
+route-17,af5daff,repair after routing,3.9,0.0,0,0.8,,0,,,extraction of the repaired routing; setup repair without buffer removal; 18 transition violations on one scan-enable net
+route-17,af5daff,final stage,3.9,0.0,0,0.8,,,,,threshold voltage swap found nothing to gain; 26 cells SLVT; 8 placement blockages removed before 242556 fillers
+route-17,af5daff,sign-off base,3.9,,0,0.8,,0,95963,15304,25 checks pass incl. lvs and slack; fail clocks (stale pending row) record; electrical open (18 pins over 150 ps on one net)
