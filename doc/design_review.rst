@@ -99,8 +99,8 @@ section.
        (Plan, :ref:`plan-floorplan`).
      - region density and congestion map at the first placement
      - open: region densities within their targets at placement (place-7) and no global-route
-       overflow since route-1, but the south strip ends at 69.0% against 65% on route-8r's final
-       database
+       overflow since route-1, but on route-17's final database the south strip ends at 70.2%
+       against 65%, axi_pins at 69.7% and ingress_pins at 66.5% against 60%
    * - DR-9
      - Clocked with their pin registers, 2,446 SRAM inputs need about 55 ps of hold delay each,
        about 890 um\ :sup:`2` or 10% of cell area before shift hold.
@@ -109,9 +109,10 @@ section.
        :ref:`plan-clock-tree`).
      - clock-tree plan for the next stage (Plan, :ref:`plan-clock-tree`), then the hold-buffer
        share after the clock tree and after routing
-     - open: on route-8r's final database the SRAM clocks lead their pin registers by 54.1 to
-       122.3 ps (route-4: 16 to 137), so the advance holds everywhere but overshoots the window;
-       sign-off finds no hold miss (+1.0 ps at FF) and hold buffers are 1.03% of cell area
+     - open: on route-17's final database the SRAM clocks lead their pin registers by 64.0 to
+       123.2 ps (route-4: 16 to 137), so the advance holds everywhere but overshoots the window
+       for all 13; sign-off finds no hold miss (+0.8 ps at FF) and hold buffers are 0.81% of cell
+       area
    * - DR-10
      - Hold repaired to just above zero at 5 ps leaves about 1,000 SRAM inputs and 1,400 shift
        paths failing at 10 ps, against an ECO limit of about 1,600 instances.
@@ -121,9 +122,9 @@ section.
        ``base`` routing and kept under 3% (Plan, :ref:`plan-scan` and :ref:`plan-eco`).
      - clock-tree and scan plan for the next stage (Plan, :ref:`plan-scan`), then the predicted
        ECO size at ``base`` routing and the ECO's own counts
-     - shown for the prediction: 0.79% on route-8r's final database (190 endpoints under the eco
-       hold margin, 559 nets over 110 ps), against 3.48% on route-4; the ECO's own count on
-       route-8r is pending
+     - shown for the prediction: 0.49% on route-17's final database (211 endpoints under the eco
+       hold margin, 260 nets over 110 ps), against 3.48% on route-4; the ECO's own count on
+       route-17 is in ``runs/route-17.rst``
    * - DR-11
      - With the last W handshake at edge k, ``crd_valid`` out of its flip-flop at k+4 is captured
        by the dispatcher at k+5, and an assertion written at the pin passed it.
@@ -147,8 +148,8 @@ section.
      - The clock tree built to about 90 ps at SS (Plan, :ref:`plan-clock-tree`).
      - clock-tree plan for the next stage (Plan, :ref:`plan-clock-tree`), then sign-off's clock
        check
-     - open: sign-off's clock check on route-8r finds 3 of 20,439 clock pins over 60 ps at TT,
-       the worst 60.6 ps (route-4: 15 pins, 77.6 ps)
+     - shown: sign-off's clock check on route-17 finds no clock pin over 60 ps at TT, the worst
+       47.4 ps of 20,953 (route-4: 15 pins, 77.6 ps; route-15: 18 pins, 67.7 ps)
    * - DR-14
      - ``ing_ready`` falls only at the first edge after reset asserts, so that edge completes a
        transfer into a skid buffer that is being reset.
