@@ -35,6 +35,7 @@ source flow/scripts/legalize.tcl
 source flow/scripts/route_wires.tcl
 source flow/scripts/stage_reports.tcl
 source eco/clock_tree.tcl
+source flow/scripts/vt_swap.tcl
 set block [ord::get_db_block]
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_SL SDF* ICG* DFFHQx4*}
@@ -54,6 +55,34 @@ read_spef -corner SS $from.spef
 read_spef -corner FF $from.spef
 stage_reports ${tag}_before
 elapsed "timing of the database read"
+
+# THRESHOLD VOLTAGE ON THE EXTRACTION READ
+# The ECO repairs no setup, and its buffers cost setup once routed: route-17's first round ended
+# at -0.1 ps at SS on its extraction. Cells on failing paths take faster flavours (vt_swap.tcl),
+# which keeps every wire, so the extraction read stays valid; cells with less than 10 ps of hold
+# slack keep theirs. Up to three passes, as in the base's final stage. A later round thus swaps
+# for the setup that the round before lost. (After an extraction in the same session the
+# database would be written without the router's patches, so the swap is not done there.)
+proc worst_slacks_ps {} {
+  return [list [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+}
+lassign [worst_slacks_ps] setup_before hold_before
+set swapped 0
+for {set pass 0} {$pass < 3} {incr pass} {
+  lassign [worst_slacks_ps] setup hold
+  if {$setup >= 0} {
+    break
+  }
+  set count [threshold_voltage_swaps 10.0]
+  if {$count == 0} {
+    break
+  }
+  incr swapped $count
+}
+lassign [worst_slacks_ps] setup_after hold_after
+utl::info FLW 100 [format "%s: %d threshold voltage swaps on the extraction read: setup %.1f -> %.1f ps, hold %.1f -> %.1f ps." \
+  $tag $swapped $setup_before $setup_after $hold_before $hold_after]
+elapsed "threshold voltage swap"
 
 # CELLS AND NETS OF THE BASE
 remove_fillers
@@ -140,9 +169,9 @@ foreach pin [get_pins -hierarchical *] {
   }
 }
 # NOTHING TO REPAIR
-# A later round with no signal net over the limit and no hold miss keeps the files it read.
+# A later round with no signal net over the limit, no hold miss and no swap keeps the files it read.
 set hold_misses [sta::endpoint_violation_count min]
-if {$round > 1 && [dict size $over] == 0 && $hold_misses == 0} {
+if {$round > 1 && [dict size $over] == 0 && $hold_misses == 0 && $swapped == 0} {
   utl::info FLW 99 "$tag: no signal net over $slew_limit ps and no hold miss; the files of the round before are kept."
   foreach extension {odb def v spef} {
     file copy -force $from.$extension $to.$extension
@@ -200,7 +229,7 @@ foreach name [dict keys $over] {
     dict set still_over [[sta::sta_to_db_net $net] getName] 1
   }
 }
-utl::info FLW 89 "[dict size $still_over] nets still over $slew_limit ps on the base extraction."
+utl::info FLW 89 "[dict size $still_over] nets still over $slew_limit ps on the extraction read."
 elapsed "driver upsizing"
 
 # ESTIMATES FOR REPAIR
