@@ -93,3 +93,7 @@ route-17,13bf2c0,repair after routing,,,,,,,,,timing round stopped in its setup 
 route-17,af5daff,repair after routing,3.9,0.0,0,0.8,,0,,,extraction of the repaired routing; setup repair without buffer removal; 18 transition violations on one scan-enable net
 route-17,af5daff,final stage,3.9,0.0,0,0.8,,,,,threshold voltage swap found nothing to gain; 26 cells SLVT; 8 placement blockages removed before 242556 fillers
 route-17,af5daff,sign-off base,3.9,,0,0.8,,0,95963,15304,25 checks pass incl. lvs and slack; fail clocks (stale pending row) record; electrical open (18 pins over 150 ps on one net)
+route-17,b58527b,eco round 1,-0.1,-0.1,1,1.3,,0,,,259 nets over 110 ps on the base; 231 resized; 42 buffers; 78 hold buffers; 103 pins over 110 ps on its extraction
+route-17,b58527b,eco round 2,3.7,0.0,0,1.7,,0,,,40 nets over; 31 resized; 11 buffers; 17 hold buffers; 56 pins over 110 ps; ECO size 0.42%
+route-17,b58527b,sign-off eco,3.7,,0,-3.1,,0,96111,15327,25 checks pass incl. frozen lvs; fail slack (hold -3.1 ps at scan_in[8]) clocks (stale pending row) record (no eco row); electrical open (56 pins over 110 ps)
+route-17 trial,af5daff,second repair timing round,7.3,0.0,0,4.7,,0,,,on route-17's repaired database; 13 pins over 150 ps still (scan-enable nets of gate copies; 174 ps)
