@@ -161,5 +161,7 @@ setup at SS +3.7 ps, LVS, DRC, IR (1.25%, 1.32%); fails:
 - electrical (open): 56 pins over 110 ps at SS, worst ``_108959_/A1`` at 166.1 ps and
   ``gate_copy_590/SE`` at 133.4 ps.
 
-Not finished when this record was written: the eco netlist's scan flush and reset simulation,
-the eco figures and the hand-off views of both revisions (``make signoff`` was still running).
+Own checks of the eco revision: scan flush 16 of 16 chains, four-state reset on the eco netlist
+passes from X, all-ones and two random starts; figures: final utilization 65.0%, hold-buffer area
+0.87%, SLVT 0.0%. The hand-off views of both revisions were still being written when this
+record was committed, and no ``--record`` run of this build had finished.

@@ -91,7 +91,7 @@ the function checks of `make function` within sign-off.
 | bench, coverage, mutants | all runs; 90% lines and branches; 26 of 30 | 16 of 16; 100% / 99.71%; 29 of 30 | the same RTL |
 | cells | about 50,000 (ceiling 100,000) | 84,225 synthesised, 95,963 placed | 148 added, 252 resized (two rounds) |
 | outline | 5:1, at most 39,000 um2 | 441.3 x 88.3 um, 38,966 um2 | the same |
-| starting / final utilization | 52% | 53.1% / 64.9% | the same outline |
+| starting / final utilization | 52% | 53.1% / 64.9% | 53.1% / 65.0% |
 | detailed-route violations | none | none | none in either round |
 | setup at SS, extracted, 5% OCV | met | +3.9 ps | +3.7 ps |
 | hold, uncertainty 5 / 10 ps | met at SS and FF | +0.8 ps at FF | -3.1 ps at FF (`scan_in[8]` to its chain head; `scan_in[1]` -0.3 ps) |
@@ -102,16 +102,16 @@ the function checks of `make function` within sign-off.
 | port registers at the mean arrival | within 47.15 ps | 21.7 ps | frozen tree |
 | `clk_core` flip-flops at SS | plan: skew 60 ps, insertion 450 ps | skew 80.6 ps, 439.8 to 520.5 ps, one depth, no delay cells | frozen |
 | SRAM clock advance (DR-9) | 50 to 60 ps | 64.0 to 123.2 ps, 13 of 13 outside | frozen |
-| SLVT share | at most 28% of cells | 0.03% (26 cells) | not measured in this run |
-| hold-buffer area | at most 10% of cell area | 0.81% | not measured in this run |
+| SLVT share | at most 28% of cells | 0.03% (26 cells) | 0.0% (figure) |
+| hold-buffer area | at most 10% of cell area | 0.81% | 0.87% |
 | static IR drop | at most 3% per rail | VDD 1.25%, VSS 1.32% | VDD 1.25%, VSS 1.32% |
 | power on the workload at SS | no target | 85.1 mW | 85.1 mW |
 | south strip / axi_pins / ingress_pins density (DR-8) | 65% / 60% / 60% | 70.2% / 69.7% / 66.5% | |
 | ECO size | under 3% of instances | predicted 0.49% | 0.42% (148 added, 252 resized; predicted 0.49%) |
 | DRC | pass | pass | pass |
 | LVS | pass | pass | pass |
-| scan flush, own test | every chain shifts its length | 16 of 16 | not run before this record |
-| four-state reset, final netlist | no control output unknown | passes | not run before this record |
+| scan flush, own test | every chain shifts its length | 16 of 16 | 16 of 16 |
+| four-state reset, final netlist | no control output unknown | passes | passes |
 | hand-off views | both revisions, one build | not written before this record | |
 | sign-off | SIGNOFF PASS | FAIL: clocks (a stale pending row, since removed), record; open: electrical | FAIL: slack (hold at FF), clocks (the same stale row), record; open: electrical |
 
