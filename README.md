@@ -43,8 +43,9 @@ What keeps it from `SIGNOFF PASS`:
   first round's extraction, tried on route-17's database, took it to 174 ps only and put three
   more gate copies' scan-enable pins over (`runs/route-17.rst`); the fix belongs where the tree
   stage makes the copies.
-- **Record**: `runs/signoff.csv` holds older figures; the `record` check passes only after a
-  `--record` run on the release build.
+- **Record**: `signoff run signoff/bodhran_mow.toml -D build=<route-17's build/flow> --record`
+  renewed the base's row of `runs/signoff.csv` and ended `SIGNOFF OPEN`: 27 checks pass, and
+  only electrical, on its pending row, stays open. The eco row is not recorded yet.
 - The clock pending row (`clocks:slew/*`) no longer fails and is removed.
 
 The **eco** revision is the ECO in two rounds on the base's final database, the second repairing
