@@ -4,6 +4,8 @@ SHELL := /bin/bash
 export TMPDIR := /tmp
 
 SIGNOFF_CONFIG := signoff/bodhran_mow.toml
+# Extra options for the sign-off runs of make signoff, e.g. --record (see signoff below).
+SIGNOFF_FLAGS ?=
 
 include tb/bench.mk
 include flow/flow.mk
@@ -71,7 +73,7 @@ signoff: $(FLOW_BUILD)/6_final.gds
 	$(MAKE) reset-sim-fault || status=1; \
 	$(MAKE) reset-sim-netlist-fault || status=1; \
 	$(MAKE) figures || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -D build=$(FLOW_BUILD) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D build=$(FLOW_BUILD) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k eco eco-size eco-size-fault eco-clock-fault eco-signoff || status=1; \
 	$(MAKE) scan-flush SCAN_NETLIST=$(ECO_BUILD)/6_final.v SCAN_BUILD=build/scanflush-eco || status=1; \
 	$(MAKE) reset-sim-netlist RESET_SIM_NETLIST=$(ECO_BUILD)/6_final.v RESET_SIM_BUILD=build/resetsim-eco \
@@ -80,7 +82,8 @@ signoff: $(FLOW_BUILD)/6_final.gds
 	$(MAKE) -k handoff handoff-check handoff-check-fault || status=1; \
 	exit $$status
 
-# Renews runs/signoff.csv from a whole run; not for CI.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the sign-off runs of make signoff (both
+# revisions). signoff-record renews it from a built base alone. Neither is for CI.
 signoff-record: $(FLOW_BUILD)/6_final.gds
 	signoff run $(SIGNOFF_CONFIG) -D build=$(FLOW_BUILD) --record
 

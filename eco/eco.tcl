@@ -140,14 +140,26 @@ elapsed "clock tree frozen"
 
 # TRANSITION BY DRIVER UPSIZING
 # Each signal net over the limit gets the next stronger cells of its driver's family in turn, on the
-# base extraction, and keeps the first that brings every pin of the net under the limit. A driver
-# that no single size clears stays as it was, for buffering below, and so do the clock tree's
-# cells and sinks.
+# base extraction, and keeps the first that brings every pin of the net under the limit less
+# upsize_margin, without taking the nets at the driver's inputs over that. A driver that no single
+# size clears stays as it was, for buffering below, and so do the clock tree's cells and sinks.
+# Route-17's first round cleared 231 nets by a resize at exactly the limit; its extraction then
+# found 103 pins over it, among them nets that a larger cell's input loaded and nets of cells that
+# legalization moved, so the resize keeps 10 ps for the new routing.
 set slew_limit 110
+set upsize_margin 10.0
+set upsize_target [expr {$slew_limit - $upsize_margin}]
 proc net_slew {net} {
   set worst 0.0
   foreach pin [get_pins -quiet -of_objects $net] {
     set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+proc input_nets_slew {nets} {
+  set worst 0.0
+  foreach net $nets {
+    set worst [expr {max($worst, [net_slew $net])}]
   }
   return $worst
 }
@@ -206,10 +218,19 @@ foreach name [dict keys $over] {
       dict set sizes $cell_name [get_property $cell area]
     }
   }
+  set input_nets {}
+  foreach pin [get_pins -quiet -of_objects $inst -filter "direction == input"] {
+    set input_net [get_nets -quiet -of_objects $pin]
+    if {$input_net ne ""} {
+      lappend input_nets $input_net
+    }
+  }
+  set inputs_before [input_nets_slew $input_nets]
   set cleared 0
   foreach {cell_name area} [lsort -real -stride 2 -index 1 $sizes] {
     replace_cell $inst [lindex [get_lib_cells */$cell_name] 0]
-    if {[net_slew $net] <= $slew_limit} {
+    if {[net_slew $net] <= $upsize_target
+        && [input_nets_slew $input_nets] <= max($inputs_before, $upsize_target)} {
       set cleared 1
       break
     }
@@ -250,7 +271,11 @@ foreach net [$block getNets] {
     lappend closed $net
   }
 }
-repair_design -slew_margin 0 -cap_margin 5
+# The margin of 35% (71.5 ps on estimates) keeps room for the routing: route-17's rounds buffered
+# with none, and their extractions left pins up to 166 ps, most on scan-enable nets of many loads,
+# whose estimates (wire values fitted on two-pin nets) read up to 1.7 times low on the base. Only
+# the few nets still over the limit are open to this step, so the margin adds few cells.
+repair_design -slew_margin 35 -cap_margin 5
 foreach net $closed {
   $net setDoNotTouch 0
 }
@@ -295,6 +320,42 @@ foreach name $endpoints {
   }
 }
 utl::info FLW 83 "$delay_cells delay cells put in front of pins that hold repair left."
+# HOLD FROM INPUT PORTS
+# The constraints time each input port from the register nearest the clock's mean arrival
+# (at_mean_arrival). Sign-off loads one corner a session and takes the register nearest at that
+# corner; this session loads SS and FF and takes the one nearest at both, whose latency at FF can lie
+# some ps later. On route-17 the ECO's own extraction read +1.7 ps of hold at FF from scan_in[8]
+# to its chain's first register and sign-off -3.1 ps. An endpoint whose worst hold path starts at
+# an input port therefore takes delay cells until it holds port_hold_margin, while setup holds.
+set port_hold_margin 8.0
+set port_endpoints {}
+foreach path [find_timing_paths -path_delay min -slack_max $port_hold_margin -group_path_count 1000 \
+  -endpoint_path_count 1] {
+  set start_pin [get_property $path startpoint]
+  set pin [get_property $path endpoint]
+  if {[get_property $start_pin is_port] && [get_property $start_pin direction] eq "input" && ![get_property $pin is_port]} {
+    lappend port_endpoints [get_full_name $pin]
+  }
+}
+set port_delay_cells 0
+foreach name $port_endpoints {
+  set pin [get_pins $name]
+  for {set tries 0} {$tries < 4 && [get_property $pin slack_min] < $port_hold_margin} {incr tries} {
+    insert_buffer -buffer_cell [lindex [get_lib_cells */HB4xp67_ASAP7_75t_R] 0] -load_pins [list $pin] \
+      -buffer_name hold -net_name net_hold
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    set cell [get_full_name [$driver instance]]
+    if {![string match hold* $cell]} {
+      utl::error FLW 102 "no delay cell in front of $name after insertion"
+    }
+    if {[get_property $pin slack_max] < 0} {
+      remove_buffers [list $cell]
+      break
+    }
+    incr port_delay_cells
+  }
+}
+utl::info FLW 103 "[llength $port_endpoints] endpoints within $port_hold_margin ps of a hold miss from an input port; $port_delay_cells delay cells put in front of them."
 stage_reports ${tag}_estimate
 elapsed "hold leftovers"
 

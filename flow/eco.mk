@@ -53,7 +53,7 @@ ECO_SIGNOFF_ONLY ?=
 ECO_SIGNOFF_OUT ?= build/signoff/bodhran_mow-eco
 
 eco-signoff: $(ECO_BUILD)/6_final.gds
-	signoff run $(ECO_SIGNOFF) -D variant=eco -D build=$(ECO_BUILD) -D base=$(ECO_BASE) --out $(ECO_SIGNOFF_OUT) \
+	signoff run $(ECO_SIGNOFF) -D variant=eco -D build=$(ECO_BUILD) -D base=$(ECO_BASE) --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS) \
 	  $(if $(ECO_SIGNOFF_ONLY),--only $(ECO_SIGNOFF_ONLY))
 
 # TRIAGE

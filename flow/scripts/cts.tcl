@@ -494,8 +494,9 @@ proc net_load_slew {net} {
   }
   return $worst
 }
-proc split_far_loads {net} {
-  set block [ord::get_db_block]
+# The far group of a net's loads: split at the widest gap along the longer side of their box, the
+# group away from the driver; each as {x y iterm}, empty for fewer than two loads.
+proc far_load_group {net} {
   set driver [net_driver $net]
   set points {}
   foreach iterm [$net getITerms] {
@@ -505,7 +506,7 @@ proc split_far_loads {net} {
     }
   }
   if {[llength $points] < 2} {
-    return 0
+    return {}
   }
   set xs [lsort -integer [lmap point $points {lindex $point 0}]]
   set ys [lsort -integer [lmap point $points {lindex $point 1}]]
@@ -523,8 +524,16 @@ proc split_far_loads {net} {
   set low [lrange $points 0 [expr {$cut - 1}]]
   set high [lrange $points $cut end]
   set driver_position [lindex [$driver getLocation] $axis]
-  set far [expr {abs([lindex $high 0 $axis] - $driver_position) > abs([lindex $low end $axis] - $driver_position) \
+  return [expr {abs([lindex $high 0 $axis] - $driver_position) > abs([lindex $low end $axis] - $driver_position) \
     ? $high : $low}]
+}
+proc split_far_loads {net} {
+  set block [ord::get_db_block]
+  set driver [net_driver $net]
+  set far [far_load_group $net]
+  if {![llength $far]} {
+    return 0
+  }
   set sum_x 0
   set sum_y 0
   foreach point $far {
@@ -938,6 +947,62 @@ elapsed "SRAM clock pins"
 # advances from -66.9 to 98.5 ps against 8.6 to 68.4 ps without it, since the nearest nets of the
 # right depth were the ones ruled out.
 raise_tree_net_drivers $tree_net_slew_limit
+
+# SRAM DRIVERS FAR ON THEIR TREE NET
+# Route-17 fed sram_clock_gate_10 and _11 from clknet_1_1_1_clk_trunk, 100 um beyond its other
+# loads: after the four rounds above its loads read 171.6 ps on estimates, and 120.2 ps at SS on the
+# extraction of the final routing (clock figure clock_net_slew, 110 ps limit). A copy of the driver
+# beside the far loads, as above, moves the long wire to the net that feeds the copy, and more
+# rounds carried that up to the root (route-16). Where a tree net is still over the limit and its
+# far loads are all SRAM clock drivers, a buffer halfway between the net's driver and those loads
+# drives them instead: both nets get half the wire, and only the SRAM clocks, which the trials above
+# set ahead of their registers, take the buffer's delay.
+set sram_bridge_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set sram_bridges 0
+sta::worst_slack_cmd max
+foreach net [upper_tree_nets] {
+  if {[net_load_slew $net] <= $tree_net_slew_limit} {
+    continue
+  }
+  set far [far_load_group $net]
+  if {![llength $far]} {
+    continue
+  }
+  set sram_only 1
+  foreach point $far {
+    if {![string match sram_clock_* [[[lindex $point 2] getInst] getName]]} {
+      set sram_only 0
+    }
+  }
+  if {!$sram_only} {
+    continue
+  }
+  set driver [net_driver $net]
+  lassign [$driver getLocation] driver_x driver_y
+  set sum_x 0
+  set sum_y 0
+  foreach point $far {
+    incr sum_x [lindex $point 0]
+    incr sum_y [lindex $point 1]
+  }
+  set far_x [expr {$sum_x / [llength $far]}]
+  set far_y [expr {$sum_y / [llength $far]}]
+  set bridge [odb::dbInst_create $block $sram_bridge_master [$driver getName]_sram_$sram_bridges]
+  $bridge setLocation [expr {($driver_x + $far_x) / 2}] [expr {($driver_y + $far_y) / 2}]
+  $bridge setPlacementStatus PLACED
+  set bridge_net [odb::dbNet_create $block [$net getName]_sram_$sram_bridges]
+  $bridge_net setSigType CLOCK
+  [$bridge findITerm A] connect $net
+  [$bridge findITerm Y] connect $bridge_net
+  foreach point $far {
+    set iterm [lindex $point 2]
+    $iterm disconnect
+    $iterm connect $bridge_net
+  }
+  incr sram_bridges
+}
+estimate_parasitics -placement
+utl::info FLW 101 "$sram_bridges buffers put halfway to SRAM clock drivers far on their tree net."
 
 # PORT REGISTERS
 # The port budgets count from the mean arrival of the domain's registers at each corner, as the
