@@ -40,17 +40,25 @@ set block [ord::get_db_block]
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_SL SDF* ICG* DFFHQx4*}
 
+# EXTRACTION OF THE BASE OR OF THE PREVIOUS ROUND
+# Nets that the repair below leaves unchanged keep this extraction; changed and new nets take
+# placement estimates (checked on the placed database: after read_spef, repair_design and
+# repair_timing changed the parasitics of no net but those they edited).
+read_spef -corner SS $from.spef
+read_spef -corner FF $from.spef
+
 # ECO CONSTRAINTS
+# The constraints are read after the extraction, as sign-off reads them: at_mean_arrival takes the
+# port budgets' reference register from the clock latencies of that moment, and before any
+# parasitics it took another register (runs/route-18/reference_pin_read_order.txt: route-18's
+# base read +8.7 ps of setup at SS from ing_valid in the flow and -10.5 ps at sign-off; with the
+# extraction read first, -10.7 ps). The extraction is read again after the constraints for their
+# output loads.
 set ::REVISION eco
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 source flow/scripts/flow_constraints.tcl
 set_propagated_clock [all_clocks]
-
-# EXTRACTION OF THE BASE OR OF THE PREVIOUS ROUND
-# Nets that the repair below leaves unchanged keep this extraction; changed and new nets take
-# placement estimates (checked on the placed database: after read_spef, repair_design and
-# repair_timing changed the parasitics of no net but those they edited).
 read_spef -corner SS $from.spef
 read_spef -corner FF $from.spef
 stage_reports ${tag}_before
@@ -321,12 +329,12 @@ foreach name $endpoints {
 }
 utl::info FLW 83 "$delay_cells delay cells put in front of pins that hold repair left."
 # HOLD FROM INPUT PORTS
-# The constraints time each input port from the register nearest the clock's mean arrival
-# (at_mean_arrival). Sign-off loads one corner a session and takes the register nearest at that
-# corner; this session loads SS and FF and takes the one nearest at both, whose latency at FF can lie
-# some ps later. On route-17 the ECO's own extraction read +1.7 ps of hold at FF from scan_in[8]
-# to its chain's first register and sign-off -3.1 ps. An endpoint whose worst hold path starts at
-# an input port therefore takes delay cells until it holds port_hold_margin, while setup holds.
+# On route-17 the ECO's own extraction read +1.7 ps of hold at FF from scan_in[8] to its chain's
+# first register and sign-off -3.1 ps. Route-18 traced the same kind of gap, in setup, to the order
+# above (the constraints read before the extraction count the port budgets from another register),
+# which is now sign-off's; until a run shows the
+# ECO's extraction and sign-off agreeing at the ports, an endpoint whose worst hold path starts at
+# an input port takes delay cells until it holds port_hold_margin, while setup holds.
 set port_hold_margin 8.0
 set port_endpoints {}
 foreach path [find_timing_paths -path_delay min -slack_max $port_hold_margin -group_path_count 1000 \

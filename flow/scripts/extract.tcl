@@ -9,12 +9,6 @@ set ::env(FLOW_CORNERS) "SS FF"
 source flow/scripts/libraries.tcl
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 
-# CONSTRAINTS WITH THE TREE
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-source flow/scripts/flow_constraints.tcl
-set_propagated_clock [all_clocks]
-
 # EXTRACTION
 # This session never writes the database back: extraction reorders every wire and drops the
 # detailed router's patches (176,676 patch rectangles in route-4's DEF, 780 after extraction).
@@ -22,6 +16,20 @@ set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 write_spef $build/6_$stage.spef
+read_spef -corner SS $build/6_$stage.spef
+read_spef -corner FF $build/6_$stage.spef
+
+# CONSTRAINTS WITH THE TREE
+# The constraints are read after the parasitics, as sign-off reads them: at_mean_arrival takes the
+# port budgets' reference register from the clock latencies of that moment. Read before them, it
+# took another register: on route-18's final database the flow read +8.7 ps of setup at SS from
+# ing_valid and sign-off -10.5 ps; with the extraction read first, -10.7 ps
+# (runs/route-18/reference_pin_read_order.txt). The parasitics are read again after the constraints
+# for their output loads.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+source flow/scripts/flow_constraints.tcl
+set_propagated_clock [all_clocks]
 read_spef -corner SS $build/6_$stage.spef
 read_spef -corner FF $build/6_$stage.spef
 

@@ -28,6 +28,14 @@ set routed_spef [file rootname $::env(FLOW_ROUTED)].spef
 if {![file exists $routed_spef]} {
   utl::error FLW 97 "no extraction of the routed database: $routed_spef"
 }
+read_spef -corner SS $routed_spef
+read_spef -corner FF $routed_spef
+# The constraints are read after the parasitics, as sign-off reads them: at_mean_arrival takes the
+# port budgets' reference register from the clock latencies of that moment. Read before them, it
+# took another register: on route-18's final database the flow read +8.7 ps of setup at SS from
+# ing_valid and sign-off -10.5 ps; with the extraction read first, -10.7 ps
+# (runs/route-18/reference_pin_read_order.txt). The parasitics are read again after the constraints
+# for their output loads.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]

@@ -20,12 +20,6 @@ proc elapsed {step} {
   utl::info FLW 30 "$step done at [expr {[clock seconds] - $::start}] s."
 }
 
-# CONSTRAINTS WITH THE TREE
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
-source flow/scripts/flow_constraints.tcl
-set_propagated_clock [all_clocks]
-
 # GLOBAL ROUTE
 # The router keeps what overflow remains after its iterations, and the congestion report lists each
 # overflowing edge; the count goes to the log and to grt_overflow.rpt, and detailed routing is left
@@ -48,6 +42,19 @@ proc route_and_report {report args} {
 }
 file delete -force $reports/grt_overflow.rpt
 route_and_report $reports/grt_congestion.rpt -congestion_iterations 30 -verbose
+estimate_parasitics -global_routing
+
+# CONSTRAINTS WITH THE TREE
+# The constraints are read after the global route's parasitics, as sign-off reads them after the
+# extraction: at_mean_arrival takes the port budgets' reference register from the clock latencies
+# of that moment, and read before any parasitics it took another register (route-18's final
+# database: +8.7 ps of setup at SS from ing_valid in the flow, -10.5 ps at sign-off;
+# runs/route-18/reference_pin_read_order.txt). The parasitics are estimated again after the
+# constraints for their output loads.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+source flow/scripts/flow_constraints.tcl
+set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 elapsed "global route"
 source flow/scripts/stage_reports.tcl

@@ -42,14 +42,22 @@ proc elapsed {step} {
   utl::info FLW 30 "$step done at [expr {[clock seconds] - $::start}] s."
 }
 
+# EXTRACTED PARASITICS
+# extract.tcl has extracted the routed database in a session of its own.
+read_spef -corner SS $build/6_$from.spef
+read_spef -corner FF $build/6_$from.spef
+
 # CONSTRAINTS WITH THE TREE
+# The constraints are read after the parasitics, as sign-off reads them: at_mean_arrival takes the
+# port budgets' reference register from the clock latencies of that moment. Read before them, it
+# took another register: on route-18's final database the flow read +8.7 ps of setup at SS from
+# ing_valid and sign-off -10.5 ps; with the extraction read first, -10.7 ps
+# (runs/route-18/reference_pin_read_order.txt). The parasitics are read again after the constraints
+# for their output loads.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 source flow/scripts/flow_constraints.tcl
 set_propagated_clock [all_clocks]
-
-# EXTRACTED PARASITICS
-# extract.tcl has extracted the routed database in a session of its own.
 read_spef -corner SS $build/6_$from.spef
 read_spef -corner FF $build/6_$from.spef
 elapsed "parasitics"
