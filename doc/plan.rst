@@ -840,7 +840,14 @@ The clock-tree stage (``flow/scripts/cts.tcl``) does this, in order:
    drive the SRAM's inputs, over up to six measured trials. An SRAM still outside 50 to 60 ps
    tries every size of its driver that keeps its clock pin within 60 ps. The result is in
    ``cts_sram_clock.rpt``. Within 120 um, three vertex SRAMs found no net early enough (run
-   clock-1).
+   clock-1). The SRAM drivers add loads to tree nets, whose drivers then take the tree net limit
+   again by size or by a copy beside the far loads, for four rounds. A tree net still over the limit
+   whose far loads are all SRAM drivers gets a BUFx16f halfway between its driver and those loads,
+   which then drives them: route-17's ``clknet_1_1_1_clk_trunk`` fed two SRAM gates 100 um beyond
+   its other loads at 171.6 ps on estimates and 120.2 ps extracted, against the 110 ps of clock
+   nets; with the buffer, the two nets read 67.3 and 55.2 ps on the same placement's estimates.
+   Only those SRAM clocks take the buffer's delay, and they led their registers by more than the
+   planned 60 ps.
 7. A free-running port register more than 30 ps from the mean arrival at SS or FF moves to the
    leaf net within 60 um whose flip-flops arrive nearest the mean. A leaf takes at most two of
    them, because unbounded moves loaded some leaves with dozens, and a register that ends farther

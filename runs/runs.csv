@@ -97,3 +97,10 @@ route-17,b58527b,eco round 1,-0.1,-0.1,1,1.3,,0,,,259 nets over 110 ps on the ba
 route-17,b58527b,eco round 2,3.7,0.0,0,1.7,,0,,,40 nets over; 31 resized; 11 buffers; 17 hold buffers; 56 pins over 110 ps; ECO size 0.42%
 route-17,b58527b,sign-off eco,3.7,,0,-3.1,,0,96111,15327,25 checks pass incl. frozen lvs; fail slack (hold -3.1 ps at scan_in[8]) clocks (stale pending row) record (no eco row); electrical open (56 pins over 110 ps)
 route-17 trial,af5daff,second repair timing round,7.3,0.0,0,4.7,,0,,,on route-17's repaired database; 13 pins over 150 ps still (scan-enable nets of gate copies; 174 ps)
+route-18,7471f81,placement,3.5,0.0,0,,,,,,make signoff from a fresh clone; as route-17
+route-18,7471f81,clock tree,-44.6,-4574.8,239,-5.1,,,,,1 buffer halfway to two SRAM gates (clknet_1_1_1 171.6 -> 67.3 ps on estimates); 1 tree net over 80 ps (130.1 ps)
+route-18,7471f81,global route,-54.7,-7323.6,231,4.4,0,,,,before repair hold at FF -66.6 ps over 631 endpoints (route-17 -30.6 over 217); worst setup axi_wready to axi_wdata through hold buffers
+route-18,7471f81,detailed route,-83.6,-8928.3,330,2.3,,0,,,3310 s; 0 violations after 9 iterations; figures of the extraction; 17 transition violations
+route-18,7471f81,repair after routing,8.7,0.0,0,-0.1,,0,,,783 cells R to L and 73 L to SL; 95 buffers on 80 nets; 13 pins over 150 ps on gate-copy scan-enable nets
+route-18,7471f81,final stage,8.7,0.0,0,-0.1,,,,,98 cells SLVT; clock_net_slew 100.7 ps; flip-flop skew 95.7 ps
+route-18,7471f81,sign-off base,-10.5,,3,-0.1,,0,,15400,25 checks pass; fail slack (setup -10.5 ps from ing_valid: the two-corner session's reference register is 54.6 ps earlier at SS than sign-off's; hold -0.1 ps); electrical open (13 pins over 150 ps)

@@ -2,16 +2,32 @@ name,figure,value
 bodhran_mow-base,bench_cycles_per_meshlet,97
 bodhran_mow-base,bench_mixed_cycles_per_meshlet,66
 bodhran_mow-base,bench_slots_full_cycles_per_meshlet,109
-bodhran_mow-base,cell_area_um2,15304.2
+bodhran_mow-base,cell_area_um2,15399.8
 bodhran_mow-base,core_area_um2,37826.7
 bodhran_mow-base,die_area_um2,38966.1
 bodhran_mow-base,excepted_endpoints,318
 bodhran_mow-base,exceptions,21
-bodhran_mow-base,hold_slack_ns,0.00079
+bodhran_mow-base,hold_slack_ns,-0.000109
 bodhran_mow-base,max_delays_ns,0.943
 bodhran_mow-base,period_ns,0.943
-bodhran_mow-base,power_mw,85.1126
-bodhran_mow-base,setup_slack_ns,0.003925
+bodhran_mow-base,power_mw,85.2649
+bodhran_mow-base,setup_slack_ns,-0.010501
 bodhran_mow-base,synth_cells,84225
 bodhran_mow-base,timed_endpoints,91129
-bodhran_mow-base,wire_length_um,1.03153e+06
+bodhran_mow-base,wire_length_um,1.03579e+06
+bodhran_mow-eco,bench_cycles_per_meshlet,97
+bodhran_mow-eco,bench_mixed_cycles_per_meshlet,66
+bodhran_mow-eco,bench_slots_full_cycles_per_meshlet,109
+bodhran_mow-eco,cell_area_um2,15433.9
+bodhran_mow-eco,core_area_um2,37826.7
+bodhran_mow-eco,die_area_um2,38966.1
+bodhran_mow-eco,excepted_endpoints,318
+bodhran_mow-eco,exceptions,21
+bodhran_mow-eco,hold_slack_ns,0.002741
+bodhran_mow-eco,max_delays_ns,0.943
+bodhran_mow-eco,period_ns,0.943
+bodhran_mow-eco,power_mw,85.2765
+bodhran_mow-eco,setup_slack_ns,-0.012397
+bodhran_mow-eco,synth_cells,84225
+bodhran_mow-eco,timed_endpoints,91129
+bodhran_mow-eco,wire_length_um,1.03757e+06

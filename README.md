@@ -9,7 +9,7 @@ level, `bodhran_mow`, with 13 SRAM macros, at 1.06 GHz (0.943 ns).
 
 ![layout](doc/images/layout.png)
 
-The final database of the base revision of run route-17 (441.3 x 88.3 um): SRAM macros in blue, flip-flops in green,
+The final database of the base revision of run route-18 (441.3 x 88.3 um): SRAM macros in blue, flip-flops in green,
 other cells in grey; the arcs at the north and south edges are the port registers at their pins.
 The picture is drawn by `make picture` (`flow/scripts/layout_boxes.tcl` and
 `flow/scripts/layout_image.py`).
@@ -22,113 +22,106 @@ findings and what shows each fix). What the tiler and top-level owners need is i
 
 ## State
 
-Neither revision is signed off, and release 1.0 is not made. The last run is **route-17**
-(`runs/route-17.rst`): `make signoff` in a fresh clone of commit 13bf2c0 with an empty build
-folder, on a machine whose earlier build folders were gone. Its repair after routing stopped with
-GRT-0703 in the setup repair; commit af5daff leaves buffer removal out of that repair, and
-`make signoff` went on in the same folder from the repair (the stages before it, whose inputs did
-not change, were kept). Commit b58527b (the ECO in two rounds) and commit 9f4d6b6 (clock figures)
-were pulled into the clone before the steps that read them. The figures below come from that run.
+Neither revision is signed off, and release 1.0 is not made. The last run is **route-18**
+(`runs/route-18.rst`): `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of commit 7471f81
+with an empty build folder, from synthesis to the hand-off views in one pass. The figures below
+come from that run. Route-17 (`runs/route-17.rst`) was the run before; where route-18 is worse, the
+table says so.
 
-The **base** revision passes 25 sign-off checks, among them slack (setup +3.9 ps at SS, hold
-+0.8 ps at FF, on sign-off's own extraction with 5% OCV), LVS (no n-well without a tap, since the
-fill now runs without the placement blockages), DRC, routing, IR drop and the clock checks (clock
-pins at most 47.4 ps at TT against 60, port registers within 21.7 ps of the mean against 47.15).
-What keeps it from `SIGNOFF PASS`:
+The **base** revision passes 25 sign-off checks, among them LVS, DRC, routing, IR drop, gate-level
+simulation, equivalence and the clock checks (clock pins at most 66.4 ps at SS on the flow's
+extraction, port registers within 25.9 ps of the mean against 47.15). What keeps it from
+`SIGNOFF PASS`:
 
-- **Transition**: 18 pins over 150 ps at SS, all on one net, the scan enable of 22 clock-gate
-  copies that the repair's timing round split off behind a new buffer on its placement estimate
-  and that the router took over 133 um, 76 um of it on M2 and M3 (204 ps at the far gates). It is
-  in `signoff/pending` (missed by route-8r, route-15 and route-17). A second timing round on the
-  first round's extraction, tried on route-17's database, took it to 174 ps only and put three
-  more gate copies' scan-enable pins over (`runs/route-17.rst`); the fix belongs where the tree
-  stage makes the copies.
-- **Record**: `signoff run signoff/bodhran_mow.toml -D build=<route-17's build/flow> --record`
-  renewed the base's row of `runs/signoff.csv` and ended `SIGNOFF OPEN`: 27 checks pass, and
-  only electrical, on its pending row, stays open. The eco row is not recorded yet.
-- The clock pending row (`clocks:slew/*`) no longer fails and is removed.
+- **Slack** (route-17 passed it): setup -10.5 ps at SS from `ing_valid` to
+  `u_ingress.port_triangle_beats[5]`, 3 endpoints, all from input ports, where the flow's
+  extraction read +8.7 ps; hold -0.1 ps at FF at one scan input, as the flow read it. The setup gap
+  is the order in which the flow read its files: the constraints take the port budgets' reference
+  register (`at_mean_arrival`) from the clock latencies at the moment they are read, and the flow
+  read them before the parasitics, sign-off after. On route-18's final database, reading the
+  extraction first gives -10.7 ps in the flow's two-corner session and -10.5 ps in a one-corner
+  session, sign-off's figure (`runs/route-18/reference_pin_read_order.txt`). The global route,
+  the repair after routing, the final stage, the extraction reports and the ECO now read the
+  constraints after their parasitics (commit d6715f4; not yet run through the flow).
+- **Transition**: 13 pins over 150 ps at SS, all on scan-enable nets of clock-gate copies that the
+  repair after routing buffers anew on placement estimates (198 ps at the far gates). It is in
+  `signoff/pending`, missed by four attempts (route-8r, route-15, route-17, route-18).
 
-The **eco** revision is the ECO in two rounds on the base's final database, the second repairing
-on the first's extraction (`eco/eco.tcl`): 0.42% of the base's cells changed (148 added, 252
-resized), the clock tree unchanged and sign-off's frozen check passing. Sign-off (`runs/route-17/signoff_eco_lines.txt`): 25 checks pass, frozen, setup (+3.7 ps at SS), LVS, DRC and IR among them; it fails slack (hold), clocks (only the stale pending row, since removed) and record (no eco row in `runs/signoff.csv`), with electrical open.
-What keeps it from passing:
+The tree stage now puts a buffer halfway to SRAM clock drivers that stay far on their tree net
+(commit 7471f81): no clock-net load is over 110 ps (100.7 ps at SS; route-17 120.2 ps at
+`sram_clock_gate_11/CLK`). Because it lightens a level-1 trunk net after the tree was balanced,
+half of the tree arrives earlier: flip-flop skew 95.7 ps at SS (route-17 80.6), more hold repair at
+the global route, and setup there -54.7 ps (route-17 -3.3), which the repair after routing took to
++8.7 ps with 856 threshold-voltage swaps. The buffer belongs before the balance.
 
-- **Hold at FF with 10 ps uncertainty**: -3.1 ps from `scan_in[8]` and -0.3 ps from `scan_in[1]`
-  to their chains' first flip-flops, where the ECO's own extraction read +1.7 ps at FF. Sign-off
-  times input ports from the clock pin that it takes for the mean arrival; the ECO's session
-  times them from the constraints' own reference, and the two differ by a few ps at FF on the
-  scan inputs (route-15: -1.8 ps at `scan_in[12]`). Not fixed.
-- **Transition at 110 ps**: 56 pins over at SS, worst 166.1 ps at `_108959_/A1`. The first round
-  found 259 nets over on the base's extraction and left 40 over on its own; the second resized
-  31 of those and buffered 9, and its extraction still had 56 pins over: resized drivers and
-  new nets, estimated from placement, route longer than their estimate. Not converged.
-- Setup: met on sign-off's extraction. The ECO repairs no setup; its first round read -0.1 ps
-  on its own extraction and the second +3.7 ps. Each round now first swaps cells on failing setup
-  paths to faster flavours on the extraction it reads (commit 368da8e; on the first round's
-  extraction: -0.1 -> +2.6 ps, 11 cells), which this run's ECO did not have.
+The **eco** revision is the ECO in two rounds on the base's final database (`eco/eco.tcl`): 0.51%
+of the base's cells changed (224 added, 271 resized; predicted 0.47%), the clock tree unchanged and
+sign-off's frozen check passing. Sign-off (`runs/route-18/signoff_eco_lines.txt`): 26 checks pass,
+frozen, LVS, DRC, IR and hold among them. What keeps it from passing:
 
-**RTL freeze** is declared at commit 3e93165. Two changes followed, each named by its report: the
-gather request register (commit 6107f5c, design review A-1), and the gather unit's first read
-stage split into one stage per SRAM pair, placed in the pair's channel, so that no slot's read data
-crosses the other pair's channel mouth (route-14's search report: 14 of its 16 violations at one
-such mouth; `make function` after it: 16 of 16 bench items, 97 cycles per meshlet, 100% lines,
-99.71% branches, mutants 29 of 30 and 19 of 20 control, as before; `make reset-sim` passes). A later RTL change needs a reason
-from a report, a review or a failing test, named in its commit.
+- **Setup at SS**: -12.4 ps from `axi_wready` to `u_commit.u_retire.w_out_valid`, 4 endpoints
+  from input ports, where the ECO's own extraction read +8.2 ps: the same read order as the base's
+  miss (the ECO read the constraints before the extraction too; fixed in commit d6715f4).
+- **Transition at 110 ps**: 10 pins over at SS, worst 117.5 ps at `place42871/A` (route-17: 56
+  pins, 166.1 ps). The first round found 280 nets over on the base's extraction and left 160 pins
+  over on its own; the second found 45 nets and left 10 pins. The resize now leaves 10 ps for the
+  new routing and buffering a 35% margin; what stays over is mostly nets whose resized driver moved
+  in legalization and was routed anew. On the pending row with three attempts.
+- Hold at FF with 10 ps uncertainty is met (route-17: -3.1 ps at `scan_in[8]`): each round gives
+  endpoints reached from an input port 8 ps of hold (15 and 1 delay cells).
 
-Bodhran-MOW is one flat level with no hardened block inside it, so flat timing across a hierarchy,
-which the requirements leave to the project's own scripts, has nothing to join here: sign-off
-times every path of the block in one run.
+`runs/signoff.csv` holds both revisions' rows of route-18 (`--record` in `make signoff`, in the
+clone, where the lock folder is absent, so sign-off compared no lock there; the lock in
+`signoff/` is unchanged).
 
-### Figures of route-17
+### Figures of route-18
 
-From run route-17 (`build/flow` of its clone), sign-off 1.6d of the base revision
-(`runs/route-17/signoff_base_lines.txt`), the project's figures (`runs/route-17/figures.txt`), and
-the function checks of `make function` within sign-off.
+From run route-18 (`build/flow` of its clone), sign-off 1.6d of each revision
+(`runs/route-18/signoff_base_lines.txt`, `runs/route-18/signoff_eco_lines.txt`), the project's
+figures (`runs/route-18/figures.txt`, `runs/route-18/figures_eco.txt`), and the function checks
+of `make function` within sign-off.
 
 | target | specification | base | eco |
 |---|---|---|---|
 | clock `clk_core` | 0.943 ns | 0.943 ns | 0.943 ns |
 | throughput, full meshlets | at most 100 cycles per meshlet | 97 | 97 |
 | bench, coverage, mutants | all runs; 90% lines and branches; 26 of 30 | 16 of 16; 100% / 99.71%; 29 of 30 | the same RTL |
-| cells | about 50,000 (ceiling 100,000) | 84,225 synthesised, 95,963 placed | 148 added, 252 resized (two rounds) |
+| cells | about 50,000 (ceiling 100,000) | 84,225 synthesised, 97,219 in the final database | 224 added, 271 resized (two rounds) |
 | outline | 5:1, at most 39,000 um2 | 441.3 x 88.3 um, 38,966 um2 | the same |
-| starting / final utilization | 52% | 53.1% / 64.9% | 53.1% / 65.0% |
+| starting / final utilization | 52% | 53.1% / 65.3% | 53.1% / not measured (the eco figures had not finished at this record) |
 | detailed-route violations | none | none | none in either round |
-| setup at SS, extracted, 5% OCV | met | +3.9 ps | +3.7 ps |
-| hold, uncertainty 5 / 10 ps | met at SS and FF | +0.8 ps at FF | -3.1 ps at FF (`scan_in[8]` to its chain head; `scan_in[1]` -0.3 ps) |
-| port budgets | met | met (output setup +14.4 ps at `axi_wvalid`) | hold misses at two `scan_in` ports (above) |
-| max transition | 150 ps base, 110 ps eco | 18 pins over, 204 ps, one net | 56 pins over 110 ps at SS, worst 166.1 ps (259 nets over on the base) |
-| clock nets | 110 ps | 2 loads over, 120.2 ps at `sram_clock_gate_11/CLK` (own figure; route-15 188.4) | the same tree |
-| clock-pin transition | 60 ps at TT (sign-off) | 47.4 ps | 47.4 ps (frozen tree) |
-| port registers at the mean arrival | within 47.15 ps | 21.7 ps | frozen tree |
-| `clk_core` flip-flops at SS | plan: skew 60 ps, insertion 450 ps | skew 80.6 ps, 439.8 to 520.5 ps, one depth, no delay cells | frozen |
-| SRAM clock advance (DR-9) | 50 to 60 ps | 64.0 to 123.2 ps, 13 of 13 outside | frozen |
-| SLVT share | at most 28% of cells | 0.03% (26 cells) | 0.0% (figure) |
-| hold-buffer area | at most 10% of cell area | 0.81% | 0.87% |
-| static IR drop | at most 3% per rail | VDD 1.25%, VSS 1.32% | VDD 1.25%, VSS 1.32% |
-| power on the workload at SS | no target | 85.1 mW | 85.1 mW |
-| south strip / axi_pins / ingress_pins density (DR-8) | 65% / 60% / 60% | 70.2% / 69.7% / 66.5% | |
-| ECO size | under 3% of instances | predicted 0.49% | 0.42% (148 added, 252 resized; predicted 0.49%) |
+| setup at SS, extracted, 5% OCV | met | -10.5 ps, 3 endpoints from `ing_valid` (flow +8.7 ps; route-17 +3.9) | -12.4 ps, 4 endpoints from `axi_wready` (ECO's extraction +8.2 ps) |
+| hold, uncertainty 5 / 10 ps | met at SS and FF | -0.1 ps at FF, one scan input (route-17 +0.8) | met (route-17 -3.1 ps at `scan_in[8]`) |
+| port budgets | met | the setup misses above are input-port paths | the same |
+| max transition | 150 ps base, 110 ps eco | 13 pins over, 198 ps, scan-enable nets of gate copies | 10 pins over 110 ps at SS, worst 117.5 ps (280 nets over on the base) |
+| clock nets | 110 ps | none over, 100.7 ps (own figure; route-17 120.2) | the same tree |
+| clock-pin transition | 60 ps at TT (sign-off) | passes (66.4 ps at SS, own figure) | frozen tree |
+| port registers at the mean arrival | within 47.15 ps | 25.9 ps (own figure) | frozen tree |
+| `clk_core` flip-flops at SS | plan: skew 60 ps, insertion 450 ps | skew 95.7 ps, 426.3 to 521.9 ps, one depth, no delay cells (route-17 80.6 ps) | frozen |
+| SRAM clock advance (DR-9) | 50 to 60 ps | 43.1 to 106.7 ps, 13 of 13 outside | frozen |
+| SLVT share | at most 28% of cells | 0.1% (98 cells) | not measured (as utilization) |
+| hold-buffer area | at most 10% of cell area | 1.37% | not measured (as utilization) |
+| static IR drop | at most 3% per rail | pass | pass |
+| south strip / axi_pins / ingress_pins density (DR-8) | 65% / 60% / 60% | 70.3% / 70.1% / 79.2% | |
+| ECO size | under 3% of instances | predicted 0.47% | 0.51% (224 added, 271 resized) |
 | DRC | pass | pass | pass |
 | LVS | pass | pass | pass |
 | scan flush, own test | every chain shifts its length | 16 of 16 | 16 of 16 |
-| four-state reset, final netlist | no control output unknown | passes | passes |
-| hand-off views | both revisions, one build | not written before this record | |
-| sign-off | SIGNOFF PASS | FAIL: clocks (a stale pending row, since removed), record; open: electrical | FAIL: slack (hold at FF), clocks (the same stale row), record; open: electrical |
+| four-state reset, final netlist | no control output unknown | passes | passes from X and all-ones; the two random starts had not finished at this record |
+| hand-off views | both revisions, one build | not written before this record: the run was still in the eco figures when it was stopped | |
+| sign-off | SIGNOFF PASS | FAIL: slack; open: electrical | FAIL: slack; open: electrical |
 
 Open, besides the misses above:
-- The tree spreads 80.6 ps at SS against the plan's 60, insertion reaches 520.5 ps against 450,
-  and all 13 SRAM clocks lead their registers by 64 to 123 ps against the planned 50 to 60; timing
-  closes all the same, at the cost of the margin the plan wanted.
-- Two clock-net loads at 120.2 ps against 110 ps: the nets that feed the distant SRAM clock
-  drivers (route-15: 7 loads, 188.4 ps). The timer that the flow and sign-off share does not apply
-  the constraints' `set_max_transition -clock_path`, so sign-off's electrical check does not hold
-  clock nets to 110 ps; the project's figure `clock_net_slew` (`flow/scripts/figure_clocks.tcl`)
-  stands in and fails.
-- The south strip is at 70.2% against 65%, axi_pins at 69.7% and ingress_pins at 66.5% against
-  60%.
-- The repair after routing estimates its new nets from placement; a net that the router then
-  takes on M2 and M3 can miss the transition limit (the base miss above).
+- The tree spreads 95.7 ps at SS against the plan's 60, insertion reaches 521.9 ps against 450,
+  and all 13 SRAM clocks lead their registers by 43 to 107 ps against the planned 50 to 60;
+  route-18's SRAM buffer came after the tree balance and added 15 ps of skew.
+- The timer that the flow and sign-off share does not apply the constraints'
+  `set_max_transition -clock_path`, so sign-off's electrical check of the base does not hold clock
+  nets to 110 ps; the project's figure `clock_net_slew` stands in (100.7 ps, passes).
+- The south strip is at 70.3% against 65%, axi_pins at 70.1% and ingress_pins at 79.2% against
+  60% (route-17: 66.5%).
+- The repair after routing estimates its new nets from placement; scan-enable nets of many loads
+  route far slower than their estimate (the base's transition miss).
 - `tb_rd_buf` to `tb_rd_beat` is a loop through the compaction and commit units by construction;
   it meets timing, and the RTL change that would cut it is not made.
 - Two mutant survivors, both unobservable: `plan_vertices` in the commit writer loaded in every
@@ -137,12 +130,12 @@ Open, besides the misses above:
   plan's rule that each gate is open while its domain's reset is asserted).
 - The route stage's clean-up rounds fall back to the search's routing only, not to a better
   round, and the ECO's clean-up rounds have no fall-back; the repair's rounds keep the best.
-
-Route-15 (`runs/route-15.rst`) was the run before: setup -24.7 ps, 364 n-wells without a tap, 18
-clock pins over 60 ps at TT, 5 pins over 150 ps. Each of these is met on route-17.
+- The ECO's 8 ps of hold at input-port endpoints was set for route-17's gap, whose cause is most
+  likely the read order fixed in d6715f4; it stays until a run shows the gap gone.
 
 Earlier runs and what each decided are in `runs/` (route-8r was the last sign-off before the RTL
-change; route-9 to route-14 the routing work that led to a clean detailed route).
+change; route-9 to route-14 the routing work that led to a clean detailed route; route-17 the run
+before this one, with the base's slack met).
 
 ### Since route-4
 
@@ -171,6 +164,9 @@ change; route-9 to route-14 the routing work that led to a clean detailed route)
 | fill without the placement blockages; final-stage threshold-voltage swap on the extraction; leaf drivers split; clock nets above the leaves on M6 and M7 | route-15, route-15f, clock-5, route-17 | LVS wells 364 -> 0; clock pins at TT 67.7 -> 47.4 ps; clock nets 188.4 -> 120.2 ps |
 | setup repair after routing without buffer removal (GRT-0703) | route-17 | the timing round finishes: setup at SS +3.9 ps, hold at FF +0.8 ps on sign-off's extraction |
 | ECO in two rounds, the second on the first's extraction | route-17 | see `runs/route-17.rst` |
+| a buffer halfway to SRAM clock drivers far on their tree net | route-18 | clock nets 120.2 -> 100.7 ps; flip-flop skew 80.6 -> 95.7 ps (the buffer came after the balance) |
+| ECO: resize to 100 ps without overloading the driver's inputs, buffering with a 35% margin, 8 ps of hold at input-port endpoints | route-18 | eco pins over 110 ps 56 -> 10 (worst 166.1 -> 117.5 ps); hold at FF met (route-17 -3.1 ps) |
+| constraints read after the parasitics in the flow and the ECO | route-18's final database (`runs/route-18/reference_pin_read_order.txt`) | the flow reads -10.7 ps where sign-off reads -10.5 ps (before: +8.7 ps); not yet run through the flow |
 
 ## Size
 
@@ -213,17 +209,19 @@ the macros' typical-only views, port budgets from the mean clock arrival). The r
 routing reads the extraction, swaps the cells on failing paths from RVT to LVT in place, repairs
 transition, setup (without buffer removal) and hold on placement estimates for the nets it
 changes, and reroutes only those nets; the final stage swaps again on the extraction of the
-repaired routing. On route-17's base the worst paths left are (sign-off, ns):
+repaired routing. On route-18's base the worst paths left are (sign-off, ns):
 
 ```
-setup         SS  0.0039  u_reset_commit.u_copy/QN -> u_commit.u_vertex_skid.spare_data[84]/D
-output setup  SS  0.0144  u_clkrst.u_core_reset_sync.second_stage/QN -> axi_wvalid
-hold          FF  0.0008  u_compact.g_buffer[1].u_buffer.g_beat[6].beat_q[74]/QN -> ...g_beat[11].beat_q[74]/SI
-hold          SS  0.0124  u_compact.g_buffer[0].u_buffer.g_beat[1].beat_q[42]/QN -> slot_box[777]/SI
+setup         SS  -0.0105  ing_valid -> u_ingress.port_triangle_beats[5]/D
+output setup  SS   0.0384  u_clkrst.u_core_reset_sync.second_stage/QN -> axi_awvalid
+hold          FF  -0.0001  u_compact.g_buffer[0].u_buffer.g_beat[5].beat_q[163]/QN -> ...g_buffer[1].u_buffer.g_beat[1].beat_q[88]/SI
+hold          SS   0.0176  u_compact.g_buffer[0].u_buffer.g_beat[6].beat_q[111]/QN -> ...g_beat[1].beat_q[111]/SI
 ```
 
-The flow's own extraction of the repaired routing read the same setup and hold (+3.9 ps, +0.8 ps;
-`runs/route-17/repair_extracted_metrics.rpt`). The way there, run by run, is in `runs/runs.csv` and the records beside it.
+The flow's own extraction of the repaired routing read setup +8.7 ps and hold -0.1 ps
+(`runs/route-18/repair_extracted_metrics.rpt`): hold agrees, setup does not, because the flow read
+the constraints before the parasitics and so timed the input ports from another reference
+register (see State; fixed in d6715f4, not yet run). The way there, run by run, is in `runs/runs.csv` and the records beside it.
 
 ## Running it
 
@@ -262,15 +260,16 @@ Icarus Verilog, Yosys with `read_slang`, OpenROAD, KLayout, Python 3 and GNU mak
 | `make handoff` | the hand-off views of both revisions into `$(FLOW_BUILD)/handoff/base` and `eco`: GDS, LEF abstract, Liberty at SS, TT and FF (a session a corner, no input driver), netlist, SPEF, SDC of each mode, pin order and ring map |
 | `make pin-order` | regenerate `doc/pin_order.csv` from a database |
 | `make handoff-check`, `make handoff-check-fault` | the abstract's, the Liberty models' and the netlist's pins are one set and match the pin order; the check must fail on a planted missing pin |
-| `make signoff` | everything from a clean checkout: the flow to GDS, the scan flush, reset test and figures of the final netlist and database, the whole `signoff run` in both modes, then the eco revision with its size count, fault tests, sign-off and the same own checks, and the hand-off views of both revisions with their check |
+| `make signoff` | everything from a clean checkout: the flow to GDS, the scan flush, reset test and figures of the final netlist and database, the whole `signoff run` in both modes, then the eco revision with its size count, fault tests, sign-off and the same own checks, and the hand-off views of both revisions with their check; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` from both sign-off runs |
 
 The flow runs with `FLOW_THREADS = 8`, and detailed routing with `FLOW_DRT_THREADS = 14`; results
-repeat at a fixed thread count. Stage times of route-17 on this machine (15 cores): synthesis 69 s,
-floorplan 11 s, power grid 53 s, placement 458 s, clock tree 1,078 s, global route with repair
-1,743 s, detailed route 3,197 s (21 GB at most), the repair after routing 1,551 s for its timing
-round plus about 8 minutes of extraction and clock round, final stage 287 s, the project's figures
-about 20 minutes, the base's sign-off run 1,213 s, and each ECO round about 30 minutes. `make
-signoff` from a clean checkout takes about five hours. `.ci/run` on a clean checkout of
+repeat at a fixed thread count. Stage times of route-18 on this machine (15 cores): synthesis 60 s,
+floorplan 11 s, power grid 42 s, placement 397 s, clock tree 1,011 s, global route with repair
+1,489 s, detailed route 3,310 s (19 GB at most), the repair after routing 1,574 s for its timing
+round plus about 9 minutes of extraction and clock round, final stage 267 s, the project's figures
+about 20 minutes, the base's sign-off run 1,270 s, each ECO round about 30 minutes and the eco's
+sign-off run 1,276 s. `make signoff` from a clean checkout reaches the eco's own checks after
+about 4 h 50 min. `.ci/run` on a clean checkout of
 13bf2c0 (CI=true, empty HOME) passed in 1,022 s, with the function checks beside the flow.
 
 ## Layout of the repository
