@@ -155,9 +155,10 @@ the ECO's extraction read +8.2 ps: the same read order as the base's miss. Elect
 pending row now names the eco's three attempts.
 
 Own checks of the eco revision: scan flush 16 of 16; four-state reset simulation of its netlist
-passed from X and from all-ones, and was still running its two random starts, as were the eco's
-figures, when this record was written; the hand-off views of this run were not written before the
-run was stopped.
+passes (X, all-ones, two random starts); figures (``route-18/figures_eco.txt``): utilization 65.4%,
+SLVT 0.1%, hold buffers 1.43% of cell area, clock nets 96.6 ps at most (the ECO reroutes the rule
+nets of the tree), south strip 70.5%. The eco's predicted-size figure and the hand-off views of
+this run had not finished when this record was written.
 
 Records
 -------
