@@ -86,7 +86,8 @@
       "+test=ring_access",
       "+test=axi_error",
       "+test=frame_edge",
-      "+test=reset_phase"
+      "+test=reset_phase",
+      "+test=credit_gap"
     ]
   },
   "spec": "doc/interface.rst",

@@ -259,6 +259,7 @@ module mow_commit (
   logic [7:0]   triangles_done;
   logic         sequence_done;
   logic [2:0]   sequence_slot;
+  logic [2:0]   retire_pointer;
 
   mow_commit_writer u_writer (
     .clk                   (clk),
@@ -275,6 +276,7 @@ module mow_commit (
     .list_write_pointer    (list_write_pointer),
     .clear_valid           (clear_valid),
     .clear_slot            (clear_slot),
+    .retire_pointer        (retire_pointer),
     .pb_base               (pb_base_local),
     .frame_addr            (frame_addr_local),
     .pb_base_written       (pb_base_written_local),
@@ -417,6 +419,7 @@ module mow_commit (
     .clear_valid    (clear_valid),
     .clear_slot     (clear_slot),
     .frame_start    (frame_start),
+    .retire_pointer (retire_pointer),
     .crd_valid      (crd_valid),
     .crd_slot       (crd_slot)
   );

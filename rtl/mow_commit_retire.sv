@@ -22,12 +22,12 @@ module mow_commit_retire (
   output logic       clear_valid,
   output logic [2:0] clear_slot,
   output logic       frame_start,
+  output logic [2:0] retire_pointer,
 
   output logic       crd_valid,
   output logic [2:0] crd_slot
 );
 
-  logic [2:0] retire_pointer;
   logic [7:0] written;              // all beats of the slot are in the W slice or beyond
   logic       beats_held;
   logic       retire_now;

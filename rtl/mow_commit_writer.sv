@@ -18,6 +18,7 @@ module mow_commit_writer (
   input  logic [3:0]    list_write_pointer,
   input  logic          clear_valid,
   input  logic [2:0]    clear_slot,
+  input  logic [2:0]    retire_pointer,
 
   // configuration
   input  logic [39:5]   pb_base,
@@ -353,13 +354,20 @@ module mow_commit_writer (
   logic [31:0]  append_strobe;
   logic [255:0] triangle_data;
 
-  // A beat goes out only once it is known whether it is the slot's last, so the credit can follow
-  // its handshake within the bound even when the appends after it are all dropped.
+  // A beat that can be the slot's last goes out only once it is known whether it is, and once every
+  // slot before it has retired, so that the credit follows its handshake within the bound even when
+  // the appends after it are all dropped or slots that write nothing retire ahead of it. The flag
+  // compares with the slot of the record a cycle after its header, before its last triangle beat.
+  logic ahead_retired;
   logic vertex_allowed;
   logic append_allowed;
 
-  assign vertex_allowed = ~vertex_final | queue_valid;
-  assign append_allowed = queue_last | queue_next_known;
+  always_ff @(posedge clk) begin
+    ahead_retired <= retire_pointer == current_slot;
+  end
+
+  assign vertex_allowed = ~vertex_final | (queue_valid & ahead_retired);
+  assign append_allowed = (queue_last | queue_next_known) & ahead_retired;
 
   assign middle_last = burst_zero ? second_zero : (burst_left == 7'd1);
 
