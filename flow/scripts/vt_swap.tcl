@@ -7,13 +7,14 @@
 # than hold_margin_ps at any loaded corner keeps its cell, since a faster cell shortens hold paths
 # through it too.
 
-# The slack of a pin in ps, or "" where no path is timed through it
+# The slack of a pin in ps, or "" where no path is timed through it. The sessions read the kit's
+# Liberty first, so get_property gives time in its unit, ps.
 proc pin_slack_ps {pin kind} {
   set slack [get_property $pin $kind]
   if {![string is double -strict $slack] || abs($slack) > 1e6} {
     return ""
   }
-  return [expr {$slack * 1000.0}]
+  return $slack
 }
 
 proc threshold_voltage_swap {from to limit hold_margin_ps} {
