@@ -214,8 +214,8 @@ Core domain:
 
 Ring domain:
 
-- The node works normally up to the second rising edge of ``ring_clk`` after ``ring_rst_n`` falls,
-  then takes and forwards nothing, and ``ring_out_valid`` is low from the third edge. Words on
+- The node works normally through the second rising edge of ``ring_clk`` after ``ring_rst_n``
+  falls, and takes and forwards nothing from the third, at which ``ring_out_valid`` falls. Words on
   ``ring_in`` are lost until the node works again.
 - An access in flight is abandoned and its response is lost, so the ring master times out. The core
   side may still have applied a write.

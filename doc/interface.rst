@@ -209,6 +209,7 @@ output register slices. The ready and valid outputs of the core domain (``ing_re
 ``crd_valid``, ``axi_awvalid``, ``axi_wvalid`` and ``axi_bready``) are ANDed with the synchronized
 core reset after the flip-flop. That AND is the only logic between a flip-flop and an output pin.
 ``ring_out_valid`` comes straight from its flip-flop, which the synchronized ring reset clears.
+Each clock runs at its rated period, at any phase to the other.
 
 The dispatcher on the ingress and credit ports and the AXI slave are reset with ``rst_n``. The
 dispatcher sends workgroup n to slot n mod 8, and only to a slot whose credit it holds.
@@ -272,7 +273,10 @@ bits [63:32].
 
 Ingress accepts one beat a cycle, except that each triangle beat occupies two cycles, because a
 triangle bank takes four triangles a cycle. So ``ing_ready`` is low in the cycle after a triangle
-beat is accepted. Nothing else lowers ``ing_ready`` while the core is out of reset.
+beat is accepted. Whatever becomes of a packet (taken, malformed or dropped at an occupied slot),
+the beat after any ``ing_last`` is a header, and the ceil(T/8) beats after a header, by that
+header's T (up to 255), are triangle beats. Nothing else lowers ``ing_ready`` while the core is out
+of reset.
 
 Survivors and the vertex mask
 -----------------------------
@@ -453,6 +457,8 @@ Then tail[b] becomes t + 1. The record address is the address of the record's he
 core reset every tail is 0 before the first append.
 
 The tiler finds the record at ``PB_BASE`` + 32 x entry, with the ``PB_BASE`` of the record's frame.
+The ring master writes ``PB_BASE``, ``BIN_BASE``, ``BIN_STRIDE`` and ``BIN_SIZE`` only between
+frames.
 A 32-bit entry reaches 2\ :sup:`37` bytes (128 GB) past ``PB_BASE``, so ``PB_LIMIT`` must be at most
 ``PB_BASE`` + 2\ :sup:`37`. Where the limit is set higher, a record that starts 2\ :sup:`37` bytes or
 more past ``PB_BASE`` is still written, but its entry holds only the low 32 bits of the offset.
@@ -468,7 +474,9 @@ of the next slot is written, the block writes the 256 tails to ``FRAME_ADDR``:
 
 - 32 beats with ``axi_awsize`` = 5 and ``axi_wstrb`` all ones,
 - beat i holds the tails of bins 8i to 8i+7, bin 8i+j in bits [32j+31:32j],
-- INCR bursts, split at a 4 KB boundary where the 1 KB block crosses one.
+- one INCR burst of 32 beats, split in two at a 4 KB boundary where the 1 KB block crosses one,
+  with addresses wrapping at 2\ :sup:`40`, so a block that passes 2\ :sup:`40` - 1 goes on at
+  address 0.
 
 The tails written are the values after every append of the frame's last slot. Then every tail is
 set to 0, and the block waits until every outstanding write has its response. It then sets
@@ -549,11 +557,13 @@ when its valid is high.
    * - [43]
      - error, in responses
    * - [42:40]
-     - reserved, 0 in responses that this node makes, forwarded unchanged
+     - reserved, ignored in a request that this node takes, 0 in responses that this node makes,
+       forwarded unchanged
    * - [39:32]
      - register word address
    * - [31:0]
-     - write data in a request, read data in a response, 0 in a write response
+     - write data in a request (ignored in a read request), read data in a response, 0 in a write
+       response
 
 In each ring cycle the node takes a valid word that is a request with node number equal to
 ``ring_id``. It forwards every other valid word unchanged one cycle later, including responses that
@@ -668,9 +678,9 @@ core synchronizer asserts at once, and the ready and valid outputs of the core d
 as ``rst_n`` is asserted, without waiting for a clock edge. The ring synchronizer asserts after two
 edges of ``ring_clk`` as well, because the next node samples ``ring_out_valid`` with ``ring_clk``
 whether or not it is in reset, and because a reset that reached the node's registers between two
-edges could act on some of them at one edge and on others at the next. The node works normally up
-to the second rising edge of ``ring_clk`` after ``ring_rst_n`` falls and is in reset from that
-edge on, and ``ring_out_valid`` is low from the third edge. So no port accepts or offers a transfer
+edges could act on some of them at one edge and on others at the next. The node works normally
+through the second rising edge of ``ring_clk`` after ``ring_rst_n`` falls, and takes and forwards
+nothing from the third, at which ``ring_out_valid`` falls. So no port accepts or offers a transfer
 while the logic behind it is in reset (DR-14), and the ring outputs change only at rising edges
 of ``ring_clk``. After ``rst_n`` rises, ``ing_ready`` and ``axi_bready`` rise within 4 cycles.
 After ``ring_rst_n`` rises, the node takes and forwards words again within 4 ring cycles, and a
@@ -691,8 +701,7 @@ A core reset alone does the following:
 
 A ring reset alone does the following:
 
-- From the second ``ring_clk`` edge after ``ring_rst_n`` falls, the ring node takes and forwards
-  nothing, so words on ``ring_in`` are lost while the reset lasts.
+- Words on ``ring_in`` are lost while the node is in reset.
 - An access in flight is abandoned and its response is lost. The ring master times out. The core
   side completes the access, so a write can have been applied, and drops ack when it sees req low.
 - The core domain, its registers and its traffic are not affected.

@@ -41,7 +41,8 @@ A meshlet flows through the block in this order:
    back until the frame has been consumed or the buffers switched (:ref:`interface-frame`).
 
 The sizing parameter ``TRI_PER_CYCLE`` was planned at 4, and 2 to 4 are legal (Bodhran-MOW
-implementation requirements, Function item 6). Only compaction's time and size depend on it. After
+implementation requirements, Function item 6). Only compaction's time and size depend on it; at 3
+compaction takes each four-triangle bank word in two steps, so it takes as long as at 2. After
 the first synthesis we set it to 2: full meshlets still retire every 97 cycles, and compaction is
 about 3,300 cells smaller, which brings the block nearer its planned size. The bench builds 2, and
 the project's parameter test runs the workload and the mixed run at 4.
@@ -1094,12 +1095,13 @@ The target is one full meshlet (64 vertices, 128 triangles, all surviving, 16 bi
   beats a meshlet. So W must run record, appends and next record with no idle cycle between them.
 
 A full meshlet issues 17 or 18 bursts, far below the 64 that may be outstanding at this response
-latency (DR-1). Compaction needs 128 / ``TRI_PER_CYCLE`` cycles, 32 to 64. We allow 8 cycles of
+latency (DR-1). Compaction needs 32 cycles at ``TRI_PER_CYCLE`` = 4 and 64 at 2 or 3. We allow 8 cycles of
 pipeline around it for the prefix sum, the remap table and the packing. Gather needs about 8 cycles
 from a read request to the FIFO at the centre.
 
 For a stream of full meshlets in order, cycle 0 is the cycle in which a meshlet's header is
-accepted. The record starts when the slot's triangle buffer is ready.
+accepted. The record header goes out on W as soon as the record is planned, and the triangle beats
+once the slot's triangle buffer is ready. ``TRI_PER_CYCLE`` = 3 has the timeline of 2.
 
 .. list-table::
    :header-rows: 1
@@ -1123,28 +1125,32 @@ accepted. The record starts when the slot's triangle buffer is ready.
    * - slot complete, compaction starts
      - 104
      - 104
-   * - triangle buffer ready, record header on W
-     - 144
-     - 176
+   * - record header on W
+     - 145
+     - 177
    * - gather starts the slot's reads
      - about 149
      - about 181
+   * - triangle beats on W
+     - 150 to 161
+     - 182 to 193
    * - vertex beats on W
-     - 157 to 220
-     - 189 to 252
+     - 162 to 225
+     - 194 to 257
    * - append beats on W
-     - 221 to 236
-     - 253 to 268
-   * - credit leaves its flip-flop, at the latest
-     - 239
-     - 271
+     - 226 to 241
+     - 258 to 273
    * - next record header on W
-     - 241
-     - 273
+     - 242
+     - 274
+   * - credit leaves its flip-flop
+     - 243
+     - 275
 
-W idles 4 cycles a meshlet, so the block retires one full meshlet every 97 cycles, limited by
-ingress. A slot is held from its header to its credit for about 240 to 270 cycles, so about three
-slots are in use and the dispatcher never waits for a credit. The next slot's ingress writes the
+W idles 4 cycles a meshlet, between the record header and its first triangle beat, so the block
+retires one full meshlet every 97 cycles, limited by ingress. A slot is held from its header to
+its credit for 243 cycles at ``TRI_PER_CYCLE`` = 4 and 275 at 2 or 3, so about three slots are in
+use and the dispatcher never waits for a credit. The next slot's ingress writes the
 other triangle bank, so compaction meets no bank conflict in this stream.
 
 The tail cache is filled for a meshlet once the previous meshlet's appends have freed it, which is

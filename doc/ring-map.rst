@@ -28,7 +28,8 @@ Access types
        applied and answered with error = 0.
 
 A write to ``BIN_STRIDE`` with a value outside its legal range has no effect and is answered with
-error = 1. Unused bits read 0 and ignore writes. An access to an address that is not listed has no effect,
+error = 1. The range check is on the whole 32-bit value, so a write with any bit above [4:0] set is
+refused. Unused bits read 0 and ignore writes. An access to an address that is not listed has no effect,
 reads 0 and is answered with error = 1. Addresses 0x0E, 0x0F and 0x1B to 0xFF are unmapped.
 
 Registers
