@@ -86,8 +86,7 @@
       "+test=ring_access",
       "+test=axi_error",
       "+test=frame_edge",
-      "+test=reset_phase",
-      "+test=credit_gap"
+      "+test=reset_phase"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1240,7 +1240,10 @@ every port and checks every write, credit and register read. Its runs are:
      - random packets, slots, stalls and register accesses
    * - ``limits``
      - 1, 16, 17 and 256 bins, a 4-vertex meshlet over 16 bins, same-bin appends in consecutive
-       cycles, full bin lists and parameter buffer, malformed packets, frame ends in every position
+       cycles, full bin lists and parameter buffer, malformed packets, frame ends in every position;
+       last, from a core reset each time, a full meshlet, 0 to 7 header-only packets and a
+       one-triangle record, with its append written and with it dropped at a full bin list, AW and
+       W always ready and B a cycle after each burst
    * - ``core_reset``
      - core reset alone in mid-traffic, with a packet and a ring access in the first cycle after
        it ends
@@ -1258,10 +1261,6 @@ every port and checks every write, credit and register read. Its runs are:
      - a core reset swept in 1 ns steps across a register read, and a ring reset swept across a
        register write, with words for other nodes on the ring. Every run also checks that the ring
        outputs change only at ``ring_clk`` edges.
-   * - ``credit_gap``
-     - from reset, a full meshlet, 0 to 7 header-only packets and a one-triangle record, with its
-       append written and with it dropped at a full bin list; AW and W always ready, B a cycle
-       after each burst
 
 The assertions check the credit latency at the dispatcher's capture edge, AXI ordering and the
 4 KB rule, no handshake while a domain is in reset, bank and SRAM port exclusion, and tail-cache

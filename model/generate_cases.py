@@ -512,6 +512,37 @@ def run_random():
     return case
 
 
+def credit_gap_segment(case):
+    """A short record after slots that write nothing, behind a full record.
+
+    From a core reset, with AW and W always ready and B a cycle after each burst: a full meshlet (64
+    vertices, 128 triangles, none culled, a box over 4 x 4 bins), then 0 to 7 header-only packets,
+    then one vertex at (10.0, 10.0) with one triangle, whose record has 3 beats and one append. Each
+    count is sent once with the append written and once with it dropped at a full bin list (two
+    records fill bin 0 first, with BIN_STRIDE 3). The bench judges each credit at its capture edge.
+    """
+    rng = case.rng
+    case.set_stalls(0, 0, 0)
+    case.set_latency(1, 1)
+    full = box_meshlet(rng, 64, 128, *bin_box(rng, 4, 4, 5, column=4, row=4))
+    header_only = make_meshlet([], [])
+    short = make_meshlet([(10.0, 10.0)], [(0, 0, 0)])
+    for dropped in (False, True):
+        for gap in range(8):
+            case.core_reset(None)
+            case.wait_cycles(16)
+            if dropped:
+                case.write(mow.BIN_STRIDE, 3)
+                for _ in range(2):
+                    case.packet(case.next_slot(), short)
+                case.quiet()
+            case.packet(case.next_slot(), full, back_to_back=True)
+            for _ in range(gap):
+                case.packet(case.next_slot(), header_only, back_to_back=True)
+            case.packet(case.next_slot(), short, back_to_back=True)
+            case.quiet()
+
+
 def run_limits():
     case = Case("limits", 105)
     rng = case.rng
@@ -778,6 +809,10 @@ def run_limits():
     case.write(mow.BIN_STRIDE, 8)
     send(make_meshlet([(-inf, -inf), (inf, inf), (3.0, 4.0)], [(0, 1, 2)]), end_of_frame=True)
     case.quiet()
+    case.read_all()
+
+    # CREDIT BEHIND SLOTS THAT WRITE NOTHING
+    credit_gap_segment(case)
     case.read_all()
     return case
 
@@ -1105,42 +1140,9 @@ def run_reset_phase():
     return case
 
 
-def run_credit_gap():
-    """A short record after slots that write nothing, behind a full record.
-
-    From reset, with AW and W always ready and B a cycle after each burst: a full meshlet (64
-    vertices, 128 triangles, none culled, a box over 4 x 4 bins), then 0 to 7 header-only packets,
-    then one vertex at (10.0, 10.0) with one triangle, whose record has 3 beats and one append. Each
-    count is sent once with the append written and once with it dropped at a full bin list (two
-    records fill bin 0 first, with BIN_STRIDE 3). The bench judges each credit at its capture edge.
-    """
-    case = Case("credit_gap", 112)
-    rng = case.rng
-    case.settings.update(latency_min=1, latency_max=1)
-    full = box_meshlet(rng, 64, 128, *bin_box(rng, 4, 4, 5, column=4, row=4))
-    header_only = make_meshlet([], [])
-    short = make_meshlet([(10.0, 10.0)], [(0, 0, 0)])
-    for dropped in (False, True):
-        for gap in range(8):
-            case.core_reset(None)
-            case.wait_cycles(16)
-            if dropped:
-                case.write(mow.BIN_STRIDE, 3)
-                for _ in range(2):
-                    case.packet(case.next_slot(), short)
-                case.quiet()
-            case.packet(case.next_slot(), full, back_to_back=True)
-            for _ in range(gap):
-                case.packet(case.next_slot(), header_only, back_to_back=True)
-            case.packet(case.next_slot(), short, back_to_back=True)
-            case.quiet()
-    case.read_all()
-    return case
-
-
 RUNS = [run_workload, run_mixed, run_slots_full, run_random, run_limits, run_core_reset, run_ring_reset,
         run_ring_access, run_axi_error, run_frame_edge,
-        run_reset_phase, run_credit_gap]
+        run_reset_phase]
 
 
 def main():

@@ -8,7 +8,7 @@ BENCH_CASES = $(wildcard tests/cases/*/*.hex)
 
 # test:seed
 BENCH_RUNS ?= workload:1 mixed:1 slots_full:1 random:1 random:2 limits:1 core_reset:1 ring_reset:1 \
-	ring_access:1 axi_error:1 frame_edge:1 reset_phase:1 credit_gap:1
+	ring_access:1 axi_error:1 frame_edge:1 reset_phase:1
 BENCH_TPC_RUNS ?= workload:1 mixed:1
 
 VERILATOR_BENCH_FLAGS = --binary --timing -Wno-fatal -j $(BENCH_JOBS) --top-module $(BENCH_TOP) \

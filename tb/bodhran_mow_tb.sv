@@ -3,7 +3,7 @@
 module bodhran_mow_tb;
 
   // TABLE SIZES
-  localparam int MAX_COMMANDS = 1024;
+  localparam int MAX_COMMANDS = 2048;
   localparam int MAX_HEADERS = 512;
   localparam int MAX_TRIANGLES = 2048;
   localparam int MAX_VERTICES = 4096;
