@@ -32,30 +32,28 @@ pin order table that goes out with the views.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 8 38 22 22
+   :widths: 10 8 56 26
 
    * - edge
      - pins
      - ports
      - allowed span (um)
-     - used on route-7 (um)
    * - north
      - 266
      - ``ing_valid``, ``ing_ready``, ``ing_data``, ``ing_slot``, ``ing_last``, ``crd_valid``,
        ``crd_slot``
      - x = 171.1 to 261.9
-     - x = 204.4 to 229.8
    * - south
      - 365
      - the AXI AW, W and B channels
      - x = 186.7 to 254.7
-     - x = 186.7 to 240.4
    * - west
      - 144
      - ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``, ``ring_id``, ``ring_in_*``, ``ring_out_*``,
        ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``
      - y = 2.1 to 39.4
-     - y = 25.6 to 39.3
+
+The span that the pins take in a build is in `Figures`_.
 
 The LEF abstract blocks M1 to M8 over the whole outline, leaving the pins open at the edges, so the
 top may route over the block on M9 only. Signals inside the block use M1 to M7, and M8 holds the
@@ -290,43 +288,11 @@ is written to ``build/flow/reports/scan_chains.rpt``, which is not among the vie
 Figures
 -------
 
-The figures that the release run will replace. Placement estimates come from the stage reports,
-extraction figures from the final database and sign-off.
+The section below is written by ``make integration-figures`` (``flow/scripts/integration_figures.py``
+with ``flow/scripts/integration_corner.tcl``) and is not edited by hand.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 46 30 24
-
-   * - figure
-     - latest measured
-     - run
-   * - ``clk_core`` insertion, flip-flops, SS
-     - 410.4 to 566.5 ps, mean 491.9 ps
-     - route-7, clock-tree stage, placement estimates
-   * - ``clk_core`` insertion, flip-flops, FF
-     - 246.4 to 362.1 ps, mean 297.7 ps
-     - route-7, clock-tree stage, placement estimates
-   * - ``clk_core`` insertion, flip-flops, SS, extracted
-     - 528.7 to 772.0 ps, mean 665.1 ps
-     - route-4, final database
-   * - ``clk_ring`` insertion, flip-flops, SS
-     - 70.4 to 72.8 ps (71.7 to 80.4 ps extracted, route-4)
-     - route-7, clock-tree stage
-   * - ``clk_ring`` insertion, flip-flops, FF
-     - 40.4 to 42.5 ps
-     - route-7, clock-tree stage
-   * - port registers from the mean arrival
-     - within 50.5 ps (107 ps extracted, route-4 sign-off)
-     - route-7, clock-tree stage
-   * - worst port setup, SS
-     - -38.3 ps, ``axi_awaddr[30]`` output
-     - route-4 sign-off
-   * - static IR drop, VDD and VSS
-     - 1.56% and 1.38%
-     - pdn-1 (the current grid on route-4's routing)
-   * - power for the IR analysis, workload at SS with the SRAMs at 3 mW more
-     - 82.6 mW (131 mA a rail)
-     - route-4 sign-off
+.. BEGIN FIGURES written by flow/scripts/integration_figures.py (make integration-figures)
+.. END FIGURES
 
 Not checked
 -----------

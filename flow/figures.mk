@@ -94,3 +94,33 @@ figures-fault:
 	$(call figure_fault,eco_size,FIGURE_ODB=$(FIGURE_FAULT_SOURCE) FLOW_SDC_SHIFT=$(FIGURES_FAULT_DIR)/missing_shift.sdc)
 	$(call figure_expect,eco_size,'^FAIL eco_size: .*FLOW_SDC_SHIFT (mode shift) = .*missing_shift.sdc: no such file')
 	@echo "figures-fault: every figure script failed on its planted input with the expected lines"
+
+# INTEGRATION NOTES
+# The figures section of the integration notes, from the final database of each revision timed at
+# SS, TT and FF in sessions of their own (integration_corner.tcl) and from each revision's sign-off
+# report. INTEGRATION_RUN names the run in the notes; the databases are those of FLOW_BUILD and
+# ECO_BUILD. Each corner runs even when one before it failed.
+INTEGRATION_RUN ?=
+INTEGRATION_COMMIT ?= $(shell git rev-parse --short HEAD)
+INTEGRATION_NOTES ?= doc/integration.rst
+INTEGRATION_SIGNOFF_BASE ?= build/signoff/bodhran_mow-base/report.json
+INTEGRATION_SIGNOFF_ECO ?= $(ECO_SIGNOFF_OUT)/report.json
+
+# Runs integration_corner.tcl on build $(1) at corner $(2), with REVISION $(3)
+integration_corner = mkdir -p $(1)/integration; \
+  REVISION=$(3) FLOW_CORNER=$(2) FIGURES_DIR=$(1)/integration FIGURE_ODB=$(1)/6_final.odb \
+  FIGURE_SPEF=$(1)/6_final.spef FLOW_SDC=$(FLOW_SDC) FIGURE_THREADS=$(FIGURE_THREADS) \
+  $(FIGURE_RUN) flow/scripts/integration_corner.tcl > $(1)/integration/integration_$(shell echo $(2) | tr A-Z a-z).log 2>&1 \
+  || { echo "integration_corner.tcl failed at $(2) on $(1); see $(1)/integration"; status=1; };
+
+.PHONY: integration-figures
+integration-figures:
+	@test -n "$(INTEGRATION_RUN)" || { echo "integration-figures: set INTEGRATION_RUN to the run's name"; exit 1; }
+	@status=0; \
+	  $(foreach corner,SS TT FF,$(call integration_corner,$(FLOW_BUILD),$(corner),base)) \
+	  $(foreach corner,SS TT FF,$(call integration_corner,$(ECO_BUILD),$(corner),eco)) \
+	  $(PYTHON) flow/scripts/integration_figures.py --run $(INTEGRATION_RUN) --commit $(INTEGRATION_COMMIT) \
+	    --base $(FLOW_BUILD)/integration --eco $(ECO_BUILD)/integration \
+	    --signoff-base $(INTEGRATION_SIGNOFF_BASE) --signoff-eco $(INTEGRATION_SIGNOFF_ECO) \
+	    --notes $(INTEGRATION_NOTES) || status=1; \
+	  exit $$status

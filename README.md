@@ -251,6 +251,7 @@ Icarus Verilog, Yosys with `read_slang`, OpenROAD, KLayout, Python 3 and GNU mak
 | `make figures` | the project's figures of the final database: utilization, SLVT share, hold-buffer area, clock skew and insertion, region densities, predicted ECO size (`FIGURE_ODB` names another) |
 | `make figures-fault` | each figure script on a planted bad input, which must fail |
 | `make picture` | the layout picture of a database (`PICTURE_ODB`) |
+| `make integration-figures INTEGRATION_RUN=NAME` | rewrite the figures section of the integration notes from the final database of each revision, timed at SS, TT and FF in a session a corner, and from each revision's sign-off report |
 | `make cases-current`, `make ring-map-fault` | the committed cases equal what the model and the ring map give now; the bench fails on a ring map with a planted wrong reset value |
 | `make route-best-cases`, `make route-best-cases-fault` | the repair's clean-up rounds keep the routing with the fewest violations (stand-ins for the router and the database); the cases must fail on a copy without the fall-back |
 | `make eco` | the `eco` revision: `eco/eco.tcl` in two rounds, the first on the base's final database, the second on the first's extraction, into `$(FLOW_BUILD)/eco` with the base's file names |
