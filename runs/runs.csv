@@ -104,3 +104,10 @@ route-18,7471f81,detailed route,-83.6,-8928.3,330,2.3,,0,,,3310 s; 0 violations 
 route-18,7471f81,repair after routing,8.7,0.0,0,-0.1,,0,,,783 cells R to L and 73 L to SL; 95 buffers on 80 nets; 13 pins over 150 ps on gate-copy scan-enable nets
 route-18,7471f81,final stage,8.7,0.0,0,-0.1,,,,,98 cells SLVT; clock_net_slew 100.7 ps; flip-flop skew 95.7 ps
 route-18,7471f81,sign-off base,-10.5,,3,-0.1,,0,,15400,25 checks pass; fail slack (setup -10.5 ps from ing_valid: the two-corner session's reference register is 54.6 ps earlier at SS than sign-off's; hold -0.1 ps); electrical open (13 pins over 150 ps)
+route-19,3781964,placement,-12.0,-25.5,4,,,,,,credit mend and swap guard; ideal clocks; reset synchronizer to axi_awvalid
+route-19,3781964,clock tree,-21.3,-1717.5,232,-4.6,,,,,1 SRAM bridge buffer; 1301 hold buffers
+route-19,3781964,global route,8.2,0.0,0,5.0,0,,,,1284 hold endpoints before repair; 2277 hold buffers; 15 transition misses
+route-19,3781964,route extracted,-2.9,-5.0,2,-0.1,,2,,,2 M3 spacing violations after 24 iterations and one clean-up round
+route-19,3781964,repair after routing,1.4,0.0,0,2.5,,0,,,13 cells R to L; 100 buffers on 87 nets; 13 hold buffers; 10 transition misses
+route-19,3781964,final stage,1.4,0.0,0,2.5,,,,,no swap; 15 cells SLVT; clock_net_slew 102.9 ps; flip-flop skew 90.0 ps
+route-19,3781964,sign-off base,1.4,,0,2.5,,0,,15446,SIGNOFF OPEN: 26 checks pass incl. slack; electrical open (8 pins over 150 ps; 161.4 ps at gate_copy_502/SE)

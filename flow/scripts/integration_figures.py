@@ -96,20 +96,27 @@ def main():
     parser.add_argument("--run", required=True, help="run name, e.g. route-19")
     parser.add_argument("--commit", required=True, help="commit of the run's checkout")
     parser.add_argument("--base", required=True, help="folder of the base's integration logs")
-    parser.add_argument("--eco", required=True, help="folder of the eco's integration logs")
+    parser.add_argument("--eco", help="folder of the eco's integration logs")
     parser.add_argument("--signoff-base", required=True, help="report.json of the base's sign-off")
-    parser.add_argument("--signoff-eco", required=True, help="report.json of the eco's sign-off")
+    parser.add_argument("--signoff-eco", help="report.json of the eco's sign-off")
+    parser.add_argument("--eco-absent", help="why the run has no eco figures; the eco columns then say so")
     parser.add_argument("--notes", required=True, help="the integration notes, rewritten in place")
     arguments = parser.parse_args()
 
+    revisions = ("base",) if arguments.eco_absent else REVISIONS
+    if not arguments.eco_absent and not (arguments.eco and arguments.signoff_eco):
+        print("integration-figures: --eco and --signoff-eco are needed unless --eco-absent gives the reason",
+              file=sys.stderr)
+        return 1
     try:
         figures = {}
-        for revision, folder in (("base", arguments.base), ("eco", arguments.eco)):
+        for revision, folder in (("base", arguments.base), ("eco", arguments.eco))[:len(revisions)]:
             for corner in CORNERS:
                 path = os.path.join(folder, f"integration_{corner.lower()}.log")
                 figures[(revision, corner)] = (read_figures(path), path)
-        reports = {"base": (read_signoff(arguments.signoff_base), arguments.signoff_base),
-                   "eco": (read_signoff(arguments.signoff_eco), arguments.signoff_eco)}
+        reports = {"base": (read_signoff(arguments.signoff_base), arguments.signoff_base)}
+        if not arguments.eco_absent:
+            reports["eco"] = (read_signoff(arguments.signoff_eco), arguments.signoff_eco)
 
         run = arguments.run
         lines = [BEGIN, "", f"Generated from run {run} (commit {arguments.commit}): each revision's final database",
@@ -123,18 +130,22 @@ def main():
                                   ("clk_ring", "flops", "``clk_ring`` insertion, flip-flops")):
             for corner in CORNERS:
                 cells = [f"{what}, {corner}"]
-                for revision in REVISIONS:
+                for revision in revisions:
                     values, source = figures[(revision, corner)]
                     cells.append(spread(values, corner, clock, kind, source))
                 rows.append(cells)
         for kind, check, corner in (("input", "setup", "SS"), ("output", "setup", "SS"),
                                     ("input", "hold", "FF"), ("output", "hold", "FF")):
             cells = [f"worst {kind} port {check} slack, {corner}, ps"]
-            for revision in REVISIONS:
+            for revision in revisions:
                 values, source = figures[(revision, corner)]
                 cells.append(port_cell(values, corner, kind, check, source))
             rows.append(cells)
-        lines += table(["figure", f"base, {run}", f"eco, {run}"], rows, [40, 30, 30])
+        if arguments.eco_absent:
+            lines += [f"The eco revision has no figures here: {arguments.eco_absent}", ""]
+            lines += table(["figure", f"base, {run}"], rows, [50, 50])
+        else:
+            lines += table(["figure", f"base, {run}", f"eco, {run}"], rows, [40, 30, 30])
 
         base_ss, source = figures[("base", "SS")]
         rows = []
@@ -148,7 +159,7 @@ def main():
         lines += table(["edge", "pins", "used (um)"], rows, [20, 20, 60])
 
         rows = []
-        for revision in REVISIONS:
+        for revision in revisions:
             report, path = reports[revision]
             verdict = report["verdict"]
             power = report["figures"].get("power_mw")
