@@ -10,10 +10,11 @@ is configured over the register ring on the west edge. These notes give what the
 top-level owners need to place, supply, clock, reset and time it. What is seen at the ports is
 specified in the :ref:`interface specification <interface>` and the :ref:`ring map <ring-map>`.
 
-No build of the current flow has reached GDS yet. Run route-7 stopped in detailed routing, and
-the last routed database is that of run route-4, made with an older flow. Each measured figure
-below names its run, and the figures that the release run will replace are collected in
-`Figures`_.
+These notes describe run route-19, a build of commit 3781964 from synthesis to GDS in both
+revisions. Neither revision is signed off: the base (5 ps of hold uncertainty, 150 ps transition) is
+open on 8 pins over 150 ps, and the eco fails setup by 0.06 ps and hold by 0.1 ps at one endpoint
+each and has 91 pins over 110 ps. The hand-off views of route-19 were not written. Each measured
+figure below names its run, and the figures are collected in `Figures`_.
 
 Outline and orientation
 -----------------------
@@ -121,17 +122,18 @@ Clocks
 Both clock pins are on the west edge. The ``clk`` tree runs a buffered trunk from the pin to the
 middle of the core and balances one tree from there, so the insertion delay from the pin is about
 the same over the whole block (Bodhran-MOW plan, :ref:`plan-clock-tree`). The plan's target is at
-most 450 ps at SS to every ``clk_core`` flip-flop, with 60 ps of skew. Neither has been met yet,
-and the measured delays are in `Figures`_.
+most 450 ps at SS to every ``clk_core`` flip-flop, with 60 ps of skew; route-19 reaches 474.8 ps
+with 90.0 ps of skew. The delays at each corner are in `Figures`_.
 
 The port budgets below count from the mean clock arrival at the block's own registers, not from
 the ``clk`` pin. The plan holds the port registers within 30 ps of that mean, and sign-off allows
 47 ps. The top's tree must therefore reach the ``clk`` pin earlier than the neighbouring
 registers of the shader cluster and the tiler by the block's mean insertion delay at each corner.
-It must also allow for OCV on that delay, which is unshared with the neighbours. At 5% on a mean
-of about 500 ps it costs a port path about 25 ps at SS.
+It must also allow for OCV on that delay, which is unshared with the neighbours. At 5% on the mean
+of 426.9 ps at SS (route-19) it costs a port path about 21 ps at SS.
 
-The ``ring_clk`` tree serves only the west end and has about 70 to 80 ps of insertion delay at SS.
+The ``ring_clk`` tree serves only the west end; its insertion delay at each corner is in
+`Figures`_.
 The ring ports have 5 ns budgets against the 10 ns period.
 
 Port budgets
@@ -280,10 +282,10 @@ Hand-off views
      - the ring map
 
 The ring map is checked against the RTL by the testbench, whose ``ring_access`` run takes every
-address, access type and reset value from the map. The scan chains are 15 ``clk_core`` chains of
-1,387 or 1,388 flip-flops and one ``clk_ring`` chain of 134 at the placement of commit 0dcb7c2
-(``build/r18``; 1,353 or 1,354 before the gather unit's read stage was split per SRAM pair). The chain order of a build
-is written to ``build/flow/reports/scan_chains.rpt``, which is not among the views.
+address, access type and reset value from the map. In route-19's final netlist the scan chains are
+15 ``clk_core`` chains, 14 of 1,388 flip-flops and one of 1,386, and one ``clk_ring`` chain of 134;
+the project's scan flush test shifts every one of them. The chain order of a build is written to
+``build/flow/reports/scan_chains.rpt``, which is not among the views.
 
 Figures
 -------
@@ -292,6 +294,98 @@ The section below is written by ``make integration-figures`` (``flow/scripts/int
 with ``flow/scripts/integration_corner.tcl``) and is not edited by hand.
 
 .. BEGIN FIGURES written by flow/scripts/integration_figures.py (make integration-figures)
+
+Generated from run route-19 (commit 3781964): each revision's final database
+with its extraction, timed at each corner in a session of its own, and each revision's
+sign-off. Insertion delays are the arrival of the rising edge at the clock pins from the
+block's clock pin, midway between early and late, in ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - base, route-19
+     - eco, route-19
+   * - ``clk_core`` insertion, flip-flops, SS
+     - 384.8 to 474.8, mean 426.9
+     - 382.8 to 475.9, mean 426.9
+   * - ``clk_core`` insertion, flip-flops, TT
+     - 282.9 to 359.7, mean 320.0
+     - 281.1 to 361.0, mean 320.1
+   * - ``clk_core`` insertion, flip-flops, FF
+     - 226.2 to 296.8, mean 260.7
+     - 224.4 to 298.2, mean 260.8
+   * - ``clk_core`` insertion, SRAM clock pins, SS
+     - 346.2 to 421.3, mean 383.4
+     - 347.6 to 422.2, mean 384.2
+   * - ``clk_core`` insertion, SRAM clock pins, TT
+     - 255.5 to 318.7, mean 286.8
+     - 257.0 to 319.5, mean 287.6
+   * - ``clk_core`` insertion, SRAM clock pins, FF
+     - 205.1 to 260.7, mean 232.7
+     - 206.5 to 261.4, mean 233.4
+   * - ``clk_ring`` insertion, flip-flops, SS
+     - 69.1 to 73.6, mean 71.6
+     - 69.2 to 73.5, mean 71.7
+   * - ``clk_ring`` insertion, flip-flops, TT
+     - 49.8 to 54.5, mean 52.4
+     - 49.8 to 54.4, mean 52.5
+   * - ``clk_ring`` insertion, flip-flops, FF
+     - 39.5 to 44.4, mean 42.3
+     - 39.5 to 44.2, mean 42.3
+   * - worst input port setup slack, SS, ps
+     - 25.5 (``axi_awready``)
+     - -0.1 (``ing_valid``)
+   * - worst output port setup slack, SS, ps
+     - 15.5 (``axi_awvalid``)
+     - 14.1 (``axi_awvalid``)
+   * - worst input port hold slack, FF, ps
+     - 2.5 (``scan_in[4]``)
+     - 2.3 (``axi_wready``)
+   * - worst output port hold slack, FF, ps
+     - 50.3 (``ring_out_data[40]``)
+     - 45.3 (``ring_out_data[40]``)
+
+Signal pins placed on each edge, base revision of route-19 (the eco keeps them):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - edge
+     - pins
+     - used (um)
+   * - north
+     - 266
+     - x = 171.2 to 261.7
+   * - south
+     - 365
+     - x = 186.8 to 254.6
+   * - west
+     - 144
+     - y = 25.6 to 39.3
+
+Sign-off of each revision of route-19 (its power is the workload at SS with every SRAM at
+3 mW more, the load of the IR analysis):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 56
+
+   * - revision
+     - verdict
+     - power (mW)
+     - static IR drop
+   * - base, route-19
+     - OPEN
+     - 85.4
+     - pass: drop/VDD: 1.2537 % (at most 3), 7.9 mV at g_tbank[1].u_tbank.u_sram_low.u_macro (253.542, 51.216); drop/VSS: 1.3229 % (at most 3), 8.33 mV at g_tbank[0].u_tbank.u_sram_low.u_macro (203.16, 50.832)
+   * - eco, route-19
+     - FAIL
+     - 85.4
+     - pass: drop/VDD: 1.2537 % (at most 3), 7.9 mV at g_tbank[1].u_tbank.u_sram_low.u_macro (253.542, 51.216); drop/VSS: 1.3229 % (at most 3), 8.33 mV at g_tbank[0].u_tbank.u_sram_low.u_macro (203.16, 50.832)
+
 .. END FIGURES
 
 Not checked
@@ -303,7 +397,9 @@ Not checked
   were not compared with a timing of the database in the top's context.
 - LVS through the platform's own flow, which has no LVS deck for ASAP7 as installed (its ``lvs``
   target writes "LVS not supported on this platform"). LVS was run by sign-off only, which on ASAP7
-  traces the GDS's metal and vias to the cells' pins and extracts no device (route-4: pass).
+  traces the GDS's metal and vias to the cells' pins and extracts no device (route-19: pass in
+  the base and in the eco).
 - A mirrored placement of the block, and the IR drop with the top's grid above it.
-- That the ``eco`` views keep the pins and supply straps of ``base``. No ``eco`` database exists
-  yet.
+- That the ``eco`` views keep the supply straps of ``base``. Sign-off's frozen check of the
+  ``eco`` revision compares its ports, pins, pin order, outline, logic and clock tree with the
+  base's final database (route-19: pass); the straps are not among them.

@@ -117,3 +117,46 @@ extraction). Its own extraction: setup at SS -80.8 ps over 112 endpoints, hold a
 (10 ps uncertainty), 502 pins over 110 ps (``route-19/eco_extracted_metrics.rpt``). Round 2: 539
 cells R to L (setup -80.8 -> +0.9 ps on that extraction, 0 kept for their hold slack), 74 nets over
 110 ps (22 resized, 46 buffered), 4 delay cells.
+Its own extraction (``route-19/eco2_extracted_metrics.rpt``): setup at SS +0.5 ps, hold at FF -0.1 ps
+at one endpoint, 91 pins over 110 ps. ECO size 1.16% of 98,077 cells (395 added, 744 resized, none
+moved; ``route-19/eco_size.rpt``; predicted 0.47%; route-18 0.51%).
+
+Sign-off of the eco
+-------------------
+
+``route-19/signoff_eco_lines.txt`` (signoff 1.6d): **SIGNOFF FAIL**. Frozen (logic, clock tree,
+ports, pins, pin order, outline), LVS, DRC, routing, IR, gatesim, equivalence, power, bench,
+coverage and mutants pass. Failed and open:
+
+- slack: setup at SS -0.06 ps at one endpoint from ``ing_valid`` (to
+  ``u_ingress.u_skid.spare_data[133]``), hold at FF -0.1 ps at one scan input
+  (``u_compact.g_buffer[1].u_buffer.g_beat[8].beat_q[115]/SI``), both as the ECO's own extraction
+  read them;
+- electrical: 91 pins over 110 ps at SS, worst ``gate_copy_254/SE`` 376.5 ps (route-18: 10 pins,
+  117.5 ps). The ECO's transition buffering split the scan-enable net of the gate copies at x = 319
+  to 330 um (in the base ``net54329``, a BUFx16f at x = 228.9 um driving 5 loads) and put in
+  ``wire63484``, a BUFx12 at x = 269.7 um driving 4 of them, whose net reads 376 ps once routed.
+  The ECO judges its buffers on placement estimates; this net's estimate was far below its routed
+  delay, as for the base's own miss on the same kind of net. Not mended in this run.
+
+The eco's own checks: scan flush of its netlist 16 of 16 chains; the four-state reset test of its
+netlist passes from X, ones and two random starts; figures (``route-19/figures_eco.txt``):
+utilization 65.7%, SLVT 0.0%, hold buffers 1.88%, clock nets at most 101.7 ps, the same tree
+rerouted with skew 93.1 ps and insertion 382.8 to 475.9 ps, port registers within 26.7 ps.
+
+Integration figures
+-------------------
+
+``flow/scripts/integration_corner.tcl`` on each revision's final database at SS, TT and FF, one
+session a corner, as ``make integration-figures`` runs it, and ``flow/scripts/integration_figures.py``
+on those logs and both sign-off reports wrote the figures section of the integration notes. Their
+port slacks agree with sign-off (base: output setup +15.5 ps at SS, hold +2.5 ps at FF; eco: input
+setup -0.1 ps at ``ing_valid``). ``clk_core`` mean insertion to the flip-flops is 426.9 ps at SS,
+320.0 ps at TT and 260.7 ps at FF in the base.
+
+Not done in this run
+--------------------
+
+The hand-off views were started after the two jobs and had not finished when this record was
+written; none of route-19's views is checked here. ``.ci/run`` on a fresh clone of 56025d5 (CI=true,
+empty HOME) passed in 1,242 s, beside the ECO's second round.

@@ -111,3 +111,6 @@ route-19,3781964,route extracted,-2.9,-5.0,2,-0.1,,2,,,2 M3 spacing violations a
 route-19,3781964,repair after routing,1.4,0.0,0,2.5,,0,,,13 cells R to L; 100 buffers on 87 nets; 13 hold buffers; 10 transition misses
 route-19,3781964,final stage,1.4,0.0,0,2.5,,,,,no swap; 15 cells SLVT; clock_net_slew 102.9 ps; flip-flop skew 90.0 ps
 route-19,3781964,sign-off base,1.4,,0,2.5,,0,,15446,SIGNOFF OPEN: 26 checks pass incl. slack; electrical open (8 pins over 150 ps; 161.4 ps at gate_copy_502/SE)
+route-19,3781964,eco round 1 extracted,-80.8,-4090.3,112,-2.5,,,,,263 nets over 110 ps; 202 resized; 39 buffered; 65 delay cells at input-port endpoints
+route-19,3781964,eco round 2 extracted,0.5,0.0,0,-0.1,,0,,,539 cells R to L; 74 nets over 110 ps; ECO size 1.16%; 91 pins over 110 ps
+route-19,3781964,sign-off eco,-0.06,,1,-0.1,,0,,15500,SIGNOFF FAIL: 26 checks pass incl. frozen; fail slack (setup -0.06 ps from ing_valid; hold -0.1 ps at FF); electrical open (91 pins over 110 ps; 376.5 ps at gate_copy_254/SE)

@@ -9,7 +9,7 @@ level, `bodhran_mow`, with 13 SRAM macros, at 1.06 GHz (0.943 ns).
 
 ![layout](doc/images/layout.png)
 
-The final database of the base revision of run route-18 (441.3 x 88.3 um): SRAM macros in blue, flip-flops in green,
+The final database of the base revision of run route-19 (441.3 x 88.3 um): SRAM macros in blue, flip-flops in green,
 other cells in grey; the arcs at the north and south edges are the port registers at their pins.
 The picture is drawn by `make picture` (`flow/scripts/layout_boxes.tcl` and
 `flow/scripts/layout_image.py`).
@@ -22,120 +22,109 @@ findings and what shows each fix). What the tiler and top-level owners need is i
 
 ## State
 
-Neither revision is signed off, and release 1.0 is not made. The last run is **route-18**
-(`runs/route-18.rst`): `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of commit 7471f81
-with an empty build folder, from synthesis to the hand-off views in one pass. The figures below
-come from that run. Route-17 (`runs/route-17.rst`) was the run before; where route-18 is worse, the
-table says so.
+Neither revision is signed off, and release 1.0 is not made. The last run is **route-19**
+(`runs/route-19.rst`): `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of commit 3781964
+with an empty build folder, from synthesis to the eco revision; after the base's GDS its recipe ran
+as two jobs side by side (the base's checks and sign-off, and the eco revision), the same targets
+and command lines. The figures below come from that run. It is the first run of the RTL with the
+credit mend (b988fc9), the threshold-voltage swap's hold guard in ps (3b0ba4b) and the
+constraints read after the parasitics (d6715f4).
 
-The **base** revision passes 25 sign-off checks, among them LVS, DRC, routing, IR drop, gate-level
-simulation, equivalence and the clock checks (clock pins at most 66.4 ps at SS on the flow's
-extraction, port registers within 25.9 ps of the mean against 47.15). What keeps it from
-`SIGNOFF PASS`:
+The **base** revision is **SIGNOFF OPEN**: 26 sign-off checks pass, among them slack (setup
++1.4 ps at SS, hold +2.5 ps at FF; the flow's extraction reads the same +1.4 ps), LVS, DRC,
+routing, IR drop, gate-level simulation, equivalence, the clock checks, bench, coverage and
+mutants. What keeps it from `SIGNOFF PASS`:
 
-- **Slack** (route-17 passed it): setup -10.5 ps at SS from `ing_valid` to
-  `u_ingress.port_triangle_beats[5]`, 3 endpoints, all from input ports, where the flow's
-  extraction read +8.7 ps; hold -0.1 ps at FF at one scan input, as the flow read it. The setup gap
-  is the order in which the flow read its files: the constraints take the port budgets' reference
-  register (`at_mean_arrival`) from the clock latencies at the moment they are read, and the flow
-  read them before the parasitics, sign-off after. On route-18's final database, reading the
-  extraction first gives -10.7 ps in the flow's two-corner session and -10.5 ps in a one-corner
-  session, sign-off's figure (`runs/route-18/reference_pin_read_order.txt`). The global route,
-  the repair after routing, the final stage, the extraction reports and the ECO now read the
-  constraints after their parasitics (commit d6715f4; not yet run through the flow).
-- **Transition**: 13 pins over 150 ps at SS, all on scan-enable nets of clock-gate copies that the
-  repair after routing buffers anew on placement estimates (198 ps at the far gates). It is in
-  `signoff/pending`, missed by four attempts (route-8r, route-15, route-17, route-18).
+- **Transition**: 8 pins over 150 ps at SS, worst `gate_copy_502/SE` 161.4 ps, on the scan-enable
+  nets of clock-gate copies that the repair after routing buffers on placement estimates (route-18:
+  13 pins, 198 ps), and at FF `wire54376/A` 154.6 ps. It is in `signoff/pending`, missed by five
+  attempts.
 
-The tree stage now puts a buffer halfway to SRAM clock drivers that stay far on their tree net
-(commit 7471f81): no clock-net load is over 110 ps (100.7 ps at SS; route-17 120.2 ps at
-`sram_clock_gate_11/CLK`). Because it lightens a level-1 trunk net after the tree was balanced,
-half of the tree arrives earlier: flip-flop skew 95.7 ps at SS (route-17 80.6), more hold repair at
-the global route, and setup there -54.7 ps (route-17 -3.3), which the repair after routing took to
-+8.7 ps with 856 threshold-voltage swaps. The buffer belongs before the balance.
+The **eco** revision is the ECO in two rounds on the base's final database (`eco/eco.tcl`): 1.16%
+of the base's cells changed (395 added, 744 resized; predicted 0.47%), the clock tree unchanged
+and sign-off's frozen check passing. It is **SIGNOFF FAIL**: 26 checks pass, frozen, LVS, DRC,
+routing, IR and gatesim among them (`runs/route-19/signoff_eco_lines.txt`). What fails:
 
-The **eco** revision is the ECO in two rounds on the base's final database (`eco/eco.tcl`): 0.51%
-of the base's cells changed (224 added, 271 resized; predicted 0.47%), the clock tree unchanged and
-sign-off's frozen check passing. Sign-off (`runs/route-18/signoff_eco_lines.txt`): 26 checks pass,
-frozen, LVS, DRC, IR and hold among them. What keeps it from passing:
+- **Slack**: setup at SS -0.06 ps at one endpoint from `ing_valid`, and hold at FF with 10 ps
+  uncertainty -0.1 ps at one scan input, both as the ECO's own extraction read them. The first
+  round's rerouting cost 80.8 ps of setup, which the second round's 539 swaps R to L took back to
+  +0.5 ps.
+- **Transition at 110 ps**: 91 pins over at SS, worst `gate_copy_254/SE` 376.5 ps (route-18: 10
+  pins, 117.5 ps). The ECO's transition buffering split a scan-enable net of clock-gate copies and
+  put a BUFx12 at x = 269.7 um with four gates 50 to 60 um east of it, judged on placement
+  estimates; routed, its net reads 376 ps. On the pending row with four attempts.
 
-- **Setup at SS**: -12.4 ps from `axi_wready` to `u_commit.u_retire.w_out_valid`, 4 endpoints
-  from input ports, where the ECO's own extraction read +8.2 ps: the same read order as the base's
-  miss (the ECO read the constraints before the extraction too; fixed in commit d6715f4).
-- **Transition at 110 ps**: 10 pins over at SS, worst 117.5 ps at `place42871/A` (route-17: 56
-  pins, 166.1 ps). The first round found 280 nets over on the base's extraction and left 160 pins
-  over on its own; the second found 45 nets and left 10 pins. The resize now leaves 10 ps for the
-  new routing and buffering a 35% margin; what stays over is mostly nets whose resized driver moved
-  in legalization and was routed anew. On the pending row with three attempts.
-- Hold at FF with 10 ps uncertainty is met (route-17: -3.1 ps at `scan_in[8]`): each round gives
-  endpoints reached from an input port 8 ps of hold (15 and 1 delay cells).
+`runs/signoff.csv` holds both revisions' rows of route-19 (`--record`, in the clone, where the lock
+folder is absent, so sign-off compared no lock there; the lock in `signoff/` is unchanged).
 
-`runs/signoff.csv` holds both revisions' rows of route-18 (`--record` in `make signoff`, in the
-clone, where the lock folder is absent, so sign-off compared no lock there; the lock in
-`signoff/` is unchanged).
+### Figures of route-19
 
-### Figures of route-18
-
-From run route-18 (`build/flow` of its clone), sign-off 1.6d of each revision
-(`runs/route-18/signoff_base_lines.txt`, `runs/route-18/signoff_eco_lines.txt`), the project's
-figures (`runs/route-18/figures.txt`, `runs/route-18/figures_eco.txt`), and the function checks
+From run route-19 (`build/flow` of its clone, commit 3781964), sign-off 1.6d of each revision
+(`runs/route-19/signoff_base_lines.txt`, `runs/route-19/signoff_eco_lines.txt`), the project's
+figures (`runs/route-19/figures.txt`, `runs/route-19/figures_eco.txt`), the integration figures
+in [doc/integration.rst](doc/integration.rst), and the function checks
 of `make function` within sign-off.
 
 | target | specification | base | eco |
 |---|---|---|---|
 | clock `clk_core` | 0.943 ns | 0.943 ns | 0.943 ns |
 | throughput, full meshlets | at most 100 cycles per meshlet | 97 | 97 |
+| credit latency | captured at most 4 cycles after the last needed W handshake | the bench's assertion holds in every run, with 0 to 7 slots that write nothing before a short record | the same RTL |
 | bench, coverage, mutants | all runs; 90% lines and branches; 26 of 30 | 16 of 16; 100% / 99.71%; 29 of 30 | the same RTL |
-| cells | about 50,000 (ceiling 100,000) | 84,225 synthesised, 97,219 in the final database | 224 added, 271 resized (two rounds) |
+| cells | about 50,000 (ceiling 100,000) | 84,373 synthesised, 97,991 in the final database | 395 added, 744 resized (two rounds) |
 | outline | 5:1, at most 39,000 um2 | 441.3 x 88.3 um, 38,966 um2 | the same |
-| starting / final utilization | 52% | 53.1% / 65.3% | 53.1% / 65.4% |
+| starting / final utilization | 52% | 53.1% / 65.5% | 53.1% / 65.7% |
 | detailed-route violations | none | none | none in either round |
-| setup at SS, extracted, 5% OCV | met | -10.5 ps, 3 endpoints from `ing_valid` (flow +8.7 ps; route-17 +3.9) | -12.4 ps, 4 endpoints from `axi_wready` (ECO's extraction +8.2 ps) |
-| hold, uncertainty 5 / 10 ps | met at SS and FF | -0.1 ps at FF, one scan input (route-17 +0.8) | met (route-17 -3.1 ps at `scan_in[8]`) |
-| port budgets | met | the setup misses above are input-port paths | the same |
-| max transition | 150 ps base, 110 ps eco | 13 pins over, 198 ps, scan-enable nets of gate copies | 10 pins over 110 ps at SS, worst 117.5 ps (280 nets over on the base) |
-| clock nets | 110 ps | none over, 100.7 ps (own figure; route-17 120.2) | the same tree, rerouted: 96.6 ps |
-| clock-pin transition | 60 ps at TT (sign-off) | passes (66.4 ps at SS, own figure) | frozen tree |
-| port registers at the mean arrival | within 47.15 ps | 25.9 ps (own figure) | frozen tree |
-| `clk_core` flip-flops at SS | plan: skew 60 ps, insertion 450 ps | skew 95.7 ps, 426.3 to 521.9 ps, one depth, no delay cells (route-17 80.6 ps) | frozen |
-| SRAM clock advance (DR-9) | 50 to 60 ps | 43.1 to 106.7 ps, 13 of 13 outside | frozen |
-| SLVT share | at most 28% of cells | 0.1% (98 cells) | 0.1% |
-| hold-buffer area | at most 10% of cell area | 1.37% | 1.43% |
-| static IR drop | at most 3% per rail | pass | pass |
-| south strip / axi_pins / ingress_pins density (DR-8) | 65% / 60% / 60% | 70.3% / 70.1% / 79.2% | 70.5% / 70.2% / 79.3% |
-| ECO size | under 3% of instances | predicted 0.47% | 0.51% (224 added, 271 resized) |
+| setup at SS, extracted, 5% OCV | met | +1.4 ps (flow +1.4 ps) | -0.06 ps, one endpoint from `ing_valid` (ECO's extraction +0.5 ps) |
+| hold, uncertainty 5 / 10 ps | met at SS and FF | +2.5 ps at FF | -0.1 ps at FF, one scan input (ECO's extraction the same) |
+| port budgets | met | met: inputs +25.5 ps, outputs +15.5 ps at SS | inputs -0.06 ps (the setup miss), outputs +14.1 ps at SS |
+| max transition | 150 ps base, 110 ps eco | 8 pins over, 161.4 ps, scan-enable nets of gate copies | 91 pins over 110 ps at SS, worst 376.5 ps at `gate_copy_254/SE` |
+| clock nets | 110 ps | none over, 102.9 ps (own figure) | the same tree, rerouted: 101.7 ps |
+| clock-pin transition | 60 ps at TT (sign-off) | passes (65.7 ps at SS, own figure) | passes (67.2 ps at SS) |
+| port registers at the mean arrival | within 47.15 ps | 27.1 ps (own figure) | 26.7 ps |
+| `clk_core` flip-flops at SS | plan: skew 60 ps, insertion 450 ps | skew 90.0 ps, 384.8 to 474.8 ps, no delay cells; one flip-flop one depth higher than the rest | the same tree, rerouted: skew 93.1 ps, 382.8 to 475.9 ps |
+| SRAM clock advance (DR-9) | 50 to 60 ps | 0.6 to 92.9 ps, 13 of 13 outside | 0.7 to 90.3 ps |
+| SLVT share | at most 28% of cells | 0.0% (15 cells) | 0.0% |
+| hold-buffer area | at most 10% of cell area | 1.76% | 1.88% |
+| static IR drop | at most 3% per rail | 1.25% VDD, 1.32% VSS | 1.25% VDD, 1.32% VSS |
+| south strip / axi_pins / ingress_pins density (DR-8) | 65% / 60% / 60% | 70.1% / 65.3% / 67.1% | 70.3% / 65.5% / 67.6% |
+| ECO size | under 3% of instances | predicted 0.47% | 1.16% (395 added, 744 resized) |
 | DRC | pass | pass | pass |
 | LVS | pass | pass | pass |
 | scan flush, own test | every chain shifts its length | 16 of 16 | 16 of 16 |
 | four-state reset, final netlist | no control output unknown | passes | passes |
-| hand-off views | both revisions, one build | not written before this record: the run was still in the eco figures when this was written | |
-| sign-off | SIGNOFF PASS | FAIL: slack; open: electrical | FAIL: slack; open: electrical |
+| hand-off views | both revisions, one build | not written from route-19 (the run was stopped at landing, before `make handoff`) | not written |
+| sign-off | SIGNOFF PASS | OPEN: electrical | FAIL: slack; open: electrical |
 
 Open, besides the misses above:
-- The tree spreads 95.7 ps at SS against the plan's 60, insertion reaches 521.9 ps against 450,
-  and all 13 SRAM clocks lead their registers by 43 to 107 ps against the planned 50 to 60;
-  route-18's SRAM buffer came after the tree balance and added 15 ps of skew.
+- The tree spreads 90.0 ps at SS against the plan's 60, insertion reaches 474.8 ps against 450,
+  all 13 SRAM clocks lead their registers by 0.6 to 92.9 ps against the planned 50 to 60, and one
+  flip-flop sits one tree level higher than the other 20,819 (the project's `clock_depth` figure
+  fails on it).
 - The timer that the flow and sign-off share does not apply the constraints'
   `set_max_transition -clock_path`, so sign-off's electrical check of the base does not hold clock
-  nets to 110 ps; the project's figure `clock_net_slew` stands in (100.7 ps, passes).
-- The south strip is at 70.3% against 65%, axi_pins at 70.1% and ingress_pins at 79.2% against
-  60% (route-17: 66.5%).
+  nets to 110 ps; the project's figure `clock_net_slew` stands in (102.9 ps, passes).
+- The south strip is at 70.1% against 65%, axi_pins at 65.3% and ingress_pins at 67.1% against
+  60%.
 - The repair after routing estimates its new nets from placement; scan-enable nets of many loads
   route far slower than their estimate (the base's transition miss).
+- The detailed route left 2 spacing violations at one net after 24 iterations and its clean-up
+  round; the repair's reroute cleared them. The route stage's clean-up rounds fall back to the
+  search's routing only, and the ECO's clean-up rounds have no fall-back.
+- No round of the flow had a swap candidate with less than 10 ps of hold slack, so the guard held
+  back no cell in the flow itself; a session on the final database with 400 ps of setup
+  uncertainty shows it keeping 79 cells (`runs/route-19/vt_guard_trial.txt`).
 - `tb_rd_buf` to `tb_rd_beat` is a loop through the compaction and commit units by construction;
   it meets timing, and the RTL change that would cut it is not made.
 - Two mutant survivors, both unobservable: `plan_vertices` in the commit writer loaded in every
   cycle (the slot table holds the field while the slot is planned), and `core_in_reset` stuck at 0
   in a triangle-buffer beat gate's enable (the beat registers have no reset; the term keeps the
   plan's rule that each gate is open while its domain's reset is asserted).
-- The route stage's clean-up rounds fall back to the search's routing only, not to a better
-  round, and the ECO's clean-up rounds have no fall-back; the repair's rounds keep the best.
-- The ECO's 8 ps of hold at input-port endpoints was set for route-17's gap, whose cause is most
-  likely the read order fixed in d6715f4; it stays until a run shows the gap gone.
+- The ECO's 8 ps of hold at input-port endpoints stays: the flow and sign-off now agree on the
+  port paths, and the margin was not tried smaller.
 
-Earlier runs and what each decided are in `runs/` (route-8r was the last sign-off before the RTL
-change; route-9 to route-14 the routing work that led to a clean detailed route; route-17 the run
-before this one, with the base's slack met).
+Earlier runs and what each decided are in `runs/` (route-17 and route-18 the two runs before this
+one; route-8r the last sign-off before the RTL change of route-14).
 
 ### Since route-4
 
@@ -166,7 +155,9 @@ before this one, with the base's slack met).
 | ECO in two rounds, the second on the first's extraction | route-17 | see `runs/route-17.rst` |
 | a buffer halfway to SRAM clock drivers far on their tree net | route-18 | clock nets 120.2 -> 100.7 ps; flip-flop skew 80.6 -> 95.7 ps (the buffer came after the balance) |
 | ECO: resize to 100 ps without overloading the driver's inputs, buffering with a 35% margin, 8 ps of hold at input-port endpoints | route-18 | eco pins over 110 ps 56 -> 10 (worst 166.1 -> 117.5 ps); hold at FF met (route-17 -3.1 ps) |
-| constraints read after the parasitics in the flow and the ECO | route-18's final database (`runs/route-18/reference_pin_read_order.txt`) | the flow reads -10.7 ps where sign-off reads -10.5 ps (before: +8.7 ps); not yet run through the flow |
+| constraints read after the parasitics in the flow and the ECO | route-18's final database (`runs/route-18/reference_pin_read_order.txt`), route-19 | the flow reads -10.7 ps where sign-off reads -10.5 ps (before: +8.7 ps); on route-19 flow and sign-off both read +1.4 ps, and the base passes slack |
+| a slot's last needed beat waits until the slots before it have retired (RTL after freeze) | `make function` on 3781964, route-19 | the limits run's new segment fails on the RTL before (a credit 5 cycles after its last beat) and passes; rates unchanged (97, 66, 109) |
+| the threshold-voltage swap's hold guard in ps | route-19 (`runs/route-19/vt_guard_trial.txt`) | 79 cells kept for their hold slack in a session with 400 ps of setup uncertainty; before, none could be |
 
 ## Size
 
@@ -209,19 +200,20 @@ the macros' typical-only views, port budgets from the mean clock arrival). The r
 routing reads the extraction, swaps the cells on failing paths from RVT to LVT in place, repairs
 transition, setup (without buffer removal) and hold on placement estimates for the nets it
 changes, and reroutes only those nets; the final stage swaps again on the extraction of the
-repaired routing. On route-18's base the worst paths left are (sign-off, ns):
+repaired routing. On route-19's base the worst paths are (sign-off, ns):
 
 ```
-setup         SS  -0.0105  ing_valid -> u_ingress.port_triangle_beats[5]/D
-output setup  SS   0.0384  u_clkrst.u_core_reset_sync.second_stage/QN -> axi_awvalid
-hold          FF  -0.0001  u_compact.g_buffer[0].u_buffer.g_beat[5].beat_q[163]/QN -> ...g_buffer[1].u_buffer.g_beat[1].beat_q[88]/SI
-hold          SS   0.0176  u_compact.g_buffer[0].u_buffer.g_beat[6].beat_q[111]/QN -> ...g_beat[1].beat_q[111]/SI
+setup         SS  0.0014  tb_rd_beat[2]/QN -> tb_rd_data[121]/D
+output setup  SS  0.0155  u_clkrst.u_core_reset_sync.second_stage/QN -> axi_awvalid
+hold          FF  0.0025  scan_in[4] -> u_compact.g_buffer[0].u_buffer.g_beat[11].beat_q[97]/SI
+hold          TT  0.0097  u_commit.u_append.entry_address[1][30]/QN -> u_commit.u_append.entry_address[1][32]/SI
 ```
 
-The flow's own extraction of the repaired routing read setup +8.7 ps and hold -0.1 ps
-(`runs/route-18/repair_extracted_metrics.rpt`): hold agrees, setup does not, because the flow read
-the constraints before the parasitics and so timed the input ports from another reference
-register (see State; fixed in d6715f4, not yet run). The way there, run by run, is in `runs/runs.csv` and the records beside it.
+The flow's own extraction of the repaired routing reads the same setup and hold
+(`runs/route-19/repair_extracted_metrics.rpt`), now that every flow session reads the constraints
+after its parasitics, as sign-off does: the port budgets count from a reference register that the
+constraints pick from the clock latencies at the moment they are read. The way there, run by run,
+is in `runs/runs.csv` and the records beside it.
 
 ## Running it
 
@@ -264,14 +256,14 @@ Icarus Verilog, Yosys with `read_slang`, OpenROAD, KLayout, Python 3 and GNU mak
 | `make signoff` | everything from a clean checkout: the flow to GDS, the scan flush, reset test and figures of the final netlist and database, the whole `signoff run` in both modes, then the eco revision with its size count, fault tests, sign-off and the same own checks, and the hand-off views of both revisions with their check; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` from both sign-off runs |
 
 The flow runs with `FLOW_THREADS = 8`, and detailed routing with `FLOW_DRT_THREADS = 14`; results
-repeat at a fixed thread count. Stage times of route-18 on this machine (15 cores): synthesis 60 s,
-floorplan 11 s, power grid 42 s, placement 397 s, clock tree 1,011 s, global route with repair
-1,489 s, detailed route 3,310 s (19 GB at most), the repair after routing 1,574 s for its timing
-round plus about 9 minutes of extraction and clock round, final stage 267 s, the project's figures
-about 20 minutes, the base's sign-off run 1,270 s, each ECO round about 30 minutes and the eco's
-sign-off run 1,276 s. `make signoff` from a clean checkout reaches the eco's own checks after
-about 4 h 50 min. `.ci/run` on a clean checkout of
-13bf2c0 (CI=true, empty HOME) passed in 1,022 s, with the function checks beside the flow.
+repeat at a fixed thread count. Stage times of route-19 on this machine (15 cores): synthesis
+101 s, floorplan 17 s, power grid 62 s, placement 635 s, clock tree 1,449 s, global route with
+repair 4,045 s, detailed route 5,062 s (19 GB at most) and its clean-up round 2,009 s, the repair
+after routing 2,354 s for its timing round plus about 13 minutes of extraction and clock round,
+final stage 361 s, the base's sign-off run 1,176 s beside the ECO, each ECO round about 40
+minutes. Route-18, on a machine of the same kind, took 1.4 to 2.7 times less a stage. `.ci/run` on
+a clean checkout of 56025d5 (CI=true, empty HOME) passed in 1,242 s, with the function checks
+beside the flow and beside the ECO's second round.
 
 ## Layout of the repository
 
