@@ -45,8 +45,8 @@ of the base's cells changed (395 added, 744 resized; predicted 0.47%), the clock
 and sign-off's frozen check passing. It is **SIGNOFF FAIL**: 26 checks pass, frozen, LVS, DRC,
 routing, IR and gatesim among them (`runs/route-19/signoff_eco_lines.txt`). What fails:
 
-- **Slack**: setup at SS -0.06 ps at one endpoint from `ing_valid`, and hold at FF with 10 ps
-  uncertainty -0.1 ps at one scan input, both as the ECO's own extraction read them. The first
+- **Slack**: setup at SS -0.06 ps at one endpoint from `ing_valid` (the ECO's own extraction read
+  +0.5 ps), and hold at FF with 10 ps uncertainty -0.1 ps at one scan input, as the ECO read it. The first
   round's rerouting cost 80.8 ps of setup, which the second round's 539 swaps R to L took back to
   +0.5 ps.
 - **Transition at 110 ps**: 91 pins over at SS, worst `gate_copy_254/SE` 376.5 ps (route-18: 10
