@@ -13,7 +13,8 @@ specified in the :ref:`interface specification <interface>` and the :ref:`ring m
 These notes describe run route-19, a build of commit 3781964 from synthesis to GDS in both
 revisions. Neither revision is signed off: the base (5 ps of hold uncertainty, 150 ps transition) is
 open on 8 pins over 150 ps, and the eco fails setup by 0.06 ps and hold by 0.1 ps at one endpoint
-each and has 91 pins over 110 ps. The hand-off views of route-19 were not written. Each measured
+each and has 91 pins over 110 ps. The hand-off views of both revisions were written from route-19
+and pass the project's hand-off check. Each measured
 figure below names its run, and the figures are collected in `Figures`_.
 
 Outline and orientation

@@ -154,9 +154,11 @@ port slacks agree with sign-off (base: output setup +15.5 ps at SS, hold +2.5 ps
 setup -0.1 ps at ``ing_valid``). ``clk_core`` mean insertion to the flip-flops is 426.9 ps at SS,
 320.0 ps at TT and 260.7 ps at FF in the base.
 
-Not done in this run
---------------------
+Hand-off views and CI
+---------------------
 
-The hand-off views were started after the two jobs and had not finished when this record was
-written; none of route-19's views is checked here. ``.ci/run`` on a fresh clone of 56025d5 (CI=true,
-empty HOME) passed in 1,242 s, beside the ECO's second round.
+``make -k handoff handoff-check handoff-check-fault`` after the two jobs: the views of both
+revisions written (11 files each); the check passes in both (775 signal pins with one direction
+each in the netlist, LEF and the three Liberty models, and the pin order at the LEF's positions),
+and fails on its planted missing pin (``axi_wdata[17]``). ``.ci/run`` on a fresh clone of 56025d5
+(CI=true, empty HOME) passed in 1,242 s, beside the ECO's second round.

@@ -24,7 +24,7 @@ findings and what shows each fix). What the tiler and top-level owners need is i
 
 Neither revision is signed off, and release 1.0 is not made. The last run is **route-19**
 (`runs/route-19.rst`): `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of commit 3781964
-with an empty build folder, from synthesis to the eco revision; after the base's GDS its recipe ran
+with an empty build folder, from synthesis to the hand-off views; after the base's GDS its recipe ran
 as two jobs side by side (the base's checks and sign-off, and the eco revision), the same targets
 and command lines. The figures below come from that run. It is the first run of the RTL with the
 credit mend (b988fc9), the threshold-voltage swap's hold guard in ps (3b0ba4b) and the
@@ -93,7 +93,7 @@ of `make function` within sign-off.
 | LVS | pass | pass | pass |
 | scan flush, own test | every chain shifts its length | 16 of 16 | 16 of 16 |
 | four-state reset, final netlist | no control output unknown | passes | passes |
-| hand-off views | both revisions, one build | not written from route-19 (the run was stopped at landing, before `make handoff`) | not written |
+| hand-off views | both revisions, one build | written; `handoff-check` passes (775 pins, pin order) | written; `handoff-check` passes |
 | sign-off | SIGNOFF PASS | OPEN: electrical | FAIL: slack; open: electrical |
 
 Open, besides the misses above:
