@@ -171,6 +171,73 @@ proc is_tree_buffer {inst} {
   return [expr {$inst ne "" && [string match BUF* [[$inst getMaster] getName]] && [$inst getName] ne "clock_trunk"}]
 }
 
+# SINKS BESIDE LEAF BUFFERS
+# The tree builder can hang a sink (a flip-flop or a gate copy's clock pin) on a net that also
+# drives leaf buffers, one cell nearer clock_trunk than the sinks below those buffers. The sinks of
+# such a net get a leaf buffer of their own, of the size of a leaf buffer on that net, at their
+# middle, so that every sink stands one leaf buffer below the tree's last level. A gate copy among
+# them then moves up beside the leaf buffers below, as the other copies do.
+proc below_trunk {net} {
+  for {set level 0} {$level < 64} {incr level} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      return 0
+    }
+    if {[$driver getName] eq "clock_trunk"} {
+      return 1
+    }
+    if {![is_tree_buffer $driver]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+set sink_leaves 0
+set sink_leaf_loads 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || ![is_tree_buffer [net_driver $net]] || ![below_trunk $net]} {
+    continue
+  }
+  set leaf_master ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set load [$iterm getInst]
+    if {[is_tree_buffer $load]} {
+      set load_net [[$load findITerm Y] getNet]
+      set buffer_loads [lsearch -all -glob [lmap other [$load_net getITerms] {
+        expr {[$other isInputSignal] ? [[[$other getInst] getMaster] getName] : ""}}] BUF*]
+      if {$leaf_master eq "" && [llength $buffer_loads] == 0} {
+        set leaf_master [$load getMaster]
+      }
+    } else {
+      lassign [$load getLocation] x y
+      lappend sinks [list $x $y $iterm]
+    }
+  }
+  if {$leaf_master eq "" || [llength $sinks] == 0} {
+    continue
+  }
+  set leaf [odb::dbInst_create $block $leaf_master clkbuf_sinks_$sink_leaves]
+  set leaf_net [odb::dbNet_create $block clknet_sinks_$sink_leaves]
+  $leaf_net setSigType CLOCK
+  foreach point $sinks {
+    set iterm [lindex $point 2]
+    $iterm disconnect
+    $iterm connect $leaf_net
+  }
+  $leaf setLocation {*}[cluster_middle $sinks]
+  $leaf setPlacementStatus PLACED
+  [$leaf findITerm A] connect $net
+  [$leaf findITerm Y] connect $leaf_net
+  incr sink_leaves
+  incr sink_leaf_loads [llength $sinks]
+}
+utl::info FLW 104 "$sink_leaf_loads sinks beside leaf buffers get $sink_leaves leaf buffers of their own."
+
 # COPIES ONE LEVEL UP
 # A copy hangs where a flip-flop would, below a leaf buffer. It moves to the net that drives that
 # leaf buffer, so that it stands beside the leaf buffers and its flip-flops at their depth. The
