@@ -1,8 +1,8 @@
 # One round of the ECO. It reads ECO_FROM.odb with its extraction ECO_FROM.spef and writes
-# ECO_TO.odb, .def, .v and .spef (paths without extension). eco.mk runs two rounds: the first from
-# the base's final database, the second from the first's, on whose extraction it repairs what the
-# first left (route-15's single round left 128 pins over 110 ps and one hold miss at FF on its
-# extraction). A later round with nothing to repair keeps the files it read.
+# ECO_TO.odb, .def, .v and .spef (paths without extension). eco.mk runs three rounds: the first from
+# the base's final database, each later one from the round before, on whose extraction it repairs
+# what that round left: its buffers and hold cells are judged on estimates, and its routing moves
+# setup and hold by a few ps. A later round with nothing to repair keeps the files it read.
 set base $::env(ECO_BASE)
 set build $::env(ECO_BUILD)
 set from $::env(ECO_FROM)
@@ -36,6 +36,7 @@ source flow/scripts/route_wires.tcl
 source flow/scripts/stage_reports.tcl
 source eco/clock_tree.tcl
 source flow/scripts/vt_swap.tcl
+source flow/scripts/changed_nets.tcl
 set block [ord::get_db_block]
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_SL SDF* ICG* DFFHQx4*}
@@ -66,22 +67,24 @@ elapsed "timing of the database read"
 
 # THRESHOLD VOLTAGE ON THE EXTRACTION READ
 # The ECO repairs no setup, and its buffers cost setup once routed: route-17's first round ended
-# at -0.1 ps at SS on its extraction. Cells on failing paths take faster flavours (vt_swap.tcl),
-# which keeps every wire, so the extraction read stays valid; cells with less than 10 ps of hold
-# slack keep theirs. Up to three passes, as in the base's final stage. A later round thus swaps
-# for the setup that the round before lost. (After an extraction in the same session the
+# at -0.1 ps at SS on its extraction. Cells on paths with less than setup_margin of slack take
+# faster flavours (vt_swap.tcl), which keeps every wire, so the extraction read stays valid; cells
+# with less than 10 ps of hold slack keep theirs. The margin of 2 ps leaves room for the round's
+# own routing and for sign-off's reading of the same paths. Up to three passes, as in the base's
+# final stage. A later round thus swaps for the setup that the round before lost. (After an extraction in the same session the
 # database would be written without the router's patches, so the swap is not done there.)
 proc worst_slacks_ps {} {
   return [list [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
 }
+set setup_margin 2.0
 lassign [worst_slacks_ps] setup_before hold_before
 set swapped 0
 for {set pass 0} {$pass < 3} {incr pass} {
   lassign [worst_slacks_ps] setup hold
-  if {$setup >= 0} {
+  if {$setup >= $setup_margin} {
     break
   }
-  set count [threshold_voltage_swaps 10.0]
+  set count [threshold_voltage_swaps 10.0 $setup_margin]
   if {$count == 0} {
     break
   }
@@ -94,25 +97,7 @@ elapsed "threshold voltage swap"
 
 # CELLS AND NETS OF THE BASE
 remove_fillers
-proc footprint {master} {
-  regsub {_(R|L|SL)$} $master {} base
-  return $base
-}
-proc net_pins {net} {
-  set pins [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
-  return [lsort [concat $pins [lmap bterm [$net getBTerms] {$bterm getName}]]]
-}
-set cells_before {}
-foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [list [footprint [[$inst getMaster] getName]] \
-    [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
-}
-set pins_before {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND}} {
-    dict set pins_before [$net getName] [net_pins $net]
-  }
-}
+record_cells_and_pins
 elapsed "base netlist recorded"
 
 # FROZEN CLOCK TREE
@@ -157,13 +142,6 @@ elapsed "clock tree frozen"
 set slew_limit 110
 set upsize_margin 10.0
 set upsize_target [expr {$slew_limit - $upsize_margin}]
-proc net_slew {net} {
-  set worst 0.0
-  foreach pin [get_pins -quiet -of_objects $net] {
-    set worst [expr {max($worst, [get_property $pin slew_max])}]
-  }
-  return $worst
-}
 proc input_nets_slew {nets} {
   set worst 0.0
   foreach net $nets {
@@ -262,39 +240,34 @@ utl::info FLW 89 "[dict size $still_over] nets still over $slew_limit ps on the 
 elapsed "driver upsizing"
 
 # ESTIMATES FOR REPAIR
-# From here on repair estimates every net from placement, with wire RC calibrated to route-4's
-# extraction, and the base extraction is no longer in use.
+# From here on repair estimates the nets that it changes from placement, with wire RC calibrated to
+# route-4's extraction; the other nets keep the extraction read. Each net still over the limit gets
+# its ratio of extracted to estimated transition first (changed_nets.tcl).
 source flow/parasitics.tcl
+set ratios [routed_to_estimate_ratios [dict keys $still_over] $from.spef]
 est::set_parasitics_src placement
 
 # TRANSITION BY BUFFERING
 # On the estimates repair_design finds far more misses than the extraction does (1,593 nets
 # against 503 on route-4), so only the nets that the extraction still finds over the limit are
-# open to it, and every other signal net is dont_touch for this step.
+# open to it, and every other signal net is dont_touch for this step. Each keeps the margin that
+# its ratio asks for, at least 35% (71.5 ps on estimates), which keeps room for the routing:
+# route-17's rounds buffered with none, and their extractions left pins up to 166 ps, most on
+# scan-enable nets of many loads. Only the few nets still over the limit are open to this step, so
+# the margins add few cells.
 global_route -start_incremental
-set closed {}
-foreach net [$block getNets] {
-  if {[$net getSigType] eq "SIGNAL" && ![$net isDoNotTouch] && ![dict exists $still_over [$net getName]]} {
-    $net setDoNotTouch 1
-    lappend closed $net
-  }
-}
-# The margin of 35% (71.5 ps on estimates) keeps room for the routing: route-17's rounds buffered
-# with none, and their extractions left pins up to 166 ps, most on scan-enable nets of many loads,
-# whose estimates (wire values fitted on two-pin nets) read up to 1.7 times low on the base. Only
-# the few nets still over the limit are open to this step, so the margin adds few cells.
-repair_design -slew_margin 35 -cap_margin 5
-foreach net $closed {
-  $net setDoNotTouch 0
-}
+set margins [repair_design_by_ratio $ratios 35]
+utl::info FLW 110 "$tag: transition buffering by margin (percent, nets): $margins."
 elapsed "transition buffering"
 
 # HOLD
 # Hold repair may not break setup, so no -allow_setup_violations here. Delay cells (HB1xp67 to
-# HB4xp67) are freed for this step only, since transition repair took HB1xp67 as a buffer on
-# eco-dev and setup lost by it.
+# HB4xp67) are freed for this step only (the steps after it insert them by name), since transition
+# repair took HB1xp67 as a buffer on eco-dev and setup lost by it. The margin of 5 ps, on top of the
+# eco constraints' 10 ps of uncertainty, is the base repair's, for the wires that routing then lays.
 unset_dont_use {HB*xp67_ASAP7*}
-repair_timing -hold -hold_margin 3 -max_buffer_percent 2
+repair_timing -hold -hold_margin 5 -max_buffer_percent 2
+set_dont_use {HB*xp67_ASAP7*}
 elapsed "hold repair"
 
 # HOLD LEFTOVERS
@@ -367,26 +340,32 @@ utl::info FLW 103 "[llength $port_endpoints] endpoints within $port_hold_margin 
 stage_reports ${tag}_estimate
 elapsed "hold leftovers"
 
-# LEGALIZATION
+# LEGALIZATION (changed_nets.tcl)
 # Cells that kept their place and footprint are locked, so that only new and resized cells move.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $cells_before $name] || [$inst getPlacementStatus] ne "PLACED"} {
-    continue
-  }
-  if {[lindex [dict get $cells_before $name] 0] eq [footprint [[$inst getMaster] getName]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-move_into_free_rows
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+legalize_changed_cells
 elapsed "legalization"
+
+# WIRES OF CHANGED NETS (changed_nets.tcl)
+# A net loses its wires when its pins changed, or when one of its cells moved or changed footprint.
+utl::info FLW 86 "[clear_changed_wires] routed nets lose their wires for the router."
+# route_wires.tcl: the nets with a non-default rule (the clock trunk) are rerouted with them, with
+# their pins and cells unchanged (route-8r's sign-off found M5 spacing pairs beside a kept trunk).
+utl::info FLW 91 "[clear_rule_wires $block] routed nets with a non-default rule lose their wires."
+set edge_nets [clear_edge_wires $block]
+utl::info FLW 87 "$edge_nets routed nets end on a gcell line inside one of their pins and lose their wires."
+
+# ROUTING
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/${tag}_congestion.rpt
+elapsed "global route"
+
+# CHANGED NETS ON THEIR GLOBAL ROUTES (changed_nets.tcl)
+# Up to four checks, with the margin of the transition buffering above (35%).
+set global_route_over [check_changed_nets_on_global_routes $tag $slew_limit 35 4]
+dict for {name slew} $global_route_over {
+  utl::warn FLW 107 [format "%s: changed net %s stays at %.1f ps on its global route." $tag $name $slew]
+}
+stage_reports ${tag}_global_route
+elapsed "changed nets on global routes"
 
 # CLOCK TREE CHECK
 # The tree must come out exactly as it went in: the same clock nets with the same pins, and the
@@ -400,46 +379,6 @@ if {[llength $changes]} {
   utl::error FLW 84 "[llength $changes] clock nets or cells changed; the tree is frozen."
 }
 utl::info FLW 85 "Clock tree unchanged: [dict size $tree_after] nets and cells compared."
-
-# WIRES OF CHANGED NETS
-# A net loses its wires when its pins changed, or when one of its cells moved or changed footprint.
-proc cell_changed {inst} {
-  set name [$inst getName]
-  if {![dict exists $::cells_before $name]} {
-    return 1
-  }
-  lassign [dict get $::cells_before $name] base location orient
-  return [expr {$base ne [footprint [[$inst getMaster] getName]] || $location ne [$inst getLocation] \
-    || $orient ne [$inst getOrient]}]
-}
-set cleared 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
-    continue
-  }
-  set name [$net getName]
-  set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
-  foreach iterm [$net getITerms] {
-    if {$changed} {
-      break
-    }
-    set changed [cell_changed [$iterm getInst]]
-  }
-  if {$changed} {
-    odb::dbWire_destroy [$net getWire]
-    incr cleared
-  }
-}
-utl::info FLW 86 "$cleared routed nets lose their wires for the router."
-# route_wires.tcl: the nets with a non-default rule (the clock trunk) are rerouted with them, with
-# their pins and cells unchanged (route-8r's sign-off found M5 spacing pairs beside a kept trunk).
-utl::info FLW 91 "[clear_rule_wires $block] routed nets with a non-default rule lose their wires."
-set edge_nets [clear_edge_wires $block]
-utl::info FLW 87 "$edge_nets routed nets end on a gcell line inside one of their pins and lose their wires."
-
-# ROUTING
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/${tag}_congestion.rpt
-elapsed "global route"
 set_thread_count $::env(FLOW_DRT_THREADS)
 # The search is bounded and clean-up rounds follow (route_wires.tcl), which leave the clock tree's
 # cells in place: on eco-1 the router stalled at 106 violations from its 12th to 15th iteration.

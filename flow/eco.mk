@@ -7,7 +7,7 @@ ECO_SIGNOFF ?= signoff/bodhran_mow.toml
 ECO_INPUTS = $(ECO_BASE)/6_final.odb $(ECO_BASE)/6_final.spef $(ECO_BASE)/1_synth.v $(FLOW_SDC) eco/eco.tcl eco/clock_tree.tcl \
   flow/scripts/libraries.tcl flow/scripts/routing_layers.tcl flow/scripts/legalize.tcl flow/scripts/route_wires.tcl \
   flow/scripts/flow_constraints.tcl flow/scripts/stage_reports.tcl flow/scripts/fill.tcl flow/parasitics.tcl \
-  flow/scripts/vt_swap.tcl
+  flow/scripts/vt_swap.tcl flow/scripts/changed_nets.tcl
 ECO_ENV = ECO_BASE=$(ECO_BASE) ECO_BUILD=$(ECO_BUILD) FLOW_SDC=$(FLOW_SDC) FLOW_THREADS=$(FLOW_THREADS) \
   FLOW_DRT_THREADS=$(FLOW_DRT_THREADS)
 
@@ -15,9 +15,10 @@ ECO_ENV = ECO_BASE=$(ECO_BASE) ECO_BUILD=$(ECO_BUILD) FLOW_SDC=$(FLOW_SDC) FLOW_
 
 eco: $(ECO_BUILD)/6_final.gds
 
-# Two rounds (eco/eco.tcl): the first from the base's final database to eco_1, the second from
-# eco_1's extraction to 6_final. Each database is renamed into place last, so a failed round leaves
-# none.
+# Three rounds (eco/eco.tcl): the first from the base's final database to eco_1, the second from
+# eco_1's extraction to eco_2, the third from eco_2's extraction to 6_final. Each round repairs what
+# the extraction of the round before still shows, and a round with nothing to repair keeps the files
+# that it read. Each database is renamed into place last, so a failed round leaves none.
 $(ECO_BUILD)/stamps/eco: $(ECO_BASE)/6_final.odb FORCE
 	$(call flow_stamp,$(ECO_INPUTS))
 
@@ -32,10 +33,20 @@ $(ECO_BUILD)/eco_1.spef $(ECO_BUILD)/eco_1.def $(ECO_BUILD)/eco_1.v: $(ECO_BUILD
 $(ECO_BUILD)/stamps/eco_2: $(ECO_BUILD)/eco_1.odb FORCE
 	$(call flow_stamp,$(ECO_BUILD)/eco_1.odb $(ECO_BUILD)/eco_1.spef $(ECO_INPUTS))
 
-$(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/stamps/eco_2
-	$(ECO_ENV) ECO_FROM=$(ECO_BUILD)/eco_1 ECO_TO=$(ECO_BUILD)/6_final ECO_ROUND=2 $(FLOW_TIME) $(ECO_BUILD)/logs/eco_2.time \
+$(ECO_BUILD)/eco_2.odb: $(ECO_BUILD)/stamps/eco_2
+	$(ECO_ENV) ECO_FROM=$(ECO_BUILD)/eco_1 ECO_TO=$(ECO_BUILD)/eco_2 ECO_ROUND=2 $(FLOW_TIME) $(ECO_BUILD)/logs/eco_2.time \
 	  $(OPENROAD) eco/eco.tcl > $(ECO_BUILD)/logs/eco_2.log 2>&1 \
 	  || (tail -20 $(ECO_BUILD)/logs/eco_2.log; exit 1)
+
+$(ECO_BUILD)/eco_2.spef $(ECO_BUILD)/eco_2.def $(ECO_BUILD)/eco_2.v: $(ECO_BUILD)/eco_2.odb
+
+$(ECO_BUILD)/stamps/eco_3: $(ECO_BUILD)/eco_2.odb FORCE
+	$(call flow_stamp,$(ECO_BUILD)/eco_2.odb $(ECO_BUILD)/eco_2.spef $(ECO_INPUTS))
+
+$(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/stamps/eco_3
+	$(ECO_ENV) ECO_FROM=$(ECO_BUILD)/eco_2 ECO_TO=$(ECO_BUILD)/6_final ECO_ROUND=3 $(FLOW_TIME) $(ECO_BUILD)/logs/eco_3.time \
+	  $(OPENROAD) eco/eco.tcl > $(ECO_BUILD)/logs/eco_3.log 2>&1 \
+	  || (tail -20 $(ECO_BUILD)/logs/eco_3.log; exit 1)
 
 $(ECO_BUILD)/6_final.def $(ECO_BUILD)/6_final.v $(ECO_BUILD)/6_final.spef $(ECO_BUILD)/1_synth.v: \
   $(ECO_BUILD)/6_final.odb

@@ -42,7 +42,7 @@ FLOW_ROUTE_INPUTS = $(FLOW_BUILD)/6_grt.odb flow/scripts/drt.tcl flow/scripts/ro
 FLOW_REPAIR_INPUTS = $(FLOW_BUILD)/6_route.odb $(FLOW_SDC) flow/scripts/repair_route.tcl flow/scripts/extract.tcl \
   flow/scripts/route_wires.tcl flow/scripts/route_best.tcl flow/scripts/vt_swap.tcl flow/scripts/clock_repair.tcl \
   flow/scripts/net_names.tcl flow/parasitics.tcl flow/scripts/libraries.tcl flow/scripts/routing_layers.tcl \
-  flow/scripts/legalize.tcl flow/scripts/flow_constraints.tcl flow/scripts/stage_reports.tcl
+  flow/scripts/legalize.tcl flow/scripts/flow_constraints.tcl flow/scripts/stage_reports.tcl flow/scripts/changed_nets.tcl
 # The repair after routing finishes setup, hold and transition on the extraction (route-8: setup
 # at SS -28.5 -> +1.5 ps, hold at FF -6.4 -> +4.9 ps). FLOW_POST_ROUTE_REPAIR=0 leaves it out, and
 # the final stage then reads the detailed route itself.
@@ -142,8 +142,10 @@ $(FLOW_BUILD)/6_route.odb: $(FLOW_BUILD)/stamps/route
 	  || (tail -20 $(FLOW_BUILD)/logs/6_route_cleanup.log; exit 1)
 
 # Repair on the routed database's extraction, then routing of the nets that changed: a round for
-# the clock tree's leaves (6_clock.odb), then a timing round on its extraction (repair_route.tcl
-# says why they are apart). Extraction runs in sessions of its own, and again on the result
+# the clock tree's leaves (6_clock.odb), then a timing round on its extraction (6_timing.odb;
+# repair_route.tcl says why they are apart), then a second timing round on the first's extraction,
+# which repairs what the first round's own routing left and keeps the routing when there is nothing
+# to repair. Extraction runs in sessions of its own, and again on the result
 # (reports/repair_extracted_*.rpt); a failed check removes the database.
 define flow_repair_extract
 	$(FLOW_ENV) FLOW_EXTRACT_STAGE=$(1) $(FLOW_TIME) $(FLOW_BUILD)/logs/6_$(1)_extract.time \
@@ -160,7 +162,9 @@ $(FLOW_BUILD)/6_repair.odb: $(FLOW_BUILD)/stamps/repair
 	$(call flow_repair_extract,route)
 	$(call flow_repair_round,route,clock,clock)
 	$(call flow_repair_extract,clock)
-	$(call flow_repair_round,clock,repair,timing)
+	$(call flow_repair_round,clock,timing,timing)
+	$(call flow_repair_extract,timing)
+	$(call flow_repair_round,timing,repair,timing)
 	$(FLOW_ENV) FLOW_EXTRACT_STAGE=repair $(FLOW_TIME) $(FLOW_BUILD)/logs/6_repair_check.time \
 	  $(OPENROAD) flow/scripts/extract.tcl > $(FLOW_BUILD)/logs/6_repair_check.log 2>&1 \
 	  || (rm -f $@; tail -20 $(FLOW_BUILD)/logs/6_repair_check.log; exit 1)

@@ -35,6 +35,7 @@ source flow/scripts/route_wires.tcl
 source flow/scripts/route_best.tcl
 source flow/scripts/vt_swap.tcl
 source flow/scripts/clock_repair.tcl
+source flow/scripts/changed_nets.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set block [ord::get_db_block]
 set start [clock seconds]
@@ -62,48 +63,8 @@ read_spef -corner SS $build/6_$from.spef
 read_spef -corner FF $build/6_$from.spef
 elapsed "parasitics"
 
-# CELLS AND NETS BEFORE REPAIR
-proc footprint {master} {
-  regsub {_(R|L|SL)$} $master {} base
-  return $base
-}
-proc net_pins {net} {
-  set pins [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
-  return [lsort [concat $pins [lmap bterm [$net getBTerms] {$bterm getName}]]]
-}
-set cells_before {}
-foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [list [footprint [[$inst getMaster] getName]] \
-    [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
-}
-set pins_before {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND}} {
-    dict set pins_before [$net getName] [net_pins $net]
-  }
-}
-
-# LEGALIZATION OF CHANGED CELLS
-# Cells that kept their place and footprint are locked, so that only new and resized cells move.
-proc legalize_changed_cells {} {
-  set locked {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {![dict exists $::cells_before $name] || [$inst getPlacementStatus] ne "PLACED"} {
-      continue
-    }
-    if {[lindex [dict get $::cells_before $name] 0] eq [footprint [[$inst getMaster] getName]]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  move_into_free_rows
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-}
+# CELLS AND NETS BEFORE REPAIR (changed_nets.tcl)
+record_cells_and_pins
 
 # THRESHOLD VOLTAGE BY SLACK (vt_swap.tcl)
 # The swaps come before the parasitics source is set, so the extraction of their nets stays in use.
@@ -143,6 +104,21 @@ set wire_resistance [expr {$resistance / $length}]
 utl::info FLW 71 [format "signal wire estimate fitted over %.0f um: %.4f kohm/um, %.4f fF/um" \
   $length $wire_resistance $wire_capacitance]
 set_wire_rc -signal -resistance $wire_resistance -capacitance $wire_capacitance
+# Nets over the limit less the repair's margin (20%) on the extraction, with their ratio of
+# extracted to estimated transition (changed_nets.tcl), for the timing round's transition repair.
+set slew_bar [expr {0.8 * 150.0}]
+set slew_nets {}
+if {$part eq "timing"} {
+  foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin slew_max] > $slew_bar} {
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net ne "" && [[sta::sta_to_db_net $net] getSigType] eq "SIGNAL"} {
+        dict set slew_nets [[sta::sta_to_db_net $net] getName] 1
+      }
+    }
+  }
+}
+set ratios [routed_to_estimate_ratios [dict keys $slew_nets] $build/6_$from.spef]
 est::set_parasitics_src placement
 
 # REPAIR
@@ -167,6 +143,10 @@ if {$part eq "clock"} {
   # TRANSITION, SETUP, HOLD
   # The slew margin of 20% (120 ps at SS) covers nets that route longer than their estimate: with
   # 5%, route-8r's repair left 32 pins over 150 ps once extracted, 8 by its own estimate.
+  # Nets over the bar first, each with the margin that its ratio asks for, at least 20%, then
+  # every net with 20%.
+  set margins [repair_design_by_ratio $ratios 20 -max_wire_length 500]
+  utl::info FLW 110 "$to: transition repair by margin (percent, nets): $margins."
   repair_design -max_wire_length 500 -slew_margin 20 -cap_margin 5
   # No buffer removal: on route-17 the first move of the setup repair, removing a buffer, stopped
   # with GRT-0703 (no segment of the merged route at a pin); without that move the same round on
@@ -180,39 +160,14 @@ source flow/scripts/stage_reports.tcl
 stage_reports ${to}_estimate
 elapsed "repair"
 
-# LEGALIZATION
+# LEGALIZATION (changed_nets.tcl)
+# Cells that kept their place and footprint are locked, so that only new and resized cells move.
 legalize_changed_cells
 elapsed "legalization"
 
-# WIRES OF CHANGED NETS
+# WIRES OF CHANGED NETS (changed_nets.tcl)
 # A net loses its wires when its pins changed, or when one of its cells moved or changed footprint.
-proc cell_changed {inst} {
-  set name [$inst getName]
-  if {![dict exists $::cells_before $name]} {
-    return 1
-  }
-  lassign [dict get $::cells_before $name] base location orient
-  return [expr {$base ne [footprint [[$inst getMaster] getName]] || $location ne [$inst getLocation] \
-    || $orient ne [$inst getOrient]}]
-}
-set cleared 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
-    continue
-  }
-  set name [$net getName]
-  set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
-  foreach iterm [$net getITerms] {
-    if {$changed} {
-      break
-    }
-    set changed [cell_changed [$iterm getInst]]
-  }
-  if {$changed} {
-    odb::dbWire_destroy [$net getWire]
-    incr cleared
-  }
-}
+set cleared [clear_changed_wires]
 # Nets that the repair put in have no wires yet.
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL"
@@ -234,6 +189,17 @@ utl::info FLW 51 "$edge_nets routed nets end on a gcell line inside one of their
 # ROUTING
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/${to}_congestion.rpt
 elapsed "global route"
+
+# CHANGED NETS ON THEIR GLOBAL ROUTES (changed_nets.tcl)
+# The base's transition limit is 150 ps (the constraints); up to four checks with a margin of 35%.
+if {$part eq "timing"} {
+  set global_route_over [check_changed_nets_on_global_routes $to 150.0 35 4]
+  dict for {name slew} $global_route_over {
+    utl::warn FLW 107 [format "%s: changed net %s stays at %.1f ps on its global route." $to $name $slew]
+  }
+  stage_reports ${to}_global_route
+  elapsed "changed nets on global routes"
+}
 if {$cleared} {
   set_thread_count $::env(FLOW_DRT_THREADS)
   # The search is bounded as in drt.tcl: route-8t's first timing round still had 6 violations at

@@ -5,7 +5,8 @@
 # implant, so their wires stay and no net is routed again. SLVT stops at 28% of the cells (the
 # specification's limit); clock drivers keep their cells. A cell whose output has less hold slack
 # than hold_margin_ps at any loaded corner keeps its cell, since a faster cell shortens hold paths
-# through it too.
+# through it too. A session that must leave setup_margin_ps of slack (the ECO) takes cells whose
+# setup slack is under that margin as failing.
 
 # The slack of a pin in ps, or "" where no path is timed through it. The sessions read the kit's
 # Liberty first, so get_property gives time in its unit, ps.
@@ -17,12 +18,12 @@ proc pin_slack_ps {pin kind} {
   return $slack
 }
 
-proc threshold_voltage_swap {from to limit hold_margin_ps} {
+proc threshold_voltage_swap {from to limit hold_margin_ps {setup_margin_ps 0.0}} {
   set candidates {}
   set held 0
   foreach pin [get_pins -hierarchical -filter "direction == output"] {
     set slack [pin_slack_ps $pin slack_max]
-    if {$slack eq "" || $slack >= 0} {
+    if {$slack eq "" || $slack >= $setup_margin_ps} {
       continue
     }
     set inst [$pin instance]
@@ -71,9 +72,10 @@ proc threshold_voltage_counts {} {
 }
 
 # R to L, then L to SL within the SLVT limit; returns the cells swapped
-proc threshold_voltage_swaps {hold_margin_ps} {
+proc threshold_voltage_swaps {hold_margin_ps {setup_margin_ps 0.0}} {
   lassign [threshold_voltage_counts] cells slvt
-  set swapped [threshold_voltage_swap R L $cells $hold_margin_ps]
-  incr swapped [threshold_voltage_swap L SL [expr {max(0, int(0.28 * $cells) - $slvt)}] $hold_margin_ps]
+  set swapped [threshold_voltage_swap R L $cells $hold_margin_ps $setup_margin_ps]
+  incr swapped [threshold_voltage_swap L SL [expr {max(0, int(0.28 * $cells) - $slvt)}] $hold_margin_ps \
+    $setup_margin_ps]
   return $swapped
 }
