@@ -355,12 +355,13 @@ set edge_nets [clear_edge_wires $block]
 utl::info FLW 87 "$edge_nets routed nets end on a gcell line inside one of their pins and lose their wires."
 
 # ROUTING
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/${tag}_congestion.rpt
+set congestion_report $reports/${tag}_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report
 elapsed "global route"
 
 # CHANGED NETS ON THEIR GLOBAL ROUTES (changed_nets.tcl)
 # Up to four checks, with the margin of the transition buffering above (35%).
-set global_route_over [check_changed_nets_on_global_routes $tag $slew_limit 35 4]
+set global_route_over [check_changed_nets_on_global_routes $tag $slew_limit 35 4 $congestion_report]
 dict for {name slew} $global_route_over {
   utl::warn FLW 107 [format "%s: changed net %s stays at %.1f ps on its global route." $tag $name $slew]
 }

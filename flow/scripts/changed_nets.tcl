@@ -176,6 +176,8 @@ proc repair_design_by_ratio {ratios base_margin args} {
 # a detour), legalized and routed globally again, up to max_checks checks. The detailed router
 # follows the global routes, but their estimates still miss its result both ways on single nets of
 # the crowded south strip, by up to half of the global routes' figure; the margin covers that.
+# The global router keeps the congestion report's name as given, so congestion_report is a variable
+# that lives for the whole session, the one that its first incremental route was given.
 # Returns the changed nets still over the bar at the last check, as a dict of name and worst ps.
 proc changed_nets_over_limit {bar} {
   set over {}
@@ -195,7 +197,7 @@ proc changed_nets_over_limit {bar} {
   return $over
 }
 
-proc check_changed_nets_on_global_routes {tag limit margin max_checks} {
+proc check_changed_nets_on_global_routes {tag limit margin max_checks congestion_report} {
   set block [ord::get_db_block]
   set bar [expr {$limit * (1.0 - $margin / 100.0)}]
   for {set check 1} {1} {incr check} {
@@ -256,6 +258,6 @@ proc check_changed_nets_on_global_routes {tag limit margin max_checks} {
     }
     legalize_changed_cells
     utl::info FLW 106 "$tag: check $check: [clear_changed_wires] routed nets lose their wires for the router."
-    global_route -end_incremental -allow_congestion
+    global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report
   }
 }

@@ -187,13 +187,14 @@ set edge_nets [expr {$cleared ? [clear_edge_wires $block] : 0}]
 utl::info FLW 51 "$edge_nets routed nets end on a gcell line inside one of their pins and lose their wires."
 
 # ROUTING
-global_route -end_incremental -allow_congestion -congestion_report_file $reports/${to}_congestion.rpt
+set congestion_report $reports/${to}_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $congestion_report
 elapsed "global route"
 
 # CHANGED NETS ON THEIR GLOBAL ROUTES (changed_nets.tcl)
 # The base's transition limit is 150 ps (the constraints); up to four checks with a margin of 35%.
 if {$part eq "timing"} {
-  set global_route_over [check_changed_nets_on_global_routes $to 150.0 35 4]
+  set global_route_over [check_changed_nets_on_global_routes $to 150.0 35 4 $congestion_report]
   dict for {name slew} $global_route_over {
     utl::warn FLW 107 [format "%s: changed net %s stays at %.1f ps on its global route." $to $name $slew]
   }
