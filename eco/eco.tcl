@@ -95,6 +95,43 @@ utl::info FLW 100 [format "%s: %d threshold voltage swaps on the extraction read
   $tag $swapped $setup_before $setup_after $hold_before $hold_after]
 elapsed "threshold voltage swap"
 
+# VIEWS AND ECO EXTRACTION
+# The database and DEF are written before extraction, which drops the router's patches.
+proc write_views_and_extract {} {
+  global to base build tag
+  write_db $to.odb.new
+  write_def $to.def
+  write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $to.v
+  file copy -force $base/1_synth.v $build/1_synth.v
+  elapsed "views"
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+  write_spef $to.spef
+  read_spef -corner SS $to.spef
+  read_spef -corner FF $to.spef
+  stage_reports ${tag}_extracted
+  elapsed "extraction"
+  file rename -force $to.odb.new $to.odb
+}
+
+# SWAP-ONLY ROUND
+# The last round (ECO_SWAP_ONLY=1) only swaps threshold voltage on the extraction read, which
+# keeps every wire and cell place: it takes back setup that the round before lost in its own
+# routing, and leaves transition and hold as that round's extraction reads them, hold guarded by
+# the swap's 10 ps.
+if {[info exists ::env(ECO_SWAP_ONLY)] && $::env(ECO_SWAP_ONLY)} {
+  if {$swapped == 0} {
+    utl::info FLW 111 "$tag: swaps only, and none needed; the files of the round before are kept."
+    foreach extension {odb def v spef} {
+      file copy -force $from.$extension $to.$extension
+    }
+    exit
+  }
+  utl::info FLW 111 "$tag: swaps only; $swapped cells swapped, no wire changed."
+  write_views_and_extract
+  exit
+}
+
 # CELLS AND NETS OF THE BASE
 remove_fillers
 record_cells_and_pins
@@ -393,20 +430,5 @@ set_thread_count $::env(FLOW_THREADS)
 elapsed "clean-up"
 
 # FILL AND VIEWS
-# The database and DEF are written before extraction, which drops the router's patches.
 source flow/scripts/fill.tcl
-write_db $to.odb.new
-write_def $to.def
-write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $to.v
-file copy -force $base/1_synth.v $build/1_synth.v
-elapsed "fill and views"
-
-# ECO EXTRACTION
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-write_spef $to.spef
-read_spef -corner SS $to.spef
-read_spef -corner FF $to.spef
-stage_reports ${tag}_extracted
-elapsed "extraction"
-file rename -force $to.odb.new $to.odb
+write_views_and_extract

@@ -15,10 +15,12 @@ ECO_ENV = ECO_BASE=$(ECO_BASE) ECO_BUILD=$(ECO_BUILD) FLOW_SDC=$(FLOW_SDC) FLOW_
 
 eco: $(ECO_BUILD)/6_final.gds
 
-# Three rounds (eco/eco.tcl): the first from the base's final database to eco_1, the second from
-# eco_1's extraction to eco_2, the third from eco_2's extraction to 6_final. Each round repairs what
-# the extraction of the round before still shows, and a round with nothing to repair keeps the files
-# that it read. Each database is renamed into place last, so a failed round leaves none.
+# Three repair rounds and a last round of swaps (eco/eco.tcl): the first from the base's final
+# database to eco_1, the second and third from the extraction of the round before to eco_2 and
+# eco_3, each repairing what that extraction still shows (a round with nothing to repair keeps the
+# files that it read), and the last from eco_3's extraction to 6_final with threshold-voltage swaps
+# only, which take back setup that the third round's routing lost and change no wire. Each
+# database is renamed into place last, so a failed round leaves none.
 $(ECO_BUILD)/stamps/eco: $(ECO_BASE)/6_final.odb FORCE
 	$(call flow_stamp,$(ECO_INPUTS))
 
@@ -28,28 +30,23 @@ $(ECO_BUILD)/eco_1.odb: $(ECO_BUILD)/stamps/eco
 	  $(OPENROAD) eco/eco.tcl > $(ECO_BUILD)/logs/eco.log 2>&1 \
 	  || (tail -20 $(ECO_BUILD)/logs/eco.log; exit 1)
 
-$(ECO_BUILD)/eco_1.spef $(ECO_BUILD)/eco_1.def $(ECO_BUILD)/eco_1.v: $(ECO_BUILD)/eco_1.odb
+# A later round: $(1) the round before, $(2) this round's files, $(3) its number, $(4) ECO_SWAP_ONLY
+define eco_round
+$$(ECO_BUILD)/stamps/$(2): $$(ECO_BUILD)/$(1).odb FORCE
+	$$(call flow_stamp,$$(ECO_BUILD)/$(1).odb $$(ECO_BUILD)/$(1).spef $$(ECO_INPUTS))
 
-$(ECO_BUILD)/stamps/eco_2: $(ECO_BUILD)/eco_1.odb FORCE
-	$(call flow_stamp,$(ECO_BUILD)/eco_1.odb $(ECO_BUILD)/eco_1.spef $(ECO_INPUTS))
+$$(ECO_BUILD)/$(2).odb: $$(ECO_BUILD)/stamps/$(2)
+	$$(ECO_ENV) ECO_FROM=$$(ECO_BUILD)/$(1) ECO_TO=$$(ECO_BUILD)/$(2) ECO_ROUND=$(3) ECO_SWAP_ONLY=$(4) \
+	  $$(FLOW_TIME) $$(ECO_BUILD)/logs/eco_$(3).time $$(OPENROAD) eco/eco.tcl > $$(ECO_BUILD)/logs/eco_$(3).log 2>&1 \
+	  || (tail -20 $$(ECO_BUILD)/logs/eco_$(3).log; exit 1)
 
-$(ECO_BUILD)/eco_2.odb: $(ECO_BUILD)/stamps/eco_2
-	$(ECO_ENV) ECO_FROM=$(ECO_BUILD)/eco_1 ECO_TO=$(ECO_BUILD)/eco_2 ECO_ROUND=2 $(FLOW_TIME) $(ECO_BUILD)/logs/eco_2.time \
-	  $(OPENROAD) eco/eco.tcl > $(ECO_BUILD)/logs/eco_2.log 2>&1 \
-	  || (tail -20 $(ECO_BUILD)/logs/eco_2.log; exit 1)
+$$(ECO_BUILD)/$(2).spef $$(ECO_BUILD)/$(2).def $$(ECO_BUILD)/$(2).v: $$(ECO_BUILD)/$(2).odb
+endef
+$(eval $(call eco_round,eco_1,eco_2,2,0))
+$(eval $(call eco_round,eco_2,eco_3,3,0))
+$(eval $(call eco_round,eco_3,6_final,4,1))
 
-$(ECO_BUILD)/eco_2.spef $(ECO_BUILD)/eco_2.def $(ECO_BUILD)/eco_2.v: $(ECO_BUILD)/eco_2.odb
-
-$(ECO_BUILD)/stamps/eco_3: $(ECO_BUILD)/eco_2.odb FORCE
-	$(call flow_stamp,$(ECO_BUILD)/eco_2.odb $(ECO_BUILD)/eco_2.spef $(ECO_INPUTS))
-
-$(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/stamps/eco_3
-	$(ECO_ENV) ECO_FROM=$(ECO_BUILD)/eco_2 ECO_TO=$(ECO_BUILD)/6_final ECO_ROUND=3 $(FLOW_TIME) $(ECO_BUILD)/logs/eco_3.time \
-	  $(OPENROAD) eco/eco.tcl > $(ECO_BUILD)/logs/eco_3.log 2>&1 \
-	  || (tail -20 $(ECO_BUILD)/logs/eco_3.log; exit 1)
-
-$(ECO_BUILD)/6_final.def $(ECO_BUILD)/6_final.v $(ECO_BUILD)/6_final.spef $(ECO_BUILD)/1_synth.v: \
-  $(ECO_BUILD)/6_final.odb
+$(ECO_BUILD)/1_synth.v: $(ECO_BUILD)/6_final.odb
 
 $(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/6_final.def flow/scripts/gds.py
 	$(FLOW_TIME) $(ECO_BUILD)/logs/eco_gds.time \

@@ -229,7 +229,7 @@ Icarus Verilog, Yosys with `read_slang`, OpenROAD, KLayout, Python 3 and GNU mak
 | `make bench` | build the bench with Verilator and run every run |
 | `make bench-tpc` | the bench with the other `TRI_PER_CYCLE` value (workload and mixed) |
 | `make function` | `signoff run --only lock,design,bench,coverage,mutants` |
-| `make synth floorplan pdn place cts grt route repair final gds` | the flow stages; each reruns when its inputs' content changes (`FLOW_BUILD` names the build folder, `build/flow` by default); `repair` is the repair after routing on the extraction, which `FLOW_POST_ROUTE_REPAIR=0` leaves out |
+| `make synth floorplan pdn place cts grt route repair final gds` | the flow stages; each reruns when its inputs' content changes (`FLOW_BUILD` names the build folder, `build/flow` by default); `repair` is the repair after routing on the extraction (a clock round and two timing rounds, each on the extraction of the one before), which `FLOW_POST_ROUTE_REPAIR=0` leaves out |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-targets` | the project's own check of the placed design against the floorplan and scan targets (utilization, keep-outs, macro pairs, pin sides, chains, routing and supply layers) |
 | `make check-targets-fault` | the same check on a copy with a turned SRAM and a misplaced pin, which must fail |
@@ -246,7 +246,7 @@ Icarus Verilog, Yosys with `read_slang`, OpenROAD, KLayout, Python 3 and GNU mak
 | `make integration-figures INTEGRATION_RUN=NAME` | rewrite the figures section of the integration notes from the final database of each revision, timed at SS, TT and FF in a session a corner, and from each revision's sign-off report |
 | `make cases-current`, `make ring-map-fault` | the committed cases equal what the model and the ring map give now; the bench fails on a ring map with a planted wrong reset value |
 | `make route-best-cases`, `make route-best-cases-fault` | the repair's clean-up rounds keep the routing with the fewest violations (stand-ins for the router and the database); the cases must fail on a copy without the fall-back |
-| `make eco` | the `eco` revision: `eco/eco.tcl` in two rounds, the first on the base's final database, the second on the first's extraction, into `$(FLOW_BUILD)/eco` with the base's file names |
+| `make eco` | the `eco` revision: `eco/eco.tcl` in three rounds, the first on the base's final database, each later one on the extraction of the round before (a round with nothing to repair keeps its files), into `$(FLOW_BUILD)/eco` with the base's file names |
 | `make eco-triage`, `make eco-size` | the eco rules' misses on a final database by endpoint, unit and dominant hold corner; the instances the ECO added, resized or moved against the 3% bar |
 | `make eco-size-fault`, `make eco-clock-fault` | the size count and the ECO's clock-tree check on planted inputs, which must fail |
 | `make eco-signoff` | `signoff run` of the eco revision (`-D variant=eco`, with its `[frozen]` table) |
