@@ -291,9 +291,11 @@ est::set_parasitics_src placement
 # its ratio asks for, at least 35% (71.5 ps on estimates), which keeps room for the routing:
 # route-17's rounds buffered with none, and their extractions left pins up to 166 ps, most on
 # scan-enable nets of many loads. Only the few nets still over the limit are open to this step, so
-# the margins add few cells.
+# the margins add few cells. Long-wire buffering is left out, as in the base's repair after routing:
+# it strings small buffers along a long net, and once routed they are far slower than the wire they
+# replace.
 global_route -start_incremental
-set margins [repair_design_by_ratio $ratios 35]
+set margins [repair_design_by_ratio $ratios 35 -max_wire_length 500]
 utl::info FLW 110 "$tag: transition buffering by margin (percent, nets): $margins."
 elapsed "transition buffering"
 
