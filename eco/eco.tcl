@@ -66,7 +66,7 @@ stage_reports ${tag}_before
 elapsed "timing of the database read"
 
 # THRESHOLD VOLTAGE ON THE EXTRACTION READ
-# The ECO repairs no setup, and its buffers cost setup once routed: route-17's first round ended
+# The ECO's buffers cost setup once routed: route-17's first round ended
 # at -0.1 ps at SS on its extraction. Cells on paths with less than setup_margin of slack take
 # faster flavours (vt_swap.tcl), which keeps every wire, so the extraction read stays valid; cells
 # with less than 10 ps of hold slack keep theirs. The margin of 2 ps leaves room for the round's
@@ -291,9 +291,7 @@ est::set_parasitics_src placement
 # its ratio asks for, at least 35% (71.5 ps on estimates), which keeps room for the routing:
 # route-17's rounds buffered with none, and their extractions left pins up to 166 ps, most on
 # scan-enable nets of many loads. Only the few nets still over the limit are open to this step, so
-# the margins add few cells. Long-wire buffering is left out, as in the base's repair after routing:
-# it strings small buffers along a long net, and once routed they are far slower than the wire they
-# replace.
+# the margins add few cells. Long-wire buffering is left out, as in the base's repair after routing.
 global_route -start_incremental
 set margins [repair_design_by_ratio $ratios 35 -max_wire_length 500]
 utl::info FLW 110 "$tag: transition buffering by margin (percent, nets): $margins."
@@ -404,8 +402,15 @@ set global_route_over [check_changed_nets_on_global_routes $tag $slew_limit 35 4
 dict for {name slew} $global_route_over {
   utl::warn FLW 107 [format "%s: changed net %s stays at %.1f ps on its global route." $tag $name $slew]
 }
-stage_reports ${tag}_global_route
 elapsed "changed nets on global routes"
+
+# SETUP AND HOLD ON GLOBAL ROUTES (changed_nets.tcl)
+# The round's buffers can cost setup and hold once routed that its placement estimates do not
+# show; both are judged and repaired on the global routes, setup with the swaps' margin of 2 ps and
+# hold with none, since the global routes read hold at FF lower than the extraction does.
+repair_timing_on_global_routes $tag $setup_margin 0.0 $congestion_report
+stage_reports ${tag}_global_route
+elapsed "timing on global routes"
 
 # CLOCK TREE CHECK
 # The tree must come out exactly as it went in: the same clock nets with the same pins, and the
