@@ -114,3 +114,11 @@ route-19,3781964,sign-off base,1.4,,0,2.5,,0,,15446,SIGNOFF OPEN: 26 checks pass
 route-19,3781964,eco round 1 extracted,-80.8,-4090.3,112,-2.5,,,,,263 nets over 110 ps; 202 resized; 39 buffered; 65 delay cells at input-port endpoints
 route-19,3781964,eco round 2 extracted,0.5,0.0,0,-0.1,,0,,,539 cells R to L; 74 nets over 110 ps; ECO size 1.16%; 91 pins over 110 ps
 route-19,3781964,sign-off eco,-0.06,,1,-0.1,,0,,15500,SIGNOFF FAIL: 26 checks pass incl. frozen; fail slack (setup -0.06 ps from ing_valid; hold -0.1 ps at FF); electrical open (91 pins over 110 ps; 376.5 ps at gate_copy_254/SE)
+route-20,fe2c57d,clock tree,-21.3,-1717.5,232,-4.6,,,,,1 sink beside leaf buffers given its own leaf buffer; one depth for 20820 flip-flops; 1300 hold buffers
+route-20,fe2c57d,global route,-5.9,-11.8,3,5.1,0,,,,1298 hold endpoints before repair; 2361 hold buffers; 14 transition misses
+route-20,fe2c57d,route extracted,-4.6,-8.6,2,-0.3,,0,,,0 violations after 15 iterations; 36 pins over 150 ps
+route-20,b02425d,repair timing round 1,0.5,0.0,0,0.8,,0,,,89 nets repaired by their ratios (margins 20-60%); global-route checks 14 -> 11 -> 0 nets; no pin over 150 ps
+route-20,b02425d,repair after routing,4.3,0.0,0,1.3,,0,,,second timing round: 5 nets by ratio; 10 hold buffers; 45 nets rerouted; no pin over 150 ps
+route-20,b02425d,final stage,4.3,0.0,0,1.3,,,,,no swap; 25 cells SLVT; clock_depths 1; flip-flop skew 86.9 ps
+route-20,b02425d,sign-off base,4.3,,0,1.3,,0,,15451,SIGNOFF FAIL (first run): 25 pass incl. slack and every electrical item; failed clocks (u_ingress.beat[162]/CLK 60.564 ps at TT) and electrical (a pending row with nothing under it)
+route-20,b3421ab,eco round 1 extracted (first attempt),-419.6,-7002.0,133,-6.2,,,,,long-wire buffering strung BUFx2 chains on long data nets; 60 pins over 110 ps; stopped

@@ -9,7 +9,7 @@ level, `bodhran_mow`, with 13 SRAM macros, at 1.06 GHz (0.943 ns).
 
 ![layout](doc/images/layout.png)
 
-The final database of the base revision of run route-19 (441.3 x 88.3 um): SRAM macros in blue, flip-flops in green,
+The final database of the base revision of run route-20 (441.3 x 88.3 um): SRAM macros in blue, flip-flops in green,
 other cells in grey; the arcs at the north and south edges are the port registers at their pins.
 The picture is drawn by `make picture` (`flow/scripts/layout_boxes.tcl` and
 `flow/scripts/layout_image.py`).
@@ -22,97 +22,98 @@ findings and what shows each fix). What the tiler and top-level owners need is i
 
 ## State
 
-Neither revision is signed off, and release 1.0 is not made. The last run is **route-19**
-(`runs/route-19.rst`): `make signoff SIGNOFF_FLAGS=--record` in a fresh clone of commit 3781964
-with an empty build folder, from synthesis to the hand-off views; after the base's GDS its recipe ran
-as two jobs side by side (the base's checks and sign-off, and the eco revision), the same targets
-and command lines. The figures below come from that run. It is the first run of the RTL with the
-credit mend (b988fc9), the threshold-voltage swap's hold guard in ps (3b0ba4b) and the
-constraints read after the parasitics (d6715f4).
+Neither revision is signed off, and release 1.0 is not made. The last run is **route-20**
+(`runs/route-20.rst`): the clock-tree stage, global and detailed route in a clone of commit
+fe2c57d on route-19's synthesis, floorplan, power grid and placement (their inputs unchanged, so
+make ran none of them), then the recipe of `make signoff SIGNOFF_FLAGS=--record` from the repair
+after routing on, at commit b02425d for the base and 9792014 for the eco revision (the commits
+between change no file that the base's stages read). It is the first run of the clock-tree stage
+that gives sinks beside leaf buffers a leaf buffer of their own (fe2c57d), and of the repair after
+routing and the ECO that judge each repaired net by its own ratio of extracted to estimated
+transition and check every changed net on its global route (149808a, b02425d).
 
-The **base** revision is **SIGNOFF OPEN**: 26 sign-off checks pass, among them slack (setup
-+1.4 ps at SS, hold +2.5 ps at FF; the flow's extraction reads the same +1.4 ps), LVS, DRC,
-routing, IR drop, gate-level simulation, equivalence, the clock checks, bench, coverage and
-mutants. What keeps it from `SIGNOFF PASS`:
+The **base** revision of route-20 is **SIGNOFF OPEN**: 26 sign-off checks pass, among them slack
+(setup +4.3 ps at SS, hold +1.3 ps at FF; the flow's extraction reads the same), electrical (no
+pin over 150 ps; route-19 had 8, worst 161.4 ps), LVS, DRC, routing, IR drop, gate-level
+simulation, equivalence, bench, coverage and mutants, and the clock tree has one depth (the
+project's `clock_depth` figure passes; route-19 had one flip-flop a level up). What keeps it from
+`SIGNOFF PASS`:
 
-- **Transition**: 8 pins over 150 ps at SS, worst `gate_copy_502/SE` 161.4 ps, on the scan-enable
-  nets of clock-gate copies that the repair after routing buffers on placement estimates (route-18:
-  13 pins, 198 ps), and at FF `wire54376/A` 154.6 ps. It is in `signoff/pending`, missed by five
-  attempts.
+- **Clock-pin transition at TT**: one pin, `u_ingress.beat[162]/CLK`, at 60.564 ps against 60 ps
+  (route-19 read 59.696 ps on it and passed), below a leaf driver already at the largest size with
+  21 flip-flops, the farthest 56 um away. In `signoff/pending`; not mended in this run.
 
-The **eco** revision is the ECO in two rounds on the base's final database (`eco/eco.tcl`): 1.16%
-of the base's cells changed (395 added, 744 resized; predicted 0.47%), the clock tree unchanged
-and sign-off's frozen check passing. It is **SIGNOFF FAIL**: 26 checks pass, frozen, LVS, DRC,
-routing, IR and gatesim among them (`runs/route-19/signoff_eco_lines.txt`). What fails:
+The **eco** revision of route-20 is not finished. Its first attempt's first round
+(`runs/route-20.rst`) left setup at SS at -419.6 ps on its own extraction: its transition
+buffering strung BUFx2 chains along long data nets, which the base's repair has avoided since
+route-6b. That round was stopped and the ECO started again with long-wire buffering left out
+(c358ac9), which
+put the same 113 buffers on the same 43 nets: the chains are the transition repair's own. The
+first round's global routes had already read -210.4 ps where its placement estimates read +1.2 ps,
+and a trial of repair_timing on the global routes took them to +1.8 ps; the ECO now judges and
+repairs setup and hold on the global routes after its transition checks (9792014), and its third
+start was running when these figures were written. The eco figures below are route-19's, on
+route-19's base.
 
-- **Slack**: setup at SS -0.06 ps at one endpoint from `ing_valid` (the ECO's own extraction read
-  +0.5 ps), and hold at FF with 10 ps uncertainty -0.1 ps at one scan input, as the ECO read it. The first
-  round's rerouting cost 80.8 ps of setup, which the second round's 539 swaps R to L took back to
-  +0.5 ps.
-- **Transition at 110 ps**: 91 pins over at SS, worst `gate_copy_254/SE` 376.5 ps (route-18: 10
-  pins, 117.5 ps). The ECO's transition buffering split a scan-enable net of clock-gate copies and
-  put a BUFx12 at x = 269.7 um with four gates 50 to 60 um east of it, judged on placement
-  estimates; routed, its net reads 376 ps. On the pending row with four attempts.
+`runs/signoff.csv` holds the base's rows of route-20 and the eco revision's rows of route-19
+(`--record`, in the clone, where the lock folder is absent, so sign-off compared no lock there; the
+lock in `signoff/` is unchanged).
 
-`runs/signoff.csv` holds both revisions' rows of route-19 (`--record`, in the clone, where the lock
-folder is absent, so sign-off compared no lock there; the lock in `signoff/` is unchanged).
+### Figures of route-20
 
-### Figures of route-19
+From run route-20 (`build/flow` of its clone), sign-off 1.6d of the base
+(`runs/route-20/signoff_base_lines.txt`), the project's figures (`runs/route-20/figures.txt`) and
+the function checks of `make function` within sign-off; the eco column is route-19's eco revision
+(commit 3781964, on route-19's base), the last one signed off, until route-20's eco revision is.
 
-From run route-19 (`build/flow` of its clone, commit 3781964), sign-off 1.6d of each revision
-(`runs/route-19/signoff_base_lines.txt`, `runs/route-19/signoff_eco_lines.txt`), the project's
-figures (`runs/route-19/figures.txt`, `runs/route-19/figures_eco.txt`), the integration figures
-in [doc/integration.rst](doc/integration.rst), and the function checks
-of `make function` within sign-off.
-
-| target | specification | base | eco |
+| target | specification | base (route-20) | eco (route-19) |
 |---|---|---|---|
 | clock `clk_core` | 0.943 ns | 0.943 ns | 0.943 ns |
 | throughput, full meshlets | at most 100 cycles per meshlet | 97 | 97 |
-| credit latency | captured at most 4 cycles after the last needed W handshake | the bench's assertion holds in every run, with 0 to 7 slots that write nothing before a short record | the same RTL |
-| bench, coverage, mutants | all runs; 90% lines and branches; 26 of 30 | 16 of 16; 100% / 99.71%; 29 of 30 | the same RTL |
-| cells | about 50,000 (ceiling 100,000) | 84,373 synthesised, 97,991 in the final database | 395 added, 744 resized (two rounds) |
+| credit latency | captured at most 4 cycles after the last needed W handshake | the bench's assertion holds in every run | the same RTL |
+| bench, coverage, mutants | all runs; 90% lines and branches; 26 of 30 | 16 of 16; 100% / 99.71%; 29 of 30 (control 19 of 20) | the same RTL |
+| cells | about 50,000 (ceiling 100,000) | 84,373 synthesised, 98,008 in the final database | 395 added, 744 resized (two rounds) |
 | outline | 5:1, at most 39,000 um2 | 441.3 x 88.3 um, 38,966 um2 | the same |
 | starting / final utilization | 52% | 53.1% / 65.5% | 53.1% / 65.7% |
 | detailed-route violations | none | none | none in either round |
-| setup at SS, extracted, 5% OCV | met | +1.4 ps (flow +1.4 ps) | -0.06 ps, one endpoint from `ing_valid` (ECO's extraction +0.5 ps) |
-| hold, uncertainty 5 / 10 ps | met at SS and FF | +2.5 ps at FF | -0.1 ps at FF, one scan input (ECO's extraction the same) |
-| port budgets | met | met: inputs +25.5 ps, outputs +15.5 ps at SS | inputs -0.06 ps (the setup miss), outputs +14.1 ps at SS |
-| max transition | 150 ps base, 110 ps eco | 8 pins over, 161.4 ps, scan-enable nets of gate copies | 91 pins over 110 ps at SS, worst 376.5 ps at `gate_copy_254/SE` |
-| clock nets | 110 ps | none over, 102.9 ps (own figure) | the same tree, rerouted: 101.7 ps |
-| clock-pin transition | 60 ps at TT (sign-off) | passes (65.7 ps at SS, own figure) | passes (67.2 ps at SS) |
-| port registers at the mean arrival | within 47.15 ps | 27.1 ps (own figure) | 26.7 ps |
-| `clk_core` flip-flops at SS | plan: skew 60 ps, insertion 450 ps | skew 90.0 ps, 384.8 to 474.8 ps, no delay cells; one flip-flop one depth higher than the rest | the same tree, rerouted: skew 93.1 ps, 382.8 to 475.9 ps |
-| SRAM clock advance (DR-9) | 50 to 60 ps | 0.6 to 92.9 ps, 13 of 13 outside | 0.7 to 90.3 ps |
-| SLVT share | at most 28% of cells | 0.0% (15 cells) | 0.0% |
-| hold-buffer area | at most 10% of cell area | 1.76% | 1.88% |
+| setup at SS, extracted, 5% OCV | met | +4.3 ps (flow +4.3 ps) | -0.06 ps, one endpoint from `ing_valid` |
+| hold, uncertainty 5 / 10 ps | met at SS and FF | +1.3 ps at FF | -0.1 ps at FF, one scan input |
+| max transition | 150 ps base, 110 ps eco | none over 150 ps | 91 pins over 110 ps at SS, worst 376.5 ps at `gate_copy_254/SE` |
+| clock nets | 110 ps | none over, 96.2 ps (own figure) | 101.7 ps |
+| clock-pin transition | 60 ps at TT (sign-off) | **one pin at 60.564 ps** (64.7 ps at SS, own figure) | passes (67.2 ps at SS) |
+| port registers at the mean arrival | within 47.15 ps | 24.5 ps (own figure) | 26.7 ps |
+| `clk_core` flip-flops at SS | plan: skew 60 ps, insertion 450 ps, one depth | skew 86.9 ps, 384.5 to 471.5 ps, no delay cells; **one depth** (20,820 flip-flops) | skew 93.1 ps, 382.8 to 475.9 ps; two depths |
+| SRAM clock advance (DR-9) | 50 to 60 ps | 6.1 to 91.8 ps, 13 of 13 outside | 0.7 to 90.3 ps |
+| SLVT share | at most 28% of cells | 0.0% (25 cells) | 0.0% |
+| hold-buffer area | at most 10% of cell area | 1.74% | 1.88% |
 | static IR drop | at most 3% per rail | 1.25% VDD, 1.32% VSS | 1.25% VDD, 1.32% VSS |
-| south strip / axi_pins / ingress_pins density (DR-8) | 65% / 60% / 60% | 70.1% / 65.3% / 67.1% | 70.3% / 65.5% / 67.6% |
-| ECO size | under 3% of instances | predicted 0.47% | 1.16% (395 added, 744 resized) |
+| south strip / axi_pins / ingress_pins density (DR-8) | 65% / 60% / 60% | 70.1% / 65.3% / 66.8% | 70.3% / 65.5% / 67.6% |
+| ECO size | under 3% of instances | predicted 0.44% | 1.16% (395 added, 744 resized) |
 | DRC | pass | pass | pass |
 | LVS | pass | pass | pass |
 | scan flush, own test | every chain shifts its length | 16 of 16 | 16 of 16 |
 | four-state reset, final netlist | no control output unknown | passes | passes |
-| hand-off views | both revisions, one build | written; `handoff-check` passes (775 pins, pin order) | written; `handoff-check` passes |
-| sign-off | SIGNOFF PASS | OPEN: electrical | FAIL: slack; open: electrical |
+| hand-off views | both revisions, one build | not yet written in route-20 (they follow the eco revision) | written; `handoff-check` passes |
+| sign-off | SIGNOFF PASS | OPEN: clocks (one clock pin at TT) | FAIL: slack; open: electrical |
 
 Open, besides the misses above:
-- The tree spreads 90.0 ps at SS against the plan's 60, insertion reaches 474.8 ps against 450,
-  all 13 SRAM clocks lead their registers by 0.6 to 92.9 ps against the planned 50 to 60, and one
-  flip-flop sits one tree level higher than the other 20,819 (the project's `clock_depth` figure
-  fails on it).
+- The tree spreads 86.9 ps at SS against the plan's 60, insertion reaches 471.5 ps against 450, and
+  all 13 SRAM clocks lead their registers by 6.1 to 91.8 ps against the planned 50 to 60.
 - The timer that the flow and sign-off share does not apply the constraints'
-  `set_max_transition -clock_path`, so sign-off's electrical check of the base does not hold clock
-  nets to 110 ps; the project's figure `clock_net_slew` stands in (102.9 ps, passes).
-- The south strip is at 70.1% against 65%, axi_pins at 65.3% and ingress_pins at 67.1% against
-  60%.
-- The repair after routing estimates its new nets from placement; scan-enable nets of many loads
-  route far slower than their estimate (the base's transition miss).
-- The detailed route left 2 spacing violations at one net after 24 iterations and its clean-up
-  round; the repair's reroute cleared them. The route stage's clean-up rounds fall back to the
-  search's routing only, and the ECO's clean-up rounds have no fall-back.
+  `set_max_transition -clock_path`, so sign-off's electrical check does not hold clock nets to
+  110 ps; the project's figure `clock_net_slew` stands in (96.2 ps, passes).
+- The south strip is at 70.1% against 65%, axi_pins at 65.3% and ingress_pins at 66.8% against
+  60%. Nets routed across the south strip's full rows detour: the repair after routing and the
+  ECO now measure that per net (each repaired net's ratio of extracted to estimated transition
+  reached 2.5 in the base and 8.5 on route-19's eco revision), but the detours themselves remain.
+- The check of changed nets on their global routes reads some nets at exactly the transition
+  limit right after a repair on global routes, which the repair itself does not see and which a
+  further incremental route clears; the check is a screen, and the extraction of the next round
+  judges.
+- The route stage's clean-up rounds fall back to the search's routing only, and the ECO's
+  clean-up rounds have no fall-back.
 - No round of the flow had a swap candidate with less than 10 ps of hold slack, so the guard held
-  back no cell in the flow itself; a session on the final database with 400 ps of setup
+  back no cell in the flow itself; a session on route-19's final database with 400 ps of setup
   uncertainty shows it keeping 79 cells (`runs/route-19/vt_guard_trial.txt`).
 - `tb_rd_buf` to `tb_rd_beat` is a loop through the compaction and commit units by construction;
   it meets timing, and the RTL change that would cut it is not made.
@@ -123,8 +124,10 @@ Open, besides the misses above:
 - The ECO's 8 ps of hold at input-port endpoints stays: the flow and sign-off now agree on the
   port paths, and the margin was not tried smaller.
 
-Earlier runs and what each decided are in `runs/` (route-17 and route-18 the two runs before this
-one; route-8r the last sign-off before the RTL change of route-14).
+Earlier runs and what each decided are in `runs/` (route-18 and route-19 the two runs before this
+one; route-8r the last sign-off before the RTL change of route-14). Scripts of trials and probes in
+`runs/` (such as `runs/route-19/vt_guard_trial.tcl`, which runs at commit 3781964 on route-19's
+final database) are outside the build and CI, and each record names the commit they ran at.
 
 ### Since route-4
 
@@ -158,6 +161,9 @@ one; route-8r the last sign-off before the RTL change of route-14).
 | constraints read after the parasitics in the flow and the ECO | route-18's final database (`runs/route-18/reference_pin_read_order.txt`), route-19 | the flow reads -10.7 ps where sign-off reads -10.5 ps (before: +8.7 ps); on route-19 flow and sign-off both read +1.4 ps, and the base passes slack |
 | a slot's last needed beat waits until the slots before it have retired (RTL after freeze) | `make function` on 3781964, route-19 | the limits run's new segment fails on the RTL before (a credit 5 cycles after its last beat) and passes; rates unchanged (97, 66, 109) |
 | the threshold-voltage swap's hold guard in ps | route-19 (`runs/route-19/vt_guard_trial.txt`) | 79 cells kept for their hold slack in a session with 400 ps of setup uncertainty; before, none could be |
+| sinks that the tree builder hangs beside leaf buffers get a leaf buffer of their own | route-20 | one depth for all 20,820 `clk_core` flip-flops (route-19: one at depth 7); `clock_depth` passes |
+| repair after routing and ECO: margin per net from its ratio of extracted to estimated transition; changed nets checked on their global routes; a second timing round | route-19 trials, route-20 | base: no pin over 150 ps at sign-off (route-19: 8, worst 161.4 ps); a third ECO round on route-19's eco revision took 91 pins over 110 ps to 30 (376.5 -> 136.8 ps) |
+| ECO: three repair rounds and a round of swaps only; no long-wire buffering; hold margin 5 ps; swaps to 2 ps of setup | route-19 trials, route-20 | the swap round took a trial round's -20.9 ps to +3.3 ps without a wire changed; with long-wire buffering route-20's first ECO round read -419.6 ps |
 
 ## Size
 
@@ -200,17 +206,19 @@ the macros' typical-only views, port budgets from the mean clock arrival). The r
 routing reads the extraction, swaps the cells on failing paths from RVT to LVT in place, repairs
 transition, setup (without buffer removal) and hold on placement estimates for the nets it
 changes, and reroutes only those nets; the final stage swaps again on the extraction of the
-repaired routing. On route-19's base the worst paths are (sign-off, ns):
+repaired routing. The repair judges each net over the limit by its own ratio of extracted to
+estimated transition and checks every net it changed on its global route. On route-20's base the
+worst paths are (sign-off, ns):
 
 ```
-setup         SS  0.0014  tb_rd_beat[2]/QN -> tb_rd_data[121]/D
-output setup  SS  0.0155  u_clkrst.u_core_reset_sync.second_stage/QN -> axi_awvalid
-hold          FF  0.0025  scan_in[4] -> u_compact.g_buffer[0].u_buffer.g_beat[11].beat_q[97]/SI
-hold          TT  0.0097  u_commit.u_append.entry_address[1][30]/QN -> u_commit.u_append.entry_address[1][32]/SI
+setup         SS  0.0043  tb_rd_beat[2]/QN -> tb_rd_data[229]/D
+output setup  SS  0.0633  u_reset_commit.u_copy/QN -> axi_wvalid
+hold          FF  0.0013  u_compact.g_buffer[0].u_buffer.g_beat[1].beat_q[117]/QN -> u_compact.g_buffer[0].u_buffer.g_beat[8].beat_q[117]/SI
+hold          TT  0.0093  u_compact.g_buffer[0].u_buffer.g_beat[0].beat_q[190]/QN -> u_compact.g_buffer[1].u_buffer.g_beat[7].beat_q[42]/SI
 ```
 
 The flow's own extraction of the repaired routing reads the same setup and hold
-(`runs/route-19/repair_extracted_metrics.rpt`), now that every flow session reads the constraints
+(`runs/route-20/repair_extracted_metrics.rpt`), now that every flow session reads the constraints
 after its parasitics, as sign-off does: the port budgets count from a reference register that the
 constraints pick from the clock latencies at the moment they are read. The way there, run by run,
 is in `runs/runs.csv` and the records beside it.
@@ -246,7 +254,7 @@ Icarus Verilog, Yosys with `read_slang`, OpenROAD, KLayout, Python 3 and GNU mak
 | `make integration-figures INTEGRATION_RUN=NAME` | rewrite the figures section of the integration notes from the final database of each revision, timed at SS, TT and FF in a session a corner, and from each revision's sign-off report |
 | `make cases-current`, `make ring-map-fault` | the committed cases equal what the model and the ring map give now; the bench fails on a ring map with a planted wrong reset value |
 | `make route-best-cases`, `make route-best-cases-fault` | the repair's clean-up rounds keep the routing with the fewest violations (stand-ins for the router and the database); the cases must fail on a copy without the fall-back |
-| `make eco` | the `eco` revision: `eco/eco.tcl` in three rounds, the first on the base's final database, each later one on the extraction of the round before (a round with nothing to repair keeps its files), into `$(FLOW_BUILD)/eco` with the base's file names |
+| `make eco` | the `eco` revision: `eco/eco.tcl` in three repair rounds, the first on the base's final database, each later one on the extraction of the round before (a round with nothing to repair keeps its files), then a round of threshold-voltage swaps only on the third's extraction, into `$(FLOW_BUILD)/eco` with the base's file names |
 | `make eco-triage`, `make eco-size` | the eco rules' misses on a final database by endpoint, unit and dominant hold corner; the instances the ECO added, resized or moved against the 3% bar |
 | `make eco-size-fault`, `make eco-clock-fault` | the size count and the ECO's clock-tree check on planted inputs, which must fail |
 | `make eco-signoff` | `signoff run` of the eco revision (`-D variant=eco`, with its `[frozen]` table) |
@@ -256,14 +264,13 @@ Icarus Verilog, Yosys with `read_slang`, OpenROAD, KLayout, Python 3 and GNU mak
 | `make signoff` | everything from a clean checkout: the flow to GDS, the scan flush, reset test and figures of the final netlist and database, the whole `signoff run` in both modes, then the eco revision with its size count, fault tests, sign-off and the same own checks, and the hand-off views of both revisions with their check; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` from both sign-off runs |
 
 The flow runs with `FLOW_THREADS = 8`, and detailed routing with `FLOW_DRT_THREADS = 14`; results
-repeat at a fixed thread count. Stage times of route-19 on this machine (15 cores): synthesis
-101 s, floorplan 17 s, power grid 62 s, placement 635 s, clock tree 1,449 s, global route with
-repair 4,045 s, detailed route 5,062 s (19 GB at most) and its clean-up round 2,009 s, the repair
-after routing 2,354 s for its timing round plus about 13 minutes of extraction and clock round,
-final stage 361 s, the base's sign-off run 1,176 s beside the ECO, each ECO round about 40
-minutes. Route-18, on a machine of the same kind, took 1.4 to 2.7 times less a stage. `.ci/run` on
-a clean checkout of 56025d5 (CI=true, empty HOME) passed in 1,242 s, with the function checks
-beside the flow and beside the ECO's second round.
+repeat at a fixed thread count. Stage times of route-20 on this machine (15 cores): clock tree
+1,099 s, global route with repair 2,059 s, detailed route 4,367 s (19 GB at most), the repair after
+routing 2,358 s for its first timing round and 1,985 s for its second plus about 20 minutes of
+extraction and clock round, final stage 296 s, the base's first sign-off run 1,648 s beside the
+ECO; route-19's synthesis, floorplan, power grid and placement took 101, 17, 62 and 635 s on the
+same machine. `.ci/run` on a clean checkout of b3421ab (CI=true, empty HOME) passed in 1,561 s,
+beside the base's repair after routing.
 
 ## Layout of the repository
 
