@@ -37,6 +37,7 @@ source flow/scripts/stage_reports.tcl
 source eco/clock_tree.tcl
 source flow/scripts/vt_swap.tcl
 source flow/scripts/changed_nets.tcl
+source flow/scripts/timing_on_routes.tcl
 set block [ord::get_db_block]
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_SL SDF* ICG* DFFHQx4*}
@@ -404,7 +405,7 @@ dict for {name slew} $global_route_over {
 }
 elapsed "changed nets on global routes"
 
-# SETUP AND HOLD ON GLOBAL ROUTES (changed_nets.tcl)
+# SETUP AND HOLD ON GLOBAL ROUTES (timing_on_routes.tcl)
 # The round's buffers can cost setup and hold once routed that its placement estimates do not
 # show; both are judged and repaired on the global routes, setup with the swaps' margin of 2 ps and
 # hold with none, since the global routes read hold at FF lower than the extraction does.

@@ -7,7 +7,7 @@ ECO_SIGNOFF ?= signoff/bodhran_mow.toml
 ECO_INPUTS = $(ECO_BASE)/6_final.odb $(ECO_BASE)/6_final.spef $(ECO_BASE)/1_synth.v $(FLOW_SDC) eco/eco.tcl eco/clock_tree.tcl \
   flow/scripts/libraries.tcl flow/scripts/routing_layers.tcl flow/scripts/legalize.tcl flow/scripts/route_wires.tcl \
   flow/scripts/flow_constraints.tcl flow/scripts/stage_reports.tcl flow/scripts/fill.tcl flow/parasitics.tcl \
-  flow/scripts/vt_swap.tcl flow/scripts/changed_nets.tcl
+  flow/scripts/vt_swap.tcl flow/scripts/changed_nets.tcl flow/scripts/timing_on_routes.tcl
 ECO_ENV = ECO_BASE=$(ECO_BASE) ECO_BUILD=$(ECO_BUILD) FLOW_SDC=$(FLOW_SDC) FLOW_THREADS=$(FLOW_THREADS) \
   FLOW_DRT_THREADS=$(FLOW_DRT_THREADS)
 
