@@ -18,9 +18,10 @@ inputs are unchanged since 3781964 (the content stamps matched, and make ran non
 clone was then advanced to b02425d and the recipe of ``make signoff SIGNOFF_FLAGS=--record`` run
 from the repair after routing on (``split/run_all.sh`` beside the build: the base to its GDS, then
 the base's checks and sign-off beside the eco revision and its checks, then the hand-off views);
-during the base's repair it was advanced to b3421ab, and later to fe683b1 (pending list), c358ac9
-and 9792014 (ECO), none of which changes a file that the base's stages read. The clock-tree,
-global-route and detailed-route stages ran at fe2c57d, whose inputs to them equal 9792014's.
+during the base's repair it was advanced to b3421ab, and later to fe683b1 (pending list), c358ac9,
+9792014 and 7256520 (ECO). The clock-tree, global-route and detailed-route stages ran at fe2c57d
+and the repair after routing and final stage at b02425d, whose inputs to them equal 7256520's
+(9792014 did not; see the eco revision below).
 
 Causes
 ------
@@ -196,8 +197,17 @@ one buffer removed, 3 pin swaps), +1.8 ps once the changed cells were legalized 
 routed globally again.
 
 Third start (9792014): setup and hold repaired on the global routes after the transition checks.
-It was running its first round when this record was written; its rounds and sign-off follow in
-this record's next revision.
+9792014 had put the new procedures into ``flow/scripts/changed_nets.tcl``, an input of the base's
+repair stage, so make began the base's repair again under the eco target; it was stopped after the
+repair's clock round had rewritten ``6_clock.odb`` and begun ``6_clock.spef`` (intermediate files
+of the repair stage; ``6_timing``, ``6_repair`` and ``6_final`` are the signed-off ones, written
+at 05:05 to 05:53). 7256520 restores ``changed_nets.tcl`` to its content at b02425d and moves the
+procedures to ``flow/scripts/timing_on_routes.tcl``, which only the ECO reads; the repair stage's
+content stamp was written back to the hash of its inputs at b02425d, which equal 7256520's, with a
+date before ``6_repair.odb``, and ``make build/flow/6_final.gds`` then ran nothing.
+
+Fourth start (7256520), from 07:33: running when this record was written; its rounds and
+sign-off follow in this record's next revision.
 
 Sign-off of the eco
 -------------------

@@ -26,8 +26,8 @@ Neither revision is signed off, and release 1.0 is not made. The last run is **r
 (`runs/route-20.rst`): the clock-tree stage, global and detailed route in a clone of commit
 fe2c57d on route-19's synthesis, floorplan, power grid and placement (their inputs unchanged, so
 make ran none of them), then the recipe of `make signoff SIGNOFF_FLAGS=--record` from the repair
-after routing on, at commit b02425d for the base and 9792014 for the eco revision (the commits
-between change no file that the base's stages read). It is the first run of the clock-tree stage
+after routing on, at commit b02425d for the base and 7256520 for the eco revision (the base's stage inputs
+are the same at both). It is the first run of the clock-tree stage
 that gives sinks beside leaf buffers a leaf buffer of their own (fe2c57d), and of the repair after
 routing and the ECO that judge each repaired net by its own ratio of extracted to estimated
 transition and check every changed net on its global route (149808a, b02425d).
@@ -51,8 +51,8 @@ route-6b. That round was stopped and the ECO started again with long-wire buffer
 put the same 113 buffers on the same 43 nets: the chains are the transition repair's own. The
 first round's global routes had already read -210.4 ps where its placement estimates read +1.2 ps,
 and a trial of repair_timing on the global routes took them to +1.8 ps; the ECO now judges and
-repairs setup and hold on the global routes after its transition checks (9792014), and its third
-start was running when these figures were written. The eco figures below are route-19's, on
+repairs setup and hold on the global routes after its transition checks (9792014, 7256520), and
+that start was running when these figures were written. The eco figures below are route-19's, on
 route-19's base.
 
 `runs/signoff.csv` holds the base's rows of route-20 and the eco revision's rows of route-19
