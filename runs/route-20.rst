@@ -219,5 +219,6 @@ Hand-off views and CI
 ---------------------
 
 ``.ci/run`` on a fresh clone of b3421ab (CI=true, an empty HOME) passed in 1,561 s, beside the
-base's repair after routing. The hand-off views of route-20 follow the eco revision and are not yet
+base's repair after routing, and on a fresh clone of 506a5e1 in 1,143 s, beside the ECO's fourth
+start. The hand-off views of route-20 follow the eco revision and are not yet
 written.

@@ -269,8 +269,8 @@ repeat at a fixed thread count. Stage times of route-20 on this machine (15 core
 routing 2,358 s for its first timing round and 1,985 s for its second plus about 20 minutes of
 extraction and clock round, final stage 296 s, the base's first sign-off run 1,648 s beside the
 ECO; route-19's synthesis, floorplan, power grid and placement took 101, 17, 62 and 635 s on the
-same machine. `.ci/run` on a clean checkout of b3421ab (CI=true, empty HOME) passed in 1,561 s,
-beside the base's repair after routing.
+same machine. `.ci/run` on a clean checkout of 506a5e1 (CI=true, empty HOME) passed in 1,143 s,
+beside the ECO's first round (b3421ab: 1,561 s, beside the base's repair after routing).
 
 ## Layout of the repository
 
