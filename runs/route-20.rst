@@ -206,8 +206,22 @@ procedures to ``flow/scripts/timing_on_routes.tcl``, which only the ECO reads; t
 content stamp was written back to the hash of its inputs at b02425d, which equal 7256520's, with a
 date before ``6_repair.odb``, and ``make build/flow/6_final.gds`` then ran nothing.
 
-Fourth start (7256520), from 07:33: running when this record was written; its rounds and
-sign-off follow in this record's next revision.
+Fourth start (7256520), from 07:33. Round 1 (2,203 s): the same transition repairs as the first
+start (269 nets over 110 ps, 219 resized, 113 buffers in 43 nets, 157 hold buffers, 31 delay
+cells at input ports), the same four checks on global routes, then setup and hold on the global
+routes: FLW-0112 setup -235.1 -> -0.1 ps, hold -11.5 -> -3.7 ps there. Its extraction
+(``route-20/eco_round1_extracted_metrics.rpt``): **setup at SS -190.8 ps over 138 endpoints**
+(first start -419.6 ps), hold at FF +2.1 ps, 77 pins over 110 ps. The worst path is the first
+start's (``route-20/eco_round1_worst_setup_path.txt``), still through the transition repair's
+strings of small buffers, now resized: the global routes read these nets about 190 ps faster than
+their extraction, so the repair on global routes did not mend them. The judgement of setup has the
+same estimate error as transition had, on the nets that the transition repair strings out; the
+transition repair itself (small buffers in series on long nets of the south strip) is the cause
+to mend next, with its result judged on the extraction.
+
+Round 2 began at 08:20 from round 1's extraction (its swaps take back what three passes of R to L
+and L to SL can); it, round 3, the round of swaps and the eco revision's sign-off did not finish
+within this session.
 
 Sign-off of the eco
 -------------------

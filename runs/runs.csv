@@ -122,3 +122,4 @@ route-20,b02425d,repair after routing,4.3,0.0,0,1.3,,0,,,second timing round: 5 
 route-20,b02425d,final stage,4.3,0.0,0,1.3,,,,,no swap; 25 cells SLVT; clock_depths 1; flip-flop skew 86.9 ps
 route-20,b02425d,sign-off base,4.3,,0,1.3,,0,,15451,SIGNOFF FAIL (first run): 25 pass incl. slack and every electrical item; failed clocks (u_ingress.beat[162]/CLK 60.564 ps at TT) and electrical (a pending row with nothing under it)
 route-20,b3421ab,eco round 1 extracted (first attempt),-419.6,-7002.0,133,-6.2,,,,,long-wire buffering strung BUFx2 chains on long data nets; 60 pins over 110 ps; stopped
+route-20,7256520,eco round 1 extracted,-190.8,-6613.5,138,2.1,,,,,setup and hold repaired on global routes (-235.1 -> -0.1 ps setup there); 77 pins over 110 ps

@@ -51,8 +51,11 @@ route-6b. That round was stopped and the ECO started again with long-wire buffer
 put the same 113 buffers on the same 43 nets: the chains are the transition repair's own. The
 first round's global routes had already read -210.4 ps where its placement estimates read +1.2 ps,
 and a trial of repair_timing on the global routes took them to +1.8 ps; the ECO now judges and
-repairs setup and hold on the global routes after its transition checks (9792014, 7256520), and
-that start was running when these figures were written. The eco figures below are route-19's, on
+repairs setup and hold on the global routes after its transition checks (9792014, 7256520). The
+first round of that start read -0.1 ps of setup on its global routes and -190.8 ps on its
+extraction (138 endpoints, the same strings of small buffers; hold at FF +2.1 ps, 77 pins over
+110 ps); the later rounds and the eco revision's sign-off were not finished when these figures
+were written. The eco figures below are route-19's, on
 route-19's base.
 
 `runs/signoff.csv` holds the base's rows of route-20 and the eco revision's rows of route-19
