@@ -124,6 +124,11 @@ Open, besides the misses above:
   cycle (the slot table holds the field while the slot is planned), and `core_in_reset` stuck at 0
   in a triangle-buffer beat gate's enable (the beat registers have no reset; the term keeps the
   plan's rule that each gate is open while its domain's reset is asserted).
+- The ECO's transition repair strings small buffers along long nets of the south strip; neither
+  placement estimates nor global routes read their routed delay (route-20's first ECO round: +1.2
+  and -0.1 ps against -190.8 ps extracted), and no ECO round yet mends it.
+- The integration notes ([doc/integration.rst](doc/integration.rst)) still give route-19's
+  figures; they are regenerated from both revisions once route-20's eco revision is built.
 - The ECO's 8 ps of hold at input-port endpoints stays: the flow and sign-off now agree on the
   port paths, and the margin was not tried smaller.
 
