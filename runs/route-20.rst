@@ -219,9 +219,16 @@ same estimate error as transition had, on the nets that the transition repair st
 transition repair itself (small buffers in series on long nets of the south strip) is the cause
 to mend next, with its result judged on the extraction.
 
-Round 2 began at 08:20 from round 1's extraction (its swaps take back what three passes of R to L
-and L to SL can); it, round 3, the round of swaps and the eco revision's sign-off did not finish
-within this session.
+Round 2 (1,827 s, from round 1's extraction): 429 cells R to L and 53 L to SL on failing paths, 0
+kept for their hold slack, setup -186.7 -> +6.9 ps on that extraction; 23 nets over 110 ps, 18
+resized, 5 buffered by their ratios; on global routes check 1 found 12 of 178 changed nets over
+71.5 ps (worst 303.6 ps), check 4 none; setup +36.6 ps and hold -7.9 -> 0.0 ps there. Detailed
+route 0 violations. Its extraction (``route-20/eco_round2_extracted_metrics.rpt``): setup at SS
+-2.4 ps at one endpoint, hold at FF +3.1 ps with 10 ps of uncertainty, 10 pins over 110 ps
+(route-19's eco revision: 91 pins, worst 376.5 ps; route-18's: 10 pins, 117.5 ps).
+
+Round 3 began at 08:48 from round 2's extraction; it, the round of swaps and the eco revision's
+sign-off did not finish within this session.
 
 Sign-off of the eco
 -------------------

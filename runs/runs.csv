@@ -123,3 +123,4 @@ route-20,b02425d,final stage,4.3,0.0,0,1.3,,,,,no swap; 25 cells SLVT; clock_dep
 route-20,b02425d,sign-off base,4.3,,0,1.3,,0,,15451,SIGNOFF FAIL (first run): 25 pass incl. slack and every electrical item; failed clocks (u_ingress.beat[162]/CLK 60.564 ps at TT) and electrical (a pending row with nothing under it)
 route-20,b3421ab,eco round 1 extracted (first attempt),-419.6,-7002.0,133,-6.2,,,,,long-wire buffering strung BUFx2 chains on long data nets; 60 pins over 110 ps; stopped
 route-20,7256520,eco round 1 extracted,-190.8,-6613.5,138,2.1,,,,,setup and hold repaired on global routes (-235.1 -> -0.1 ps setup there); 77 pins over 110 ps
+route-20,7256520,eco round 2 extracted,-2.4,-2.4,1,3.1,,0,,,482 swaps on round 1's extraction (-186.7 -> +6.9 ps); 23 nets over 110 ps (18 resized); 10 pins over 110 ps

@@ -54,8 +54,10 @@ and a trial of repair_timing on the global routes took them to +1.8 ps; the ECO 
 repairs setup and hold on the global routes after its transition checks (9792014, 7256520). The
 first round of that start read -0.1 ps of setup on its global routes and -190.8 ps on its
 extraction (138 endpoints, the same strings of small buffers; hold at FF +2.1 ps, 77 pins over
-110 ps); the later rounds and the eco revision's sign-off were not finished when these figures
-were written. The eco figures below are route-19's, on
+110 ps). Its second round's swaps (482 cells) took that back: its extraction reads setup -2.4 ps
+at one endpoint, hold at FF +3.1 ps with 10 ps of uncertainty and 10 pins over 110 ps
+(`runs/route-20/eco_round2_extracted_metrics.rpt`). The third round, the round of swaps and the
+eco revision's sign-off were not finished when these figures were written. The eco figures below are route-19's, on
 route-19's base.
 
 `runs/signoff.csv` holds the base's rows of route-20 and the eco revision's rows of route-19
