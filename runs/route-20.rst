@@ -227,8 +227,16 @@ route 0 violations. Its extraction (``route-20/eco_round2_extracted_metrics.rpt`
 -2.4 ps at one endpoint, hold at FF +3.1 ps with 10 ps of uncertainty, 10 pins over 110 ps
 (route-19's eco revision: 91 pins, worst 376.5 ps; route-18's: 10 pins, 117.5 ps).
 
-Round 3 began at 08:48 from round 2's extraction; it, the round of swaps and the eco revision's
-sign-off did not finish within this session.
+Round 3 (1,703 s, from round 2's extraction): 4 swaps (setup -1.1 -> +2.3 ps on that
+extraction), 4 nets over 110 ps, 2 resized and 2 buffered; on global routes setup +48.9 ps, hold
+-7.9 -> 0.0 ps. Its extraction (``route-20/eco_round3_extracted_metrics.rpt``): **setup at SS
++2.1 ps, hold at FF +3.5 ps with 10 ps of uncertainty, no pin over 110 ps**. Round 4 (swaps only,
+195 s): setup +2.1 ps is above the 2 ps margin, nothing to swap, round 3's files kept
+(FLW-0111). ECO size (``route-20/eco_size.rpt``): 1.50% of the base's cells changed, 675 of them
+resized, none moved, within the 3% limit.
+
+The eco revision's sign-off was running when this session ended; its result, the eco revision's
+own checks and the hand-off views of both revisions are not in this record.
 
 Sign-off of the eco
 -------------------

@@ -124,3 +124,4 @@ route-20,b02425d,sign-off base,4.3,,0,1.3,,0,,15451,SIGNOFF FAIL (first run): 25
 route-20,b3421ab,eco round 1 extracted (first attempt),-419.6,-7002.0,133,-6.2,,,,,long-wire buffering strung BUFx2 chains on long data nets; 60 pins over 110 ps; stopped
 route-20,7256520,eco round 1 extracted,-190.8,-6613.5,138,2.1,,,,,setup and hold repaired on global routes (-235.1 -> -0.1 ps setup there); 77 pins over 110 ps
 route-20,7256520,eco round 2 extracted,-2.4,-2.4,1,3.1,,0,,,482 swaps on round 1's extraction (-186.7 -> +6.9 ps); 23 nets over 110 ps (18 resized); 10 pins over 110 ps
+route-20,7256520,eco round 3 extracted,2.1,0.0,0,3.5,,0,,,4 swaps (-1.1 -> +2.3 ps); 4 nets over 110 ps (2 resized, 2 buffered); no pin over 110 ps; round 4 kept its files; ECO size 1.50%

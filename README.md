@@ -56,8 +56,12 @@ first round of that start read -0.1 ps of setup on its global routes and -190.8 
 extraction (138 endpoints, the same strings of small buffers; hold at FF +2.1 ps, 77 pins over
 110 ps). Its second round's swaps (482 cells) took that back: its extraction reads setup -2.4 ps
 at one endpoint, hold at FF +3.1 ps with 10 ps of uncertainty and 10 pins over 110 ps
-(`runs/route-20/eco_round2_extracted_metrics.rpt`). The third round, the round of swaps and the
-eco revision's sign-off were not finished when these figures were written. The eco figures below are route-19's, on
+(`runs/route-20/eco_round2_extracted_metrics.rpt`). Its third round's extraction reads setup
++2.1 ps at SS, hold +3.5 ps at FF with 10 ps of uncertainty and no pin over 110 ps
+(`runs/route-20/eco_round3_extracted_metrics.rpt`); the round of swaps found nothing to swap; ECO
+size 1.50% (675 resized). These are the flow's own readings: the eco revision's sign-off of
+route-20 had not finished when these figures were written, so it is not signed off, and the eco
+column below stays route-19's signed-off figures. The eco figures below are route-19's, on
 route-19's base.
 
 `runs/signoff.csv` holds the base's rows of route-20 and the eco revision's rows of route-19
