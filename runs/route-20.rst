@@ -235,8 +235,14 @@ extraction), 4 nets over 110 ps, 2 resized and 2 buffered; on global routes setu
 (FLW-0111). ECO size (``route-20/eco_size.rpt``): 1.50% of the base's cells changed, 675 of them
 resized, none moved, within the 3% limit.
 
-The eco revision's sign-off was running when this session ended; its result, the eco revision's
-own checks and the hand-off views of both revisions are not in this record.
+The eco revision's sign-off (signoff 1.6d, ``make eco-signoff``) was still running when this record
+was written; ``route-20/signoff_eco_partial_lines.txt`` holds the checks that had finished, 570 s
+in: size, structure, placement, grid, bench, crossings, design, mutants, coverage, frozen,
+equivalence, macros, parasitics, corners, **slack (39 of 39)**, LVS and power pass; electrical
+passes every item at 110 ps and fails only the pending row under which nothing fails any more
+("remove the row"), which is removed. Clocks, DRC, routing, IR, gate-level simulation and the rest
+had not reported; there is no verdict, and the eco revision's own checks and the hand-off views of
+both revisions are not in this record.
 
 Sign-off of the eco
 -------------------

@@ -59,9 +59,11 @@ at one endpoint, hold at FF +3.1 ps with 10 ps of uncertainty and 10 pins over 1
 (`runs/route-20/eco_round2_extracted_metrics.rpt`). Its third round's extraction reads setup
 +2.1 ps at SS, hold +3.5 ps at FF with 10 ps of uncertainty and no pin over 110 ps
 (`runs/route-20/eco_round3_extracted_metrics.rpt`); the round of swaps found nothing to swap; ECO
-size 1.50% (675 resized). These are the flow's own readings: the eco revision's sign-off of
-route-20 had not finished when these figures were written, so it is not signed off, and the eco
-column below stays route-19's signed-off figures. The eco figures below are route-19's, on
+size 1.50% (675 resized). Its sign-off had not finished when these figures were written: of the
+checks that had reported, slack (39 of 39), frozen, LVS and equivalence pass, and electrical passes
+every item at 110 ps (`runs/route-20/signoff_eco_partial_lines.txt`); clocks, DRC, routing, IR and
+gate-level simulation had not reported. It is not signed off, and the eco column below stays
+route-19's signed-off figures. The eco figures below are route-19's, on
 route-19's base.
 
 `runs/signoff.csv` holds the base's rows of route-20 and the eco revision's rows of route-19
