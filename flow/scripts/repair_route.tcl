@@ -20,7 +20,9 @@ read_db $build/6_$from.odb
 read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 source flow/scripts/net_names.tcl
 utl::info FLW 66 "[rename_nets_apart [ord::get_db_block]] nets renamed apart from the cells of the same name."
-set ::env(FLOW_CORNERS) "SS FF"
+# The clock round loads TT as well, where sign-off holds the register clock pins.
+set corners [expr {$part eq "clock" ? {SS FF TT} : {SS FF}}]
+set ::env(FLOW_CORNERS) $corners
 source flow/scripts/libraries.tcl
 source $platform/setRC.tcl
 # The layer and clock wire values fitted to the extraction, as the global route uses them
@@ -45,8 +47,9 @@ proc elapsed {step} {
 
 # EXTRACTED PARASITICS
 # extract.tcl has extracted the routed database in a session of its own.
-read_spef -corner SS $build/6_$from.spef
-read_spef -corner FF $build/6_$from.spef
+foreach corner $corners {
+  read_spef -corner $corner $build/6_$from.spef
+}
 
 # CONSTRAINTS WITH THE TREE
 # The constraints are read after the parasitics, as sign-off reads them: at_mean_arrival takes the
@@ -59,8 +62,9 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 source flow/scripts/flow_constraints.tcl
 set_propagated_clock [all_clocks]
-read_spef -corner SS $build/6_$from.spef
-read_spef -corner FF $build/6_$from.spef
+foreach corner $corners {
+  read_spef -corner $corner $build/6_$from.spef
+}
 elapsed "parasitics"
 
 # CELLS AND NETS BEFORE REPAIR (changed_nets.tcl)
@@ -131,9 +135,13 @@ global_route -start_incremental
 
 if {$part eq "clock"} {
   # CLOCK TREE (clock_repair.tcl)
-  # Register clock pins at most 72 ps at SS, which read about 0.81 of that at TT on route-8r's
-  # extraction (74.5 ps at SS for 60.6 at TT), against sign-off's 60 ps at TT. A port register
-  # more than 42 ps before the mean (sign-off: 47.15 ps) gets a clock buffer.
+  # Leaves with a register clock pin over 55 ps at TT, 5 ps under sign-off's 60 ps for the new
+  # routing of the changed clock nets, are split. Register clock pins at most 72 ps at SS, where
+  # the driver dominates. A port register more than 42 ps before the mean (sign-off: 47.15 ps) gets
+  # a clock buffer.
+  lassign [split_slow_leaves $block 55.0] leaves_over leaves_split tt_worst
+  utl::info FLW 116 [format "leaves over 55 ps at TT: %d, split: %d; worst register clock pin %.1f ps at TT before the split." \
+    $leaves_over $leaves_split $tt_worst]
   lassign [raise_leaf_drivers $block 72.0] clock_raised clock_stuck
   utl::info FLW 74 "leaf drivers: $clock_raised raised one size, $clock_stuck without a larger size."
   lassign [delay_early_port_registers $block 42.0] port_delayed port_before port_after port_count
