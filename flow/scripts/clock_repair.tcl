@@ -30,7 +30,7 @@ proc unique_inst_name {block base} {
 # TRANSITION AT ONE CORNER
 # The worst rising or falling transition in ps at a pin at one loaded corner (get_property's
 # slew_max is the worst over all corners). The timer's text for one corner is read back, and text
-# that is not "CORNER=value" stops the session.
+# that is not one number stops the session.
 proc pin_slew_at_corner {pin corner} {
   set scene [sta::find_scene $corner]
   if {$scene eq "NULL" || $scene eq ""} {
@@ -40,7 +40,7 @@ proc pin_slew_at_corner {pin corner} {
   foreach vertex [$pin vertices] {
     foreach rf {rise fall} {
       set text [string trim [$vertex slew_scenes_string $rf [list $scene] max 0 4]]
-      if {![regexp {^[^=\s]+=([-+0-9.eE]+)$} $text -> value] || ![string is double -strict $value]} {
+      if {![regexp {^([-+0-9.eE]+)$} $text -> value] || ![string is double -strict $value]} {
         error "transition of [get_full_name $pin] at $corner reads '$text'"
       }
       set worst [expr {max($worst, $value)}]
