@@ -247,8 +247,13 @@ both revisions are not in this record.
 Sign-off of the eco
 -------------------
 
-Not reached in this session. The last sign-off of an eco revision is route-19's (SIGNOFF FAIL:
-slack -0.06 ps setup and -0.1 ps hold, 91 pins over 110 ps).
+Not reached in the session of the run. Run afterwards on the same eco files from the clone at
+b23282d (signoff 1.6d, ``-j 4``, 4,261 s; ``route-20/signoff_eco_lines.txt``): **SIGNOFF OPEN**,
+28 checks pass, among them slack, electrical (110 ps), frozen, LVS, DRC, routing, IR, gate-level
+simulation and equivalence; clocks open on its pending row, the base's pin
+``u_ingress.beat[162]/CLK`` at 60.69 ps at TT in func and shift (the base reads 60.564 ps). The
+clone has no lock folder beside it, so that run compared no lock, and it was not recorded in
+``signoff.csv``.
 
 Hand-off views and CI
 ---------------------
