@@ -737,7 +737,14 @@ a branch net of 225 um at 225 ps, register clock pins at 60.6 ps at TT, one port
 from the mean). The repair after routing mends only what is local, on the extraction and before
 it repairs timing, in the base revision only, since the ``eco`` revision freezes the tree:
 
-- The driver of a register clock pin over 72 ps at SS (about 58 ps at TT) takes the next size.
+- A leaf with a register clock pin over 55 ps at TT, read at TT itself, is split at the widest
+  gap between its flip-flops: the far group goes to a copy of the leaf driver at its middle, fed
+  from the same nets, so every flip-flop keeps its depth. Where a long leaf wire sets a pin's
+  transition, the pin reads nearly as much at TT as at SS and a larger driver does not shorten the
+  wire; the tree stage's port-register step makes such leaves when it moves a register onto a leaf
+  up to 60 um away.
+- The driver of a register clock pin over 72 ps at SS (about 58 ps at TT where the driver sets the
+  transition) takes the next size.
 - A port register more than 42 ps before the mean arrival at SS or FF gets a clock buffer in
   front of its clock pin, up to three. Registers fed by the scan inputs count, as sign-off counts
   them.
