@@ -104,3 +104,93 @@ Stages of the base
        (``route-21/final_metrics.rpt``); in a TT session of its own on the final extraction the
        worst register clock pin is ``u_ingress.beat[167]/CLK`` at 55.2 ps (route-20: 60.6 ps on
        ``u_ingress.beat[162]/CLK``), and no other over 54.9 ps
+
+Sign-off of the base
+--------------------
+
+``signoff run signoff/bodhran_mow.toml -D build=build/flow --record -j 4`` (signoff 1.6d) in the
+clone at commit 2c21c0a, whose ``signoff/pending`` is empty, beside the ECO's first round:
+**SIGNOFF PASS**, 28 checks pass, none open; the lock compared (2 of 2)
+(``route-21/signoff_base_lines.txt``). Before the mend, route-20's base read clocks 14 of 16,
+``slew/func/TT`` and ``slew/shift/TT`` failing at 60.564 ps on ``u_ingress.beat[162]/CLK``
+(``route-20/signoff_base_lines.txt``); now 16 of 16, the worst register clock pin 55.171 ps at TT
+on ``u_ingress.beat[167]/CLK``, 0 of 20,954 pins over 60 ps. Port registers at most 24.7 ps from
+the mean arrival at SS (limit 47.15 ps). Slack: setup at SS +6.0 ps (``_142800_`` to
+``u_commit.u_aw_slice.entry_data[26]``), output setup +63.2 ps, hold at FF +5.0 ps and at TT
++12.7 ps, both at scan inputs of the triangle buffers; electrical: no pin over 150 ps (worst
+119.8 ps at SS); IR drop 1.25% on VDD and 1.32% on VSS; power 85.4 mW; 1.037 m of wire; lines
+100%, branches 99.71%, mutants 29 of 30 (control 19 of 20; the two survivors as in route-19).
+
+The project's figures of the base (``route-21/figures.txt``, ``make figures``): utilization 53.1%
+at the start and 65.5% at the end; SLVT 0.0% (25 cells); hold buffers 1.74% of the cell area;
+clock nets at most 97.6 ps; ``clk_core`` flip-flops 384.5 to 468.6 ps at SS, skew 84.1 ps (plan
+60; the insertion and skew figures fail, as in route-20); SRAM clocks -91.7 to -5.5 ps from their
+registers (13 of 13 outside -60 to -50 ps); clock pins at most 64.7 ps at SS, now an SRAM clock
+pin (``g_vslot[3].u_vslot.u_sram.u_macro/clk``, which read 43.4 ps at TT in route-20; the figure
+counts the 13 SRAM clock pins with the registers'); port registers within 24.7 ps; clock_depths
+1 (the split leaves' copies hang at their leaves' level); no delay cells; ingress_pins 66.9%,
+axi_pins 65.3%, south strip 70.1% against 60/60/65% (fail, as in route-20); predicted ECO size
+0.43%. Scan flush of the final netlist 16 of 16 chains, its planted broken chain fails alone; the
+four-state reset test of the final netlist passes from X, ones and two random starts and fails on
+both planted faults (``make scan-flush scan-flush-fault reset-sim-netlist reset-sim-fault
+reset-sim-netlist-fault``). The base's hand-off views were written right after its GDS.
+
+Eco revision
+------------
+
+``make -k eco eco-size eco-size-fault eco-clock-fault`` on the base's final database, beside the
+base's sign-off and checks (``eco/eco.tcl`` of route-20: three repair rounds and a round of swaps
+only).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - round
+     - time
+     - result
+   * - 1
+     - 3,200 s
+     - no swap (setup +6.0 ps); 275 nets over 110 ps, 223 cleared by a driver resize, 52 still
+       over, buffered by their ratios (margins 35% for 44 nets, 40 to 65% for 8; 113 buffers in 44
+       nets at 35%); 149 hold buffers, no delay cell. Global routes: check 1 found 156 of 1,025
+       changed nets over 71.5 ps (worst 555.1 ps on ``net39049``) and buffered 34 nets, checks 2 to
+       4 read 123 to 125 nets over, most at exactly 110.0 ps; setup -84.5 -> -31.7 ps and hold
+       -7.9 -> 0.0 ps there. Detailed route: 0 violations after 14 iterations. Extraction
+       (``route-21/eco_round1_extracted_metrics.rpt``): setup at SS -172.2 ps over 184 endpoints
+       (route-20 -190.8 ps), hold at FF -4.9 ps, 84 pins over 110 ps. The worst path,
+       ``tb_rd_beat[2]`` to ``tb_rd_data[121]``, runs through the transition repair's buffers
+       (``wire63538`` to ``wire63805``, ``load_slew63539``) on a long net of the south strip, as in
+       route-20.
+   * - 2
+     - 2,973 s
+     - 572 cells R to L and 19 L to SL on failing paths, none kept for hold slack; 23 nets over
+       110 ps, 19 resized, 4 still over and buffered (margins 35 and 40%); 69 hold buffers; on
+       global routes setup +55.4 ps, hold -7.9 -> 0.0 ps. 0 violations after 10 iterations.
+       Extraction (``route-21/eco_round2_extracted_metrics.rpt``): setup at SS -10.3 ps at 2
+       endpoints, hold at FF +3.2 ps with 10 ps of uncertainty, 6 pins over 110 ps
+   * - 3
+     - 2,318 s
+     - 9 cells R to L; 3 nets over 110 ps, 1 resized, 2 buffered (margins 35 and 50%); 6 hold
+       buffers; on global routes setup +43.9 ps, hold -7.9 -> 0.0 ps. 0 violations after 9
+       iterations. Extraction (``route-21/eco_round3_extracted_metrics.rpt``): **setup at SS
+       +7.7 ps, hold at FF +2.9 ps with 10 ps of uncertainty, 2 pins over 110 ps**
+   * - 4 (swaps only)
+     - 202 s
+     - setup +7.7 ps is above the 2 ps margin: nothing to swap, round 3's files kept (FLW-0111)
+
+ECO size (``route-21/eco_size.rpt``): 1,631 of the base's 98,106 cells changed, 1.66% (834 added,
+797 resized, none moved), within the 3% limit. The frozen-tree check and the size count fail on
+their planted inputs (``eco-clock-fault``, ``eco-size-fault``).
+
+The two pins over 110 ps on round 3's extraction (``route-21/slew_over.tcl``, a session at SS of
+its own on each round's files; ``route-21/slew_over.txt``): ``_096462_/B`` at 110.5 ps on ``net51808`` (driver
+``place51849``, a BUFx3 of the base with two loads) and ``_089716_/B`` at 110.1 ps on ``_009692_``
+(driver ``u_ingress.vertex_stage_x[27]``, four loads). Neither net nor any of its cells was changed
+by the ECO: the base's extraction read 108.1 ps on ``_089716_/B`` and under 105 ps on
+``_096462_/B``, round 2's 106.4 and 109.9 ps. They crossed the limit when round 3 routed the wires
+around them anew. The ECO repairs only nets over the limit on the extraction it reads, so a net
+just under it that no round touches can end just over it; route-20's eco revision had one pin at
+exactly 110.0 ps. Round 3's extraction reads 1,202 pins over 105 ps and 21 at 109.8 ps or more
+(round 2's: 1,209 and 23). Not mended in this run: a margin under the limit for nets that the ECO
+does not touch would open hundreds of nets to it, against an ECO size of 1.66% of the 3% allowed.

@@ -125,3 +125,11 @@ route-20,b3421ab,eco round 1 extracted (first attempt),-419.6,-7002.0,133,-6.2,,
 route-20,7256520,eco round 1 extracted,-190.8,-6613.5,138,2.1,,,,,setup and hold repaired on global routes (-235.1 -> -0.1 ps setup there); 77 pins over 110 ps
 route-20,7256520,eco round 2 extracted,-2.4,-2.4,1,3.1,,0,,,482 swaps on round 1's extraction (-186.7 -> +6.9 ps); 23 nets over 110 ps (18 resized); 10 pins over 110 ps
 route-20,7256520,eco round 3 extracted,2.1,0.0,0,3.5,,0,,,4 swaps (-1.1 -> +2.3 ps); 4 nets over 110 ps (2 resized, 2 buffered); no pin over 110 ps; round 4 kept its files; ECO size 1.50%
+route-21,2cd677e,repair clock round,-2.9,-5.2,2,0.1,,0,,,leaves 128 and 107 split (clock pins over 55 ps at TT; worst 60.6 ps before); worst register clock pin at TT 55.0 ps after
+route-21,2cd677e,repair timing round 1,4.2,0.0,0,-1.7,,0,,,89 nets repaired by their ratios (margins 20-60%); global-route checks 17 -> 13 -> 0 nets; 16 hold buffers; no pin over 150 ps
+route-21,2cd677e,repair after routing,6.0,0.0,0,5.0,,0,,,second timing round: 6 nets by ratio; 11 hold buffers; 54 nets rerouted; no pin over 150 ps
+route-21,2cd677e,final stage,6.0,0.0,0,5.0,,,98020,,no swap; 25 cells SLVT; worst register clock pin at TT 55.2 ps
+route-21,2c21c0a,sign-off base,6.0,,0,5.0,,0,,15453,SIGNOFF PASS: 28 pass; clocks 16 of 16 (55.171 ps at TT)
+route-21,2cd677e,eco round 1 extracted,-172.2,-10750.3,184,-4.9,,0,,,275 nets over 110 ps (223 resized); on global routes -84.5 -> -31.7 ps; 84 pins over 110 ps
+route-21,2cd677e,eco round 2 extracted,-10.3,-20.4,2,3.2,,0,,,591 swaps; 23 nets over 110 ps (19 resized); 69 hold buffers; 6 pins over 110 ps
+route-21,2cd677e,eco round 3 extracted,7.7,0.0,0,2.9,,0,,,9 swaps; 3 nets over 110 ps (1 resized, 2 buffered); 2 pins over 110 ps (110.5, 110.1) on nets the ECO did not touch; round 4 kept its files; ECO size 1.66%
