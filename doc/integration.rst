@@ -296,7 +296,7 @@ with ``flow/scripts/integration_corner.tcl``) and is not edited by hand.
 
 .. BEGIN FIGURES written by flow/scripts/integration_figures.py (make integration-figures)
 
-Generated from run route-19 (commit 3781964): each revision's final database
+Generated from run route-21 (commit 2c21c0a): each revision's final database
 with its extraction, timed at each corner in a session of its own, and each revision's
 sign-off. Insertion delays are the arrival of the rising edge at the clock pins from the
 block's clock pin, midway between early and late, in ps.
@@ -306,49 +306,49 @@ block's clock pin, midway between early and late, in ps.
    :widths: 40 30 30
 
    * - figure
-     - base, route-19
-     - eco, route-19
+     - base, route-21
+     - eco, route-21
    * - ``clk_core`` insertion, flip-flops, SS
-     - 384.8 to 474.8, mean 426.9
-     - 382.8 to 475.9, mean 426.9
+     - 384.5 to 468.6, mean 425.1
+     - 384.8 to 473.5, mean 427.6
    * - ``clk_core`` insertion, flip-flops, TT
-     - 282.9 to 359.7, mean 320.0
-     - 281.1 to 361.0, mean 320.1
+     - 282.6 to 353.2, mean 317.9
+     - 282.8 to 357.8, mean 320.1
    * - ``clk_core`` insertion, flip-flops, FF
-     - 226.2 to 296.8, mean 260.7
-     - 224.4 to 298.2, mean 260.8
+     - 225.7 to 289.7, mean 258.3
+     - 225.8 to 294.3, mean 260.4
    * - ``clk_core`` insertion, SRAM clock pins, SS
-     - 346.2 to 421.3, mean 383.4
-     - 347.6 to 422.2, mean 384.2
+     - 344.0 to 416.3, mean 380.5
+     - 345.8 to 420.5, mean 383.5
    * - ``clk_core`` insertion, SRAM clock pins, TT
-     - 255.5 to 318.7, mean 286.8
-     - 257.0 to 319.5, mean 287.6
+     - 252.9 to 313.1, mean 283.5
+     - 254.2 to 316.8, mean 286.1
    * - ``clk_core`` insertion, SRAM clock pins, FF
-     - 205.1 to 260.7, mean 232.7
-     - 206.5 to 261.4, mean 233.4
+     - 202.1 to 255.0, mean 229.2
+     - 203.2 to 258.4, mean 231.6
    * - ``clk_ring`` insertion, flip-flops, SS
-     - 69.1 to 73.6, mean 71.6
-     - 69.2 to 73.5, mean 71.7
+     - 67.7 to 75.6, mean 73.0
+     - 67.8 to 75.7, mean 73.1
    * - ``clk_ring`` insertion, flip-flops, TT
-     - 49.8 to 54.5, mean 52.4
-     - 49.8 to 54.4, mean 52.5
+     - 47.9 to 56.2, mean 53.5
+     - 48.0 to 56.2, mean 53.6
    * - ``clk_ring`` insertion, flip-flops, FF
-     - 39.5 to 44.4, mean 42.3
-     - 39.5 to 44.2, mean 42.3
+     - 37.2 to 46.0, mean 43.2
+     - 37.3 to 46.0, mean 43.2
    * - worst input port setup slack, SS, ps
-     - 25.5 (``axi_awready``)
-     - -0.1 (``ing_valid``)
+     - 29.8 (``axi_awready``)
+     - 7.0 (``axi_awready``)
    * - worst output port setup slack, SS, ps
-     - 15.5 (``axi_awvalid``)
-     - 14.1 (``axi_awvalid``)
+     - 63.2 (``axi_wvalid``)
+     - 64.8 (``axi_wvalid``)
    * - worst input port hold slack, FF, ps
-     - 2.5 (``scan_in[4]``)
-     - 2.3 (``axi_wready``)
+     - 7.2 (``scan_in[8]``)
+     - 5.8 (``ing_data[66]``)
    * - worst output port hold slack, FF, ps
-     - 50.3 (``ring_out_data[40]``)
-     - 45.3 (``ring_out_data[40]``)
+     - 50.2 (``ring_out_data[40]``)
+     - 45.2 (``ring_out_data[40]``)
 
-Signal pins placed on each edge, base revision of route-19 (the eco keeps them):
+Signal pins placed on each edge, base revision of route-21 (the eco keeps them):
 
 .. list-table::
    :header-rows: 1
@@ -367,7 +367,7 @@ Signal pins placed on each edge, base revision of route-19 (the eco keeps them):
      - 144
      - y = 25.6 to 39.3
 
-Sign-off of each revision of route-19 (its power is the workload at SS with every SRAM at
+Sign-off of each revision of route-21 (its power is the workload at SS with every SRAM at
 3 mW more, the load of the IR analysis):
 
 .. list-table::
@@ -378,13 +378,13 @@ Sign-off of each revision of route-19 (its power is the workload at SS with ever
      - verdict
      - power (mW)
      - static IR drop
-   * - base, route-19
-     - OPEN
+   * - base, route-21
+     - PASS
      - 85.4
      - pass: drop/VDD: 1.2537 % (at most 3), 7.9 mV at g_tbank[1].u_tbank.u_sram_low.u_macro (253.542, 51.216); drop/VSS: 1.3229 % (at most 3), 8.33 mV at g_tbank[0].u_tbank.u_sram_low.u_macro (203.16, 50.832)
-   * - eco, route-19
+   * - eco, route-21
      - FAIL
-     - 85.4
+     - 85.5
      - pass: drop/VDD: 1.2537 % (at most 3), 7.9 mV at g_tbank[1].u_tbank.u_sram_low.u_macro (253.542, 51.216); drop/VSS: 1.3229 % (at most 3), 8.33 mV at g_tbank[0].u_tbank.u_sram_low.u_macro (203.16, 50.832)
 
 .. END FIGURES

@@ -194,3 +194,50 @@ just under it that no round touches can end just over it; route-20's eco revisio
 exactly 110.0 ps. Round 3's extraction reads 1,202 pins over 105 ps and 21 at 109.8 ps or more
 (round 2's: 1,209 and 23). Not mended in this run: a margin under the limit for nets that the ECO
 does not touch would open hundreds of nets to it, against an ECO size of 1.66% of the 3% allowed.
+
+Sign-off of the eco
+-------------------
+
+``signoff run signoff/bodhran_mow.toml -D variant=eco -D build=build/flow/eco -D base=build/flow
+--out build/signoff/bodhran_mow-eco --record -j 10`` (signoff 1.6d) in the clone at 2c21c0a:
+**SIGNOFF FAIL**, 28 checks pass, electrical fails (``route-21/signoff_eco_lines.txt``):
+``slew/func/SS`` and ``slew/shift/SS``, 2 pins over 110 ps, ``_096462_/B`` 0.1105 ns and
+``_089716_/B`` 0.1101 ns, as the flow's extraction read them (above); TT and FF pass (worst
+106.6 and 109.7 ps). Slack 39 of 39: setup at SS +7.0 ps (``axi_awready`` to
+``axi_awsize[0]``), hold at FF +2.9 ps and at TT +10.3 ps with 10 ps of hold uncertainty, at scan
+inputs of the gather FIFO. Clocks 16 of 16: the same worst clock pin, 55.05 ps at TT, port
+registers within 26.9 ps. Frozen, LVS, DRC, routing, IR (1.25% and 1.32%), gate-level simulation,
+equivalence, bench, coverage and mutants pass; power 85.5 mW.
+
+The eco revision's own checks: scan flush of its netlist 16 of 16 chains; the four-state reset
+test of its netlist passes; its figures (``route-21/figures_eco.txt``): final utilization 66.0%,
+hold buffers 1.92% of the cell area, clock nets at most 102.6 ps, flip-flop skew 88.7 ps and
+insertion 384.8 to 473.5 ps on the frozen tree, port registers within 26.9 ps, south strip
+70.5%, axi_pins 65.4%, ingress_pins 68.0% (the same figures fail as in the base).
+
+Hand-off views and integration notes
+------------------------------------
+
+``make handoff-views`` of the base right after its GDS and of the eco revision after the ECO, both
+from this build folder, then ``make handoff-check`` (both revisions pass) and
+``make handoff-check-fault`` (fails on the planted missing pin ``axi_wdata[17]``, as it should).
+The integration notes' figures (``doc/integration.rst``) were rewritten by
+``flow/scripts/integration_figures.py`` from the six corner sessions of
+``flow/scripts/integration_corner.tcl`` (each revision at SS, TT and FF, the commands of ``make
+integration-figures``, run beside the eco revision's sign-off) and both sign-off reports.
+
+CI
+--
+
+``.ci/run`` on a fresh clone of 7b56962 (CI=true, an empty HOME) passed in 1,812 s, beside the
+repair's first timing round.
+
+What is open
+------------
+
+The base signs off. The eco revision fails electrical on two pins by 0.5 and 0.1 ps, on nets that
+the ECO did not touch and that its own last routing moved over the limit. A fourth repair round
+of the same kind was not run: it would route the rule nets and the changed nets anew once more
+around the 21 pins at 109.8 ps or more, and nothing in it holds those under the limit. A mend at
+the cause is a margin under 110 ps, in the ECO's first round, for nets near the limit that no
+round changes, weighed against the ECO size that it adds.

@@ -133,3 +133,4 @@ route-21,2c21c0a,sign-off base,6.0,,0,5.0,,0,,15453,SIGNOFF PASS: 28 pass; clock
 route-21,2cd677e,eco round 1 extracted,-172.2,-10750.3,184,-4.9,,0,,,275 nets over 110 ps (223 resized); on global routes -84.5 -> -31.7 ps; 84 pins over 110 ps
 route-21,2cd677e,eco round 2 extracted,-10.3,-20.4,2,3.2,,0,,,591 swaps; 23 nets over 110 ps (19 resized); 69 hold buffers; 6 pins over 110 ps
 route-21,2cd677e,eco round 3 extracted,7.7,0.0,0,2.9,,0,,,9 swaps; 3 nets over 110 ps (1 resized, 2 buffered); 2 pins over 110 ps (110.5, 110.1) on nets the ECO did not touch; round 4 kept its files; ECO size 1.66%
+route-21,2c21c0a,sign-off eco,7.0,,0,2.9,,0,,15562,SIGNOFF FAIL: 28 pass; electrical 2 pins over 110 ps at SS (110.5 and 110.1 ps) on nets the ECO did not change; clocks 16 of 16

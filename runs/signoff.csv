@@ -18,16 +18,16 @@ bodhran_mow-base,wire_length_um,1.03685e+06
 bodhran_mow-eco,bench_cycles_per_meshlet,97
 bodhran_mow-eco,bench_mixed_cycles_per_meshlet,66
 bodhran_mow-eco,bench_slots_full_cycles_per_meshlet,109
-bodhran_mow-eco,cell_area_um2,15499.7
+bodhran_mow-eco,cell_area_um2,15562.3
 bodhran_mow-eco,core_area_um2,37826.7
 bodhran_mow-eco,die_area_um2,38966.1
 bodhran_mow-eco,excepted_endpoints,318
 bodhran_mow-eco,exceptions,21
-bodhran_mow-eco,hold_slack_ns,-9.7e-05
+bodhran_mow-eco,hold_slack_ns,0.002926
 bodhran_mow-eco,max_delays_ns,0.943
 bodhran_mow-eco,period_ns,0.943
-bodhran_mow-eco,power_mw,85.3978
-bodhran_mow-eco,setup_slack_ns,-6e-05
+bodhran_mow-eco,power_mw,85.4508
+bodhran_mow-eco,setup_slack_ns,0.006953
 bodhran_mow-eco,synth_cells,84373
 bodhran_mow-eco,timed_endpoints,91057
-bodhran_mow-eco,wire_length_um,1.0428e+06
+bodhran_mow-eco,wire_length_um,1.04356e+06

@@ -9,7 +9,7 @@ level, `bodhran_mow`, with 13 SRAM macros, at 1.06 GHz (0.943 ns).
 
 ![layout](doc/images/layout.png)
 
-The final database of the base revision of run route-20 (441.3 x 88.3 um): SRAM macros in blue, flip-flops in green,
+The final database of the base revision of run route-21 (441.3 x 88.3 um): SRAM macros in blue, flip-flops in green,
 other cells in grey; the arcs at the north and south edges are the port registers at their pins.
 The picture is drawn by `make picture` (`flow/scripts/layout_boxes.tcl` and
 `flow/scripts/layout_image.py`).
@@ -22,101 +22,95 @@ findings and what shows each fix). What the tiler and top-level owners need is i
 
 ## State
 
-Neither revision is signed off, and release 1.0 is not made. The last run is **route-20**
-(`runs/route-20.rst`): the clock-tree stage, global and detailed route in a clone of commit
-fe2c57d on route-19's synthesis, floorplan, power grid and placement (their inputs unchanged, so
-make ran none of them), then the recipe of `make signoff SIGNOFF_FLAGS=--record` from the repair
-after routing on, at commit b02425d for the base and 7256520 for the eco revision (the base's stage inputs
-are the same at both). It is the first run of the clock-tree stage
-that gives sinks beside leaf buffers a leaf buffer of their own (fe2c57d), and of the repair after
-routing and the ECO that judge each repaired net by its own ratio of extracted to estimated
-transition and check every changed net on its global route (149808a, b02425d).
+The last run is **route-21** (`runs/route-21.rst`): in a clone of commit 2cd677e whose build
+folder took route-20's synthesis, floorplan, power grid, placement, clock tree, global route and
+detailed route (their inputs are unchanged since route-20, so make ran none of them), the repair
+after routing, the final stage, the ECO and the hand-off views of both revisions, all in that one
+build folder; both sign-off runs at commit 2c21c0a (`signoff run ... --record`, signoff 1.6d, in
+the clone beside the lock folder). Its repair after routing is the first to split every leaf with
+a register clock pin over 55 ps at TT, read at TT on the extraction of the detailed route
+(f85724a, 2cd677e): route-20's base failed the clocks check on a port register 56 um from its
+leaf driver (60.564 ps at TT).
 
-The **base** revision of route-20 is **SIGNOFF OPEN**: 26 sign-off checks pass, among them slack
-(setup +4.3 ps at SS, hold +1.3 ps at FF; the flow's extraction reads the same), electrical (no
-pin over 150 ps; route-19 had 8, worst 161.4 ps), LVS, DRC, routing, IR drop, gate-level
-simulation, equivalence, bench, coverage and mutants, and the clock tree has one depth (the
-project's `clock_depth` figure passes; route-19 had one flip-flop a level up). What keeps it from
-`SIGNOFF PASS`:
+The **base** revision of route-21 is **SIGNOFF PASS**: 28 checks pass, none open
+(`runs/route-21/signoff_base_lines.txt`), among them clocks 16 of 16 (worst register clock pin
+55.171 ps at TT, `u_ingress.beat[167]/CLK`), slack (setup +6.0 ps at SS, hold +5.0 ps at FF),
+electrical (no pin over 150 ps), LVS, DRC, routing, IR drop, gate-level simulation, equivalence,
+bench, coverage and mutants.
 
-- **Clock-pin transition at TT**: one pin, `u_ingress.beat[162]/CLK`, at 60.564 ps against 60 ps
-  (route-19 read 59.696 ps on it and passed), below a leaf driver already at the largest size with
-  21 flip-flops, the farthest 56 um away. In `signoff/pending`; not mended in this run.
+The **eco** revision of route-21 is **SIGNOFF FAIL** on one check: 28 checks pass
+(`runs/route-21/signoff_eco_lines.txt`), among them slack (setup +7.0 ps at SS, hold +2.9 ps at FF
+with 10 ps of hold uncertainty), clocks 16 of 16 (55.05 ps at TT), frozen, LVS, DRC, routing, IR,
+gate-level simulation and equivalence. **Electrical fails**: two pins over 110 ps at SS,
+`_096462_/B` at 110.5 ps and `_089716_/B` at 110.1 ps, on two nets that the ECO did not change;
+the base's extraction read them under 110 ps (108.1 ps on `_089716_/B`), and they crossed the limit
+when the ECO's third round routed the wires around them anew. The ECO repairs only nets over the
+limit on the extraction it reads; route-20's eco revision passed with one pin at exactly 110.0 ps.
+Not mended; the ECO's size is 1.66% (834 added, 797 resized) against 3%. The hand-off views of
+both revisions are written from this one build folder and `handoff-check` passes on both (its
+planted missing pin fails).
 
-The **eco** revision of route-20 is not finished. Its first attempt's first round
-(`runs/route-20.rst`) left setup at SS at -419.6 ps on its own extraction: its transition
-buffering strung BUFx2 chains along long data nets, which the base's repair has avoided since
-route-6b. That round was stopped and the ECO started again with long-wire buffering left out
-(c358ac9), which
-put the same 113 buffers on the same 43 nets: the chains are the transition repair's own. The
-first round's global routes had already read -210.4 ps where its placement estimates read +1.2 ps,
-and a trial of repair_timing on the global routes took them to +1.8 ps; the ECO now judges and
-repairs setup and hold on the global routes after its transition checks (9792014, 7256520). The
-first round of that start read -0.1 ps of setup on its global routes and -190.8 ps on its
-extraction (138 endpoints, the same strings of small buffers; hold at FF +2.1 ps, 77 pins over
-110 ps). Its second round's swaps (482 cells) took that back: its extraction reads setup -2.4 ps
-at one endpoint, hold at FF +3.1 ps with 10 ps of uncertainty and 10 pins over 110 ps
-(`runs/route-20/eco_round2_extracted_metrics.rpt`). Its third round's extraction reads setup
-+2.1 ps at SS, hold +3.5 ps at FF with 10 ps of uncertainty and no pin over 110 ps
-(`runs/route-20/eco_round3_extracted_metrics.rpt`); the round of swaps found nothing to swap; ECO
-size 1.50% (675 resized). Its sign-off had not finished when these figures were written: of the
-checks that had reported, slack (39 of 39), frozen, LVS and equivalence pass, and electrical passes
-every item at 110 ps (`runs/route-20/signoff_eco_partial_lines.txt`); clocks, DRC, routing, IR and
-gate-level simulation had not reported. It is not signed off, and the eco column below stays
-route-19's signed-off figures. The eco figures below are route-19's, on
-route-19's base.
+`signoff/pending` is empty. `runs/signoff.csv` holds both revisions' rows of route-21. Release
+1.0 is not made: no `signoff run --release` has been run. No ECO script or metal patch lives
+outside the flow: the eco revision is `eco/eco.tcl`'s result in the build folder, and the scripts
+of trials and probes in `runs/` (such as `runs/route-21/clock_pins_tt.tcl`, at commits b23282d and
+2cd677e, and `runs/route-19/vt_guard_trial.tcl`, at commit 3781964) are outside the build and CI,
+each record naming the commit it ran at.
 
-`runs/signoff.csv` holds the base's rows of route-20 and the eco revision's rows of route-19
-(`--record`, in the clone, where the lock folder is absent, so sign-off compared no lock there; the
-lock in `signoff/` is unchanged).
+### Figures of route-21
 
-### Figures of route-20
+From run route-21 (`build/flow` of its clone): sign-off 1.6d of both revisions
+(`runs/route-21/signoff_base_lines.txt`, `runs/route-21/signoff_eco_lines.txt`), the project's
+figures (`runs/route-21/figures.txt`, `runs/route-21/figures_eco.txt`) and the function checks
+of `make function` within sign-off.
 
-From run route-20 (`build/flow` of its clone), sign-off 1.6d of the base
-(`runs/route-20/signoff_base_lines.txt`), the project's figures (`runs/route-20/figures.txt`) and
-the function checks of `make function` within sign-off; the eco column is route-19's eco revision
-(commit 3781964, on route-19's base), the last one signed off, until route-20's eco revision is.
-
-| target | specification | base (route-20) | eco (route-19) |
+| target | specification | base (route-21) | eco (route-21) |
 |---|---|---|---|
 | clock `clk_core` | 0.943 ns | 0.943 ns | 0.943 ns |
 | throughput, full meshlets | at most 100 cycles per meshlet | 97 | 97 |
 | credit latency | captured at most 4 cycles after the last needed W handshake | the bench's assertion holds in every run | the same RTL |
 | bench, coverage, mutants | all runs; 90% lines and branches; 26 of 30 | 16 of 16; 100% / 99.71%; 29 of 30 (control 19 of 20) | the same RTL |
-| cells | about 50,000 (ceiling 100,000) | 84,373 synthesised, 98,008 in the final database | 395 added, 744 resized (two rounds) |
+| cells | about 50,000 (ceiling 100,000) | 84,373 synthesised, 98,020 in the final database | 834 added, 797 resized (three rounds) |
 | outline | 5:1, at most 39,000 um2 | 441.3 x 88.3 um, 38,966 um2 | the same |
-| starting / final utilization | 52% | 53.1% / 65.5% | 53.1% / 65.7% |
-| detailed-route violations | none | none | none in either round |
-| setup at SS, extracted, 5% OCV | met | +4.3 ps (flow +4.3 ps) | -0.06 ps, one endpoint from `ing_valid` |
-| hold, uncertainty 5 / 10 ps | met at SS and FF | +1.3 ps at FF | -0.1 ps at FF, one scan input |
-| max transition | 150 ps base, 110 ps eco | none over 150 ps | 91 pins over 110 ps at SS, worst 376.5 ps at `gate_copy_254/SE` |
-| clock nets | 110 ps | none over, 96.2 ps (own figure) | 101.7 ps |
-| clock-pin transition | 60 ps at TT (sign-off) | **one pin at 60.564 ps** (64.7 ps at SS, own figure) | passes (67.2 ps at SS) |
-| port registers at the mean arrival | within 47.15 ps | 24.5 ps (own figure) | 26.7 ps |
-| `clk_core` flip-flops at SS | plan: skew 60 ps, insertion 450 ps, one depth | skew 86.9 ps, 384.5 to 471.5 ps, no delay cells; **one depth** (20,820 flip-flops) | skew 93.1 ps, 382.8 to 475.9 ps; two depths |
-| SRAM clock advance (DR-9) | 50 to 60 ps | 6.1 to 91.8 ps, 13 of 13 outside | 0.7 to 90.3 ps |
+| starting / final utilization | 52% | 53.1% / 65.5% | 53.1% / 66.0% |
+| detailed-route violations | none | none | none in any round |
+| setup at SS, extracted, 5% OCV | met | +6.0 ps (flow +6.0 ps) | +7.0 ps (flow +7.7 ps) |
+| hold, uncertainty 5 / 10 ps | met at SS and FF | +5.0 ps at FF | +2.9 ps at FF with 10 ps |
+| max transition | 150 ps base, 110 ps eco | none over 150 ps (worst 119.8 ps) | **2 pins over 110 ps at SS, 110.5 and 110.1 ps** |
+| clock nets | 110 ps | none over, 97.6 ps (own figure) | 102.6 ps (own figure) |
+| clock-pin transition | 60 ps at TT (sign-off) | 55.171 ps, `u_ingress.beat[167]/CLK` | 55.05 ps, the same pin |
+| port registers at the mean arrival | within 47.15 ps | 24.7 ps (sign-off), 24.7 ps (own figure) | 26.9 ps (sign-off and own figure) |
+| `clk_core` flip-flops at SS | plan: skew 60 ps, insertion 450 ps, one depth | skew 84.1 ps, 384.5 to 468.6 ps, no delay cells; one depth | skew 88.7 ps, 384.8 to 473.5 ps on the base's frozen tree |
+| SRAM clock advance (DR-9) | 50 to 60 ps | 5.5 to 91.7 ps, 13 of 13 outside | 6.0 to 92.4 ps, 13 of 13 outside |
 | SLVT share | at most 28% of cells | 0.0% (25 cells) | 0.0% |
-| hold-buffer area | at most 10% of cell area | 1.74% | 1.88% |
+| hold-buffer area | at most 10% of cell area | 1.74% | 1.92% |
 | static IR drop | at most 3% per rail | 1.25% VDD, 1.32% VSS | 1.25% VDD, 1.32% VSS |
-| south strip / axi_pins / ingress_pins density (DR-8) | 65% / 60% / 60% | 70.1% / 65.3% / 66.8% | 70.3% / 65.5% / 67.6% |
-| ECO size | under 3% of instances | predicted 0.44% | 1.16% (395 added, 744 resized) |
+| south strip / axi_pins / ingress_pins density (DR-8) | 65% / 60% / 60% | 70.1% / 65.3% / 66.9% | 70.5% / 65.4% / 68.0% |
+| ECO size | under 3% of instances | predicted 0.43% | 1.66% (834 added, 797 resized) |
 | DRC | pass | pass | pass |
 | LVS | pass | pass | pass |
 | scan flush, own test | every chain shifts its length | 16 of 16 | 16 of 16 |
 | four-state reset, final netlist | no control output unknown | passes | passes |
-| hand-off views | both revisions, one build | not yet written in route-20 (they follow the eco revision) | written; `handoff-check` passes |
-| sign-off | SIGNOFF PASS | OPEN: clocks (one clock pin at TT) | FAIL: slack; open: electrical |
+| hand-off views | both revisions, one build | written; `handoff-check` passes | written; `handoff-check` passes |
+| sign-off | SIGNOFF PASS | **PASS** | **FAIL**: electrical (2 pins over 110 ps) |
 
 Open, besides the misses above:
-- The tree spreads 86.9 ps at SS against the plan's 60, insertion reaches 471.5 ps against 450, and
-  all 13 SRAM clocks lead their registers by 6.1 to 91.8 ps against the planned 50 to 60.
+- The tree spreads 84.1 ps at SS against the plan's 60, insertion reaches 468.6 ps against 450, and
+  all 13 SRAM clocks lead their registers by 5.5 to 91.7 ps against the planned 50 to 60 (the
+  project's figures fail; the specification's sign-off has no check of them).
+- The tree stage's port-register step moves a register onto a leaf up to 60 um away, which makes
+  the long leaf wires that the repair's clock round now splits after routing; the step itself is
+  unchanged, since a change there takes a run back to the clock-tree stage.
 - The timer that the flow and sign-off share does not apply the constraints'
   `set_max_transition -clock_path`, so sign-off's electrical check does not hold clock nets to
-  110 ps; the project's figure `clock_net_slew` stands in (96.2 ps, passes).
-- The south strip is at 70.1% against 65%, axi_pins at 65.3% and ingress_pins at 66.8% against
+  110 ps; the project's figure `clock_net_slew` stands in (97.6 ps, passes).
+- The south strip is at 70.1% against 65%, axi_pins at 65.3% and ingress_pins at 66.9% against
   60%. Nets routed across the south strip's full rows detour: the repair after routing and the
-  ECO now measure that per net (each repaired net's ratio of extracted to estimated transition
-  reached 2.5 in the base and 8.5 on route-19's eco revision), but the detours themselves remain.
+  ECO measure that per net (each repaired net's ratio of extracted to estimated transition), but
+  the detours themselves remain.
+- The ECO's transition repair strings small buffers along long nets of the south strip; neither
+  placement estimates nor global routes read their routed delay (route-21's first ECO round: -31.7 ps on global routes against -172.2 ps extracted), and the ECO's
+  later rounds of threshold-voltage swaps on the extraction take the setup back.
 - The check of changed nets on their global routes reads some nets at exactly the transition
   limit right after a repair on global routes, which the repair itself does not see and which a
   further incremental route clears; the check is a screen, and the extraction of the next round
@@ -132,18 +126,11 @@ Open, besides the misses above:
   cycle (the slot table holds the field while the slot is planned), and `core_in_reset` stuck at 0
   in a triangle-buffer beat gate's enable (the beat registers have no reset; the term keeps the
   plan's rule that each gate is open while its domain's reset is asserted).
-- The ECO's transition repair strings small buffers along long nets of the south strip; neither
-  placement estimates nor global routes read their routed delay (route-20's first ECO round: +1.2
-  and -0.1 ps against -190.8 ps extracted), and no ECO round yet mends it.
-- The integration notes ([doc/integration.rst](doc/integration.rst)) still give route-19's
-  figures; they are regenerated from both revisions once route-20's eco revision is built.
-- The ECO's 8 ps of hold at input-port endpoints stays: the flow and sign-off now agree on the
-  port paths, and the margin was not tried smaller.
+- The ECO's 8 ps of hold at input-port endpoints stays: the flow and sign-off agree on the port
+  paths, and the margin was not tried smaller.
 
-Earlier runs and what each decided are in `runs/` (route-18 and route-19 the two runs before this
-one; route-8r the last sign-off before the RTL change of route-14). Scripts of trials and probes in
-`runs/` (such as `runs/route-19/vt_guard_trial.tcl`, which runs at commit 3781964 on route-19's
-final database) are outside the build and CI, and each record names the commit they ran at.
+Earlier runs and what each decided are in `runs/` (route-19 and route-20 the two runs before this
+one; route-8r the last sign-off before the RTL change of route-14).
 
 ### Since route-4
 
@@ -180,6 +167,7 @@ final database) are outside the build and CI, and each record names the commit t
 | sinks that the tree builder hangs beside leaf buffers get a leaf buffer of their own | route-20 | one depth for all 20,820 `clk_core` flip-flops (route-19: one at depth 7); `clock_depth` passes |
 | repair after routing and ECO: margin per net from its ratio of extracted to estimated transition; changed nets checked on their global routes; a second timing round | route-19 trials, route-20 | base: no pin over 150 ps at sign-off (route-19: 8, worst 161.4 ps); a third ECO round on route-19's eco revision took 91 pins over 110 ps to 30 (376.5 -> 136.8 ps) |
 | ECO: three repair rounds and a round of swaps only; no long-wire buffering; hold margin 5 ps; swaps to 2 ps of setup | route-19 trials, route-20 | the swap round took a trial round's -20.9 ps to +3.3 ps without a wire changed; with long-wire buffering route-20's first ECO round read -419.6 ps |
+| the repair's clock round reads register clock pins at TT and splits each leaf with a pin over 55 ps at its widest gap | route-21 | the base's worst register clock pin at TT 60.564 -> 55.171 ps; clocks 14 -> 16 of 16; the base signs off (SIGNOFF PASS) |
 
 ## Size
 
@@ -223,18 +211,18 @@ routing reads the extraction, swaps the cells on failing paths from RVT to LVT i
 transition, setup (without buffer removal) and hold on placement estimates for the nets it
 changes, and reroutes only those nets; the final stage swaps again on the extraction of the
 repaired routing. The repair judges each net over the limit by its own ratio of extracted to
-estimated transition and checks every net it changed on its global route. On route-20's base the
+estimated transition and checks every net it changed on its global route. On route-21's base the
 worst paths are (sign-off, ns):
 
 ```
-setup         SS  0.0043  tb_rd_beat[2]/QN -> tb_rd_data[229]/D
-output setup  SS  0.0633  u_reset_commit.u_copy/QN -> axi_wvalid
-hold          FF  0.0013  u_compact.g_buffer[0].u_buffer.g_beat[1].beat_q[117]/QN -> u_compact.g_buffer[0].u_buffer.g_beat[8].beat_q[117]/SI
-hold          TT  0.0093  u_compact.g_buffer[0].u_buffer.g_beat[0].beat_q[190]/QN -> u_compact.g_buffer[1].u_buffer.g_beat[7].beat_q[42]/SI
+setup         SS  0.0060  _142800_/QN -> u_commit.u_aw_slice.entry_data[26]/D
+output setup  SS  0.0632  u_reset_commit.u_copy/QN -> axi_wvalid
+hold          FF  0.0050  u_compact.g_buffer[0].u_buffer.g_beat[1].beat_q[117]/QN -> u_compact.g_buffer[0].u_buffer.g_beat[8].beat_q[117]/SI
+hold          TT  0.0127  u_compact.g_buffer[0].u_buffer.g_beat[7].beat_q[122]/QN -> u_compact.g_buffer[0].u_buffer.g_beat[5].beat_q[32]/SI
 ```
 
 The flow's own extraction of the repaired routing reads the same setup and hold
-(`runs/route-20/repair_extracted_metrics.rpt`), now that every flow session reads the constraints
+(`runs/route-21/repair_extracted_metrics.rpt`), since every flow session reads the constraints
 after its parasitics, as sign-off does: the port budgets count from a reference register that the
 constraints pick from the clock latencies at the moment they are read. The way there, run by run,
 is in `runs/runs.csv` and the records beside it.
@@ -253,7 +241,7 @@ Icarus Verilog, Yosys with `read_slang`, OpenROAD, KLayout, Python 3 and GNU mak
 | `make bench` | build the bench with Verilator and run every run |
 | `make bench-tpc` | the bench with the other `TRI_PER_CYCLE` value (workload and mixed) |
 | `make function` | `signoff run --only lock,design,bench,coverage,mutants` |
-| `make synth floorplan pdn place cts grt route repair final gds` | the flow stages; each reruns when its inputs' content changes (`FLOW_BUILD` names the build folder, `build/flow` by default); `repair` is the repair after routing on the extraction (a clock round and two timing rounds, each on the extraction of the one before), which `FLOW_POST_ROUTE_REPAIR=0` leaves out |
+| `make synth floorplan pdn place cts grt route repair final gds` | the flow stages; each reruns when its inputs' content changes (`FLOW_BUILD` names the build folder, `build/flow` by default); `repair` is the repair after routing on the extraction (a clock round, which splits leaves with a register clock pin over 55 ps at TT, and two timing rounds, each on the extraction of the one before), which `FLOW_POST_ROUTE_REPAIR=0` leaves out |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-targets` | the project's own check of the placed design against the floorplan and scan targets (utilization, keep-outs, macro pairs, pin sides, chains, routing and supply layers) |
 | `make check-targets-fault` | the same check on a copy with a turned SRAM and a misplaced pin, which must fail |
@@ -280,13 +268,13 @@ Icarus Verilog, Yosys with `read_slang`, OpenROAD, KLayout, Python 3 and GNU mak
 | `make signoff` | everything from a clean checkout: the flow to GDS, the scan flush, reset test and figures of the final netlist and database, the whole `signoff run` in both modes, then the eco revision with its size count, fault tests, sign-off and the same own checks, and the hand-off views of both revisions with their check; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` from both sign-off runs |
 
 The flow runs with `FLOW_THREADS = 8`, and detailed routing with `FLOW_DRT_THREADS = 14`; results
-repeat at a fixed thread count. Stage times of route-20 on this machine (15 cores): clock tree
-1,099 s, global route with repair 2,059 s, detailed route 4,367 s (19 GB at most), the repair after
-routing 2,358 s for its first timing round and 1,985 s for its second plus about 20 minutes of
-extraction and clock round, final stage 296 s, the base's first sign-off run 1,648 s beside the
-ECO; route-19's synthesis, floorplan, power grid and placement took 101, 17, 62 and 635 s on the
-same machine. `.ci/run` on a clean checkout of 506a5e1 (CI=true, empty HOME) passed in 1,143 s,
-beside the ECO's first round (b3421ab: 1,561 s, beside the base's repair after routing).
+repeat at a fixed thread count. Stage times of route-21 on this machine (15 cores), with other
+work beside them: the repair after routing 2,419 s for its clock round (which now routes the split
+leaves and the rule nets), 3,484 s and 1,792 s for its timing rounds, plus about 24 minutes of
+extraction; final stage 393 s; ECO rounds 3,200, 2,973, 2,318 and 202 s; the base's sign-off run
+2,872 s at `-j 4`. Route-20's clock tree, global route and detailed route, which route-21 reused,
+took 1,099, 2,059 and 4,367 s (19 GB at most). `.ci/run` on a clean checkout of 7b56962 (CI=true,
+empty HOME) passed in 1,812 s, beside the repair's first timing round.
 
 ## Layout of the repository
 
